@@ -18,7 +18,7 @@ def check(condition, text):
         failures.append(text)
 
 
-# layers in order, with their kind and average current limit
+# layers in order, with their kind, average current limit and minimum width
 # the kit gives routing layers in mA per micron of width and cut layers in mA per cut
 def read_limits(path):
     layers = []
@@ -27,7 +27,9 @@ def read_limits(path):
         if not kind or kind.group(1) not in ("ROUTING", "CUT"):
             continue
         limit = re.search(r"^\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", body, re.M)
-        layers.append((name, kind.group(1), float(limit.group(1)) if limit else None))
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        layers.append((name, kind.group(1), float(limit.group(1)) if limit else None,
+                       float(width.group(1)) if width else None))
     return layers
 
 
@@ -76,19 +78,37 @@ def inside_wire(wire, point):
     return min(x0, x1) - half <= point[0] <= max(x0, x1) + half and min(y0, y1) - half <= point[1] <= max(y0, y1) + half
 
 
+# wires of one net and layer, indexed by the rounded coordinate across them
+def index_wires(wires):
+    index = {}
+    for wire in wires:
+        layer, width, (x0, y0), (x1, y1) = wire
+        across = round(y0) if y0 == y1 else None
+        index.setdefault((layer, across), []).append(wire)
+    return index
+
+
+def find_width(index, layer, first, second):
+    candidates = []
+    for key in ((layer, round(first[1])), (layer, round(first[1]) - 1), (layer, round(first[1]) + 1), (layer, None)):
+        candidates += index.get(key, [])
+    widths = [wire[1] for wire in candidates if inside_wire(wire, first) and inside_wire(wire, second)]
+    return max(widths) if widths else None
+
+
 def main():
     if len(sys.argv) != 4:
         print(__doc__)
         return 2
     tech, final_def, folder = sys.argv[1:]
     layers = read_limits(tech)
-    order = [name for name, _, _ in layers]
-    limits = {name: (kind, limit) for name, kind, limit in layers}
-    check(all(limit is not None for _, limit in limits.values()),
-          "every routing and cut layer of the technology LEF has a DCCURRENTDENSITY limit")
+    order = [name for name, _, _, _ in layers]
+    limits = {name: (kind, limit, width) for name, kind, limit, width in layers}
     wires, placed, vias = read_supply(final_def)
 
     # segments that the sign-off run's static IR analysis solved, currents in amperes
+    # a segment off the DEF's supply wires lies in a cell's or a memory's own pin, whose shape the DEF does not hold,
+    # so it is judged at the layer's minimum width, or at one cut, which no drawn shape undercuts
     files = sorted(Path(folder).glob("*.current.csv"))
     check(len(files) > 0, f"{folder} holds the sign-off run's current files")
     for path in files:
@@ -96,8 +116,13 @@ def main():
         check(net in wires, f"{net} is a supply net of {final_def}")
         if net not in wires:
             continue
+        index = index_wires(wires[net])
+        cut_index = {}
+        for name, (x, y) in placed[net]:
+            cut_index.setdefault((vias[name]["cut"], round(x), round(y)), []).append((name, x, y))
         worst = {}
-        unmatched = []
+        unread = []
+        off_wire = 0
         count = 0
         with open(path) as stream:
             rows = csv.reader(stream)
@@ -106,41 +131,50 @@ def main():
             if header != HEADER:
                 continue
             for row in rows:
-                if len(row) != 7:
-                    unmatched.append(f"unreadable row {row}")
+                if len(row) != 7 or row[0] not in limits or row[3] not in limits:
+                    unread.append(f"row {row}")
                     continue
                 count += 1
                 first, second = (row[0], (float(row[1]), float(row[2]))), (row[3], (float(row[4]), float(row[5])))
                 current = abs(float(row[6])) * 1e3
                 if first[0] == second[0]:
                     layer = first[0]
-                    widths = [wire[1] for wire in wires[net] if wire[0] == layer
-                              and inside_wire(wire, first[1]) and inside_wire(wire, second[1])]
-                    if not widths:
-                        unmatched.append(f"{layer} segment {first[1]} to {second[1]}")
+                    width = find_width(index, layer, first[1], second[1])
+                    if width is None:
+                        width = limits[layer][2]
+                        off_wire += 1
+                    where = f"{first[1][0]:.2f} {first[1][1]:.2f} to {second[1][0]:.2f} {second[1][1]:.2f}, {width:g} um wide"
+                    if limits[layer][1] is None or width is None:
+                        unread.append(f"{layer} has no current limit or width in the technology LEF")
                         continue
-                    capacity = limits[layer][1] * max(widths)
-                    where = f"{first[1][0]:.2f} {first[1][1]:.2f} to {second[1][0]:.2f} {second[1][1]:.2f}, {max(widths):g} um wide"
+                    capacity = limits[layer][1] * width
                 else:
                     low, high = sorted((first[0], second[0]), key=order.index)
                     if order.index(high) - order.index(low) != 2:
-                        unmatched.append(f"segment from {low} to {high} that skips a layer")
+                        unread.append(f"segment from {low} to {high} that skips a layer")
                         continue
                     layer = order[order.index(low) + 1]
                     point = first[1]
-                    cuts = [vias[name]["cuts"] for name, (x, y) in placed[net] if vias[name]["cut"] == layer
-                            and abs(point[0] - x) <= vias[name]["half_x"] + 1e-6 and abs(point[1] - y) <= vias[name]["half_y"] + 1e-6]
+                    nearby = []
+                    for dx in (-1, 0, 1):
+                        for dy in (-1, 0, 1):
+                            nearby += cut_index.get((layer, round(point[0]) + dx, round(point[1]) + dy), [])
+                    cuts = [vias[name]["cuts"] for name, x, y in nearby
+                            if abs(point[0] - x) <= vias[name]["half_x"] + 1e-6 and abs(point[1] - y) <= vias[name]["half_y"] + 1e-6]
                     if not cuts:
-                        unmatched.append(f"{layer} at {point}")
+                        cuts = [1]
+                        off_wire += 1
+                    if limits[layer][1] is None:
+                        unread.append(f"{layer} has no current limit in the technology LEF")
                         continue
                     capacity = limits[layer][1] * max(cuts)
                     where = f"{point[0]:.2f} {point[1]:.2f}, {max(cuts)} cuts"
                 ratio = current / capacity
                 if layer not in worst or ratio > worst[layer][0]:
                     worst[layer] = (ratio, current, capacity, where)
-        check(count > 0, f"{net}: {count} segments read")
-        check(not unmatched, f"{net}: every segment lies on a supply wire or via of the DEF"
-              + (f" ({len(unmatched)} do not, first {unmatched[0]})" if unmatched else ""))
+        check(count > 0, f"{net}: {count} segments read, {off_wire} of them in cell or memory pins")
+        check(not unread, f"{net}: every segment read and judged"
+              + (f" ({len(unread)} not, first {unread[0]})" if unread else ""))
         for layer in sorted(worst, key=order.index):
             ratio, current, capacity, where = worst[layer]
             check(ratio <= 1.0, f"{net} {layer}: {current:.3g} mA against {capacity:.3g} mA ({100 * ratio:.1f}%) at {where}")
