@@ -213,6 +213,21 @@ routed-checks: views
 	  build/signoff/$(DESIGN)/ir || status=1; \
 	exit $$status
 
+# the clock check once on a copy of the routed database with one leaf buffer weakened, which it must fail
+BAD_CLOCK_DIR := $(CHECKS_DIR)/bad_inputs/routed_clock
+.PHONY: bad-clock
+bad-inputs: bad-clock
+bad-clock:
+	rm -rf $(BAD_CLOCK_DIR)
+	mkdir -p $(BAD_CLOCK_DIR)
+	$(ORFS) run RUN_SCRIPT=scripts/weaken_clock.tcl RUN_LOG_NAME_STEM=8_bad_clock_input \
+	  ROUTED_DB=$(abspath $(RESULTS))/6_final.odb WEAK_DB=$(abspath $(BAD_CLOCK_DIR))/weak.odb > $(BAD_CLOCK_DIR)/weaken.log 2>&1
+	grep -m1 'replaced by' $(BAD_CLOCK_DIR)/weaken.log
+	if $(ORFS) run RUN_SCRIPT=scripts/routed_clock.tcl RUN_LOG_NAME_STEM=8_bad_clock CORNERS=slow \
+	  ROUTED_DB=$(abspath $(BAD_CLOCK_DIR))/weak.odb ROUTED_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_slow.spef \
+	  > $(BAD_CLOCK_DIR)/report.txt 2>&1; then echo "routed_clock passes on the bad input"; exit 1; fi
+	grep -m1 '^FAIL  clk at slow: skew' $(BAD_CLOCK_DIR)/report.txt
+
 clean:
 	rm -rf $(BUILD)
 

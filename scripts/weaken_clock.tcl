@@ -1,0 +1,15 @@
+# a bad input for routed_clock.tcl: one leaf buffer of the core clock tree takes the weakest buffer,
+# which delays its registers well past the skew bound
+read_db $::env(ROUTED_DB)
+set block [ord::get_db_block]
+set weakest [[ord::get_db] findMaster sg13g2_buf_1]
+set leaves [lsort [lmap inst [$block getInsts] {
+  expr {[string match clkbuf_leaf_*_clk [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+if {[llength $leaves] == 0} {
+  error "no leaf buffer of the core clock in $::env(ROUTED_DB)"
+}
+set victim [$block findInst [lindex $leaves 0]]
+puts "[$victim getName]: [[$victim getMaster] getName] replaced by sg13g2_buf_1"
+$victim swapMaster $weakest
+write_db $::env(WEAK_DB)
