@@ -24,7 +24,7 @@ define netlist_check
 done; exit $$status
 endef
 
-.PHONY: scan-check xcheck latency-check netlist-checks
+.PHONY: scan-check xcheck latency-check netlist-checks bad-inputs
 
 scan-check:
 	$(call netlist_check,scan_check.py,scan,$(SCAN_NETLISTS))
@@ -36,3 +36,10 @@ latency-check:
 	$(call netlist_check,latency_check.py,latency,$(LATENCY_NETLISTS))
 
 netlist-checks: scan-check xcheck latency-check
+
+# each check once on a broken copy of its input, which it must fail
+# nothing is rebuilt: it reads the last layout and the last sign-off run's current files
+bad-inputs:
+	python3 scripts/bad_inputs.py --simulator '$(NETLIST_SIMULATION)' \
+	  --currents $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(RESULTS)/6_final.def build/signoff/$(DESIGN)/ir \
+	  $(PLACE_DIR)/placed.v $(PLACE_DIR)/placed.def $(NETLIST) $(CHECKS_DIR)/bad_inputs
