@@ -66,7 +66,7 @@ def swap_scan_inputs(text):
             text = set_pin(text, match, "SCD", expression)
         description = ("%s and %s, neighbours on one chain, swap their SCD connections, so %s shifts its own "
                        "output and drops off the chain" % (first_name, second_name, first_name))
-        return text, description, r"not, such as %s$" % re.escape(first_name), []
+        return text, description, r"not, such as %s$|^FAIL  chains balanced" % re.escape(first_name), []
     raise CorruptionError("no scan register is fed directly by another")
 
 

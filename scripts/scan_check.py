@@ -206,6 +206,10 @@ def run(arguments):
     check(not loose, "%d scan registers and %d latches, all on a chain%s" % (
         len(registers), len(latches), "" if not loose else ": %d not, such as %s" % (len(loose), loose[0])))
 
+    # balanced chains, so that no chain sets the shift time alone
+    counts = [count for _, _, count, _ in chains]
+    check(max(counts) - min(counts) <= 1, "chains balanced: %d to %d scan registers" % (min(counts), max(counts)))
+
     # a lockup latch opens in the low phase of the launching clock, so it passes its bit within the
     # cycle and adds no shift; the expected length is the number of scan registers
     patterns = {index: pattern(index) for index, _, _, _ in chains}
