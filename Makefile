@@ -192,7 +192,7 @@ signoff/$(DESIGN)_power.toml: $(PLACE_DIR)/placed.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@.tmp
 	mv $@.tmp $@
 
-# full sign-off of the routed design, then the project's own checks of the same layout
+# full sign-off of the routed design, then the project's own checks of the same layout and of broken copies of it
 FINAL_NETLIST := $(RESULTS)/6_final.v
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
@@ -202,6 +202,7 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	$(MAKE) --no-print-directory netlist-checks CHECKS_DIR=$(BUILD)/checks SCAN_NETLISTS=$(FINAL_NETLIST) \
 	  XCHECK_NETLISTS=$(FINAL_NETLIST) LATENCY_NETLISTS=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory routed-checks || status=1; \
+	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
 	exit $$status
 
 # utilization and clock tree of the routed database at each corner, and current density on the sign-off run's supply wires
