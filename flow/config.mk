@@ -55,7 +55,7 @@ export SKIP_REPORT_METRICS = 1
 # no distance between buffers is set: the least that the tree builder takes, 151 um, gave 34 levels and 2.8 ns of latency against 10 and 1.7 ns without
 # the bound leaves about 0.05 ns for what routing adds to the tree
 export CTS_MAX_SKEW = 0.10
-# the strongest buffer at the root and in the trunk: with the stock choice the routed skew at the slow corner was 0.153 ns, with it 0.134 ns on the same netlist
+# the strongest buffer at the root and in the trunk: with the stock choice the routed skew at the slow corner was 0.153 ns (run 007), with it 0.138 ns (run 008)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) \
   -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
 # the port budgets follow the tree, so timing is repaired in the hook after the constraints are read again

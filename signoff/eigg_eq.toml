@@ -77,6 +77,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan twins after the floorplan and stitched by location after the first global placement"
 
+# sequencer registers whose next state synthesis simplified
+[[retimed]]
+registers = ["u_sequencer.entry_half*", "u_sequencer.write_word"]
+reason = "the register-by-register comparison with the RTL finds their next states different only from start states that reset never leads to (the bench and the gate-level runs from reset pass); the project's sequential equivalence check proves the placed netlist equal to the RTL from reset, and the final netlist equals the synthesized one register by register"
+
 # lockup latches between clock domains in a chain
 [[allow]]
 what = "latch"
