@@ -79,7 +79,12 @@ RTL passes from reset, the final netlist equals the synthesized one register
 by register (equiv), and the bench passes on the final netlist in every
 gate-level run. The difference is therefore confined to start states that
 reset never leads to. The registers are listed under ``[[retimed]]`` with that
-reason, so that they rest on the check's random runs.
+reason, so that they rest on the check's random runs. Run again with
+``--only rtl,slack`` on the same layout, the check passes::
+
+    PASS  rtl          7 of 7 items passed, 310 s
+    note: not a full proof: 150 of 25144 compare points rest on 20000 random
+    cycles (u_llr_formatter.product[10], u_llr_formatter.product[11], ...)
 
 Own checks
 ----------
