@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 008 at eight.
+Runs 001 to 005 ran at four threads and runs 006 to 009 at eight.
 
 Rows that end at placement give timing at the slow corner (1.08 V, 125 C)
 with the flow constraints, 5% derates on cells and nets, 0.2 ns setup
@@ -27,6 +27,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 006    sign-off     +0.810     0.000     +0.100     1 on 1 gcell edge       0        1,024,940   63,885
 007    sign-off     +0.776     0.000     +0.101     2 on 2 gcell edges      0        1,030,020   63,938
 008    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
+009    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -68,6 +69,10 @@ Records
     trunk takes the strongest buffer: slack and every own check pass, each
     own check fails on a broken input, and the register comparison with the
     RTL needs the sequencer's write registers listed.
+
+``009_final_signoff.rst``
+    The whole sign-off after run 008's changes: 28 checks pass and only
+    mutants stay open; every own check passes and fails on its broken input.
 
 ``placed.png`` is the placed design of run 001, drawn by ``make picture``
 from the placed DEF. ``routed.png`` is the routed design of run 008, drawn by

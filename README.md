@@ -13,7 +13,8 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 ## Targets and results
 
 Figures from sign-off run 008 (RTL of commit c8eb5c7, layout rebuilt from a
-clean build folder; `runs/008_shift_hold_and_trunk.rst`).
+clean build folder; `runs/008_shift_hold_and_trunk.rst`). Run 009 rebuilt the
+same layout and repeated every figure (`runs/009_final_signoff.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,18 +35,18 @@ clean build folder; `runs/008_shift_hold_and_trunk.rst`).
 
 ## Status
 
-The design is **not signed off**. Run 008 passes every timing, layout, deck,
-power and equivalence check, and every one of the project's own scripts
-passes on the routed design. The mutant score (23 of 30, 26 needed) stays
-open. Its seven survivors and the reasons no test reaches them stand in
+The design is **not signed off**. Run 009 ends in SIGNOFF OPEN: 28 checks
+pass, with every timing, layout, deck, power and equivalence check among
+them, and every one of the project's own scripts passes on the routed
+design. The mutant score (23 of 30, 26 needed) stays open. Its seven survivors and the reasons no test reaches them stand in
 `signoff/pending`. No check is waived. The register comparison with the RTL
 passes with 42 registers of the sequencer listed as restructured by
 synthesis. They differ from the RTL only from states that reset never
 reaches, and the project's equivalence check proves the placed netlist equal
 to the RTL from reset. That comparison rests on random runs for 150 of its
 25,144 points, most of them in the LLR formatter's multiplier, which it does
-not prove. Each of the project's own scripts is shown failing on a
-broken copy of its input by `make bad-inputs`, which `make signoff` runs last.
+not prove. Each of the project's own scripts is shown failing on a broken
+copy of its input by `make bad-inputs`, which `make signoff` runs last.
 
 The RTL is frozen at commit c8eb5c7 with LANES = 8, the smallest lane count
 whose block time meets the target. Its synthesized area (841,042 um2 of cells
