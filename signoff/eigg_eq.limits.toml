@@ -73,3 +73,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_cycles"
 max = 16499
+
+# outline fixed at RTL freeze: cells and macros of the frozen RTL fill 46% of a 3.5:1 core, die 3313.44 x 963.90 um
+[[goal]]
+figure = "die_area_um2"
+min = 3193824
+max = 3193826
