@@ -36,7 +36,7 @@ VIEWS_INPUTS := flow/views.tcl constraints/views.sdc
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci function model-check synth floorplan place cts grt route final gds views signoff routed-checks
+.PHONY: all ci function model-check synth floorplan place cts grt route final gds views signoff routed-checks record
 .PHONY: ci-flow check-layout equivalence early picture routed-picture clean FORCE
 all: gds
 
@@ -201,8 +201,9 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-checks CHECKS_DIR=$(BUILD)/checks SCAN_NETLISTS=$(FINAL_NETLIST) \
 	  XCHECK_NETLISTS=$(FINAL_NETLIST) LATENCY_NETLISTS=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory routed-checks || status=1; \
+	$(MAKE) --no-print-directory routed-checks CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
 	exit $$status
 
 # utilization and clock tree of the routed database at each corner, and current density on the sign-off run's supply wires
@@ -210,9 +211,17 @@ routed-checks: views
 	status=0; \
 	$(foreach corner,slow fast,$(ORFS) run RUN_SCRIPT=scripts/routed_clock.tcl RUN_LOG_NAME_STEM=7_routed_clock_$(corner) \
 	  CORNERS=$(corner) ROUTED_DB=$(abspath $(RESULTS))/6_final.odb ROUTED_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_$(corner).spef || status=1;) \
+	mkdir -p $(CHECKS_DIR); \
 	python3 scripts/electromigration.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(RESULTS)/6_final.def \
-	  build/signoff/$(DESIGN)/ir || status=1; \
+	  build/signoff/$(DESIGN)/ir > $(CHECKS_DIR)/electromigration.txt || status=1; \
+	cat $(CHECKS_DIR)/electromigration.txt; \
 	exit $$status
+
+# figures of the run record from the sign-off reports, the routed clock reports and the current density
+record:
+	python3 scripts/run_record.py build/signoff/$(DESIGN) $(LOGS)/7_routed_clock_slow.log $(LOGS)/7_routed_clock_fast.log \
+	  $(CHECKS_DIR)/electromigration.txt > $(CHECKS_DIR)/record.rst
+	@echo "record figures in $(CHECKS_DIR)/record.rst"
 
 # the clock check once on a copy of the routed database with one leaf buffer weakened, which it must fail
 BAD_CLOCK_DIR := $(CHECKS_DIR)/bad_inputs/routed_clock
