@@ -64,8 +64,8 @@ $(STAMPS)/final.sha: STAGE_INPUTS = $(STAMPS)/route.sha
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb
 $(STAMPS)/views.sha: STAGE_INPUTS = $(STAMPS)/final.sha $(VIEWS_INPUTS) $(filter-out constraints/views.sdc,$(CONSTRAINTS))
 $(STAMPS)/views.sha: $(RESULTS)/6_final.gds
-$(STAMPS)/picture.sha: STAGE_INPUTS = $(PLACE_DIR)/placed.def flow/picture.tcl
-$(STAMPS)/picture.sha: $(PLACE_DIR)/placed.def
+$(STAMPS)/picture.sha: STAGE_INPUTS = $(RESULTS)/6_final.def flow/floorplan_picture.tcl
+$(STAMPS)/picture.sha: $(RESULTS)/6_final.def
 $(STAMPS)/routed_picture.sha: STAGE_INPUTS = $(RESULTS)/6_final.def flow/picture.tcl
 $(STAMPS)/routed_picture.sha: $(RESULTS)/6_final.def
 
@@ -174,12 +174,16 @@ function:
 ci-flow: place
 	$(MAKE) --no-print-directory -j3 equivalence early check-layout
 
-# layout picture for the documents, drawn from the placed DEF by OpenROAD's viewer and cut to 32 colours
+# floorplan picture for the documents: the final placement with the units in colour, the macros, the pins and
+# the TopMetal1 straps, drawn by OpenROAD's viewer and cut to 32 colours
+# its highlight colours exist only with the viewer started, so it runs with -gui on an offscreen display
 picture: runs/placed.png
 runs/placed.png: $(STAMPS)/picture.sha
-	PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_PNG=$(PLACE_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
-	convert $(PLACE_DIR)/placed.png +dither -colors 32 $@
+	rm -f $(RESULTS)/placed.png
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(RESULTS)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui flow/floorplan_picture.tcl > $(RESULTS)/floorplan_picture.log 2>&1
+	grep '^round 7:' $(RESULTS)/floorplan_picture.log
+	convert $(RESULTS)/placed.png +dither -colors 32 $@
 
 routed-picture: runs/routed.png
 runs/routed.png: $(STAMPS)/routed_picture.sha
