@@ -43,3 +43,19 @@ bad-inputs:
 	python3 scripts/bad_inputs.py --simulator '$(NETLIST_SIMULATION)' \
 	  --currents $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(RESULTS)/6_final.def build/signoff/$(DESIGN)/ir \
 	  $(PLACE_DIR)/placed.v $(PLACE_DIR)/placed.def $(NETLIST) $(CHECKS_DIR)/bad_inputs
+
+# the port timing script on a copy of the slow timing view whose llr_ready has lost its arcs, which it must fail
+PORT_ARRIVALS ?= build/signoff/$(DESIGN)/report.json
+BAD_PORT_DIR := $(CHECKS_DIR)/bad_inputs/port_timing
+.PHONY: bad-port-timing
+bad-inputs: bad-port-timing
+bad-port-timing:
+	rm -rf $(BAD_PORT_DIR)
+	mkdir -p $(BAD_PORT_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); pin = text.index("pin(\"llr_ready\")"); \
+	  end = text.index("\n    pin(", pin + 1); cut = re.sub(r"\n      timing\(\) \{.*?\n      \}", "", text[pin:end], flags=re.S); \
+	  open(sys.argv[2], "w").write(text[:pin] + cut + text[end:])' $(VIEWS_DIR)/$(DESIGN)_slow.lib $(BAD_PORT_DIR)/$(DESIGN)_slow.lib
+	if python3 scripts/port_timing.py $(BAD_PORT_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  --arrivals $(PORT_ARRIVALS) > $(BAD_PORT_DIR)/report.txt 2>&1; then \
+	  echo "port_timing passes on the bad input"; exit 1; fi
+	grep -m1 '^FAIL  input llr_ready has no setup_rising arc' $(BAD_PORT_DIR)/report.txt
