@@ -24,13 +24,14 @@ SHELL := /usr/bin/env bash
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/checks.mk
+include tools/units.mk
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/report_place.tcl
 CTS_INPUTS := flow/config.mk flow/clock_tree.tcl
 ROUTE_INPUTS := flow/config.mk flow/report_route.tcl flow/fill.tcl
-VIEWS_INPUTS := flow/views.tcl constraints/views.sdc
+VIEWS_INPUTS := flow/views.tcl constraints/views.sdc Makefile
 
 # the stock flow, run from the project's root so that the constraints find each other
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -47,8 +48,8 @@ $(STAMPS)/%.sha: FORCE
 	@{ echo "threads $(NUM_CORES)"; sha256sum $(STAGE_INPUTS); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(STAMPS)/synth.sha: STAGE_INPUTS = $(RTL) $(CONSTRAINTS) tools/tools.mk tools/synth.tcl
-$(STAMPS)/floorplan.sha: STAGE_INPUTS = $(NETLIST) $(CONSTRAINTS) $(FLOORPLAN_INPUTS) tools/tools.mk
+$(STAMPS)/synth.sha: STAGE_INPUTS = $(RTL) $(filter-out constraints/views.sdc,$(CONSTRAINTS)) tools/tools.mk tools/synth.tcl
+$(STAMPS)/floorplan.sha: STAGE_INPUTS = $(NETLIST) $(filter-out constraints/views.sdc,$(CONSTRAINTS)) $(FLOORPLAN_INPUTS) tools/tools.mk
 $(STAMPS)/floorplan.sha: $(NETLIST)
 $(STAMPS)/place.sha: STAGE_INPUTS = $(STAMPS)/floorplan.sha $(PLACE_INPUTS)
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb
@@ -131,20 +132,44 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 # hand-off views, each corner's timing view and parasitics in a session of its own
 VIEWS_DIR := $(BUILD)/views
-views: $(VIEWS_DIR)/$(DESIGN).sdc
-$(VIEWS_DIR)/$(DESIGN).sdc: $(STAMPS)/views.sha $(RESULTS)/6_final.gds
+# the corners' parasitics scale the nominal extraction, and must cover the spread of the kit's min and max rule sets
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_fast := 0.88
+# total capacitance (D_NET) and resistance (RES section) of a SPEF
+SPEF_TOTALS = awk '/^\*D_NET/ {c += $$3} /^\*(CAP|CONN|END)/ {r = 0} /^\*RES/ {r = 1; next} r && NF == 4 {s += $$4} END {print c, s}'
+MACRO_CELLS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+views: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMPS)/views.sha $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/sdc
+	mkdir -p $(VIEWS_DIR)/func $(VIEWS_DIR)/shift
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/views.sdc
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/views.sdc SPEF_SCALE=$(SPEF_SCALE_slow)
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/views.sdc
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_sdc CORNERS=slow \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/sdc VIEWS_SDC=constraints/func.sdc VIEWS_WRITE_SDC=1
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/views.sdc SPEF_SCALE=$(SPEF_SCALE_fast)
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_sdc CORNERS=slow \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/func VIEWS_SDC=constraints/func.sdc VIEWS_WRITE_SDC=1
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_sdc CORNERS=slow \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/shift VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=1
+	for corner in slow fast; do \
+	  echo $$corner $$($(SPEF_TOTALS) $(VIEWS_DIR)/spread/nominal_$$corner.spef) $$($(SPEF_TOTALS) $(VIEWS_DIR)/spread/$${corner}_$$corner.spef) \
+	    $$($(SPEF_TOTALS) $(VIEWS_DIR)/$(DESIGN)_$$corner.spef); \
+	done | awk -v slow=$(SPEF_SCALE_slow) -v fast=$(SPEF_SCALE_fast) '{ \
+	  c = $$4 / $$2; r = $$5 / $$3; scale = ($$1 == "slow") ? slow : fast; \
+	  printf "%s: the kit rule set reads C x%.3f and R x%.3f of its nominal set; the SPEF scales both by %s\n", $$1, c, r, scale; \
+	  printf "%s: the kit nominal set reads %.1f pF and %.0f ohm in all, the calibrated rules %.1f pF and %.0f ohm\n", $$1, $$2, $$3, $$6, $$7; \
+	  if (!(c > 0 && r > 0 && $$6 > 0) || ($$1 == "slow" && (c > scale || r > scale)) || ($$1 == "fast" && (c < scale || r < scale))) bad = 1 } \
+	  END { if (bad || NR != 2) { print "the corner scaling does not cover the kit rule sets"; exit 1 } }' | tee $(VIEWS_DIR)/spread.txt
+	rm -rf $(VIEWS_DIR)/spread
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  missing = [n for n in sys.argv[2:] if not layout.has_cell(n) or layout.cell(n).bbox().empty() or not layout.cell(n).child_instances()]; \
+	  print("GDS without the layout of", *missing) if missing else print("GDS holds the layout of", *sys.argv[2:]); sys.exit(1 if missing else 0)' \
+	  $(VIEWS_DIR)/$(DESIGN).gds $(MACRO_CELLS)
 	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	mv $(VIEWS_DIR)/sdc/$(DESIGN).tmp.sdc $@
-	rm -rf $(VIEWS_DIR)/sdc
+	mv $(VIEWS_DIR)/shift/$(DESIGN).tmp.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+	mv $(VIEWS_DIR)/func/$(DESIGN).tmp.sdc $@
+	rmdir $(VIEWS_DIR)/func $(VIEWS_DIR)/shift
 	ls $(VIEWS_DIR)
 
 # checks of the placed design
