@@ -432,9 +432,16 @@ is still processed, and its solve updates the taps for the next block.
 
 The beats of block k are sent after its pass 2, while block k+1 is processed.
 The formatter produces at most one beat every 4 cycles, so ``llr_valid`` is low
-between beats even when ``llr_ready`` stays high. Once ``llr_valid`` is high,
-``llr_valid``, ``llr_data`` and ``llr_last`` hold until the beat is taken,
-except at a core reset.
+between beats even when ``llr_ready`` stays high. While ``llr_ready`` stays
+high, the beats of a block come exactly 4 cycles apart. The cycle of the first
+beat of each block is given in the Eigg-EQ Specification, section Block timing
+at the ports. Once ``llr_valid`` is high, ``llr_valid``, ``llr_data`` and
+``llr_last`` hold until the beat is taken, except at a core reset.
+
+While ``llr_valid`` is low, ``llr_data`` and ``llr_last`` carry no beat and
+must be ignored. The formatter assembles the next beat in ``llr_data`` one LLR
+at a time, and ``llr_last`` keeps its value from the beat before until the
+first LLR of the next beat enters.
 
 Pass 2 of block k+1 starts only when the formatter has read every soft symbol
 of block k and each of them has passed the stages that use the parameters of
@@ -474,11 +481,11 @@ and holds them until it sees ``reg_ack``.
      - Acknowledges the new request.
 
 The port does not sample ``reg_req`` in the cycle of ``reg_ack``, so requests
-back to back are acknowledged every second cycle. ``reg_rdata`` is defined
-only in the cycle of ``reg_ack``, and its value in other cycles must not be
-used. A read acknowledged after the acknowledge of a write returns the written
-value. ``reg_ack`` stays low while the control domain is in reset and in the
-first two rising edges of ``ctrl_clk`` after the release, while the reset
+back to back are acknowledged every second cycle. ``reg_rdata`` is 0 in every
+cycle without ``reg_ack``, during the control reset included. A read
+acknowledged after the acknowledge of a write returns the written value.
+``reg_ack`` stays low while the control domain is in reset and in the first
+two rising edges of ``ctrl_clk`` after the release, while the reset
 synchronizer still holds the port.
 
 Registers

@@ -484,6 +484,14 @@ For v = 0 to 65535, where v = 0 is taken as 1::
 i = 0 to 15. Five reciprocals are taken per block, (m_b, e_b) of dn_b for the
 four branches and (mN, eN) of NF for the LLR scaling.
 
+One reciprocal unit serves all five. Its result comes 22 cycles after it takes
+a start, and it ignores a start while it is busy. A diagonal starts it at step
+4 of its drain in round 0 and waits at that step while the unit is busy. The
+noise floor starts it when the solve starts, more than 10,000 cycles after the
+drain of round 0 (see `Cycle budget`_), so the two kinds of start never meet.
+The value is NF as latched at the block start, so a write to NOISE during a
+block does not reach the unit before the next block.
+
 Gauss-Seidel
 ------------
 
@@ -511,7 +519,7 @@ pass 2 soft symbols. With u = S x conj(Gn) as in the slicer, for x = I and Q::
 Each symbol gives four LLRs, LLR(L_sign) and LLR(L_level) for I and then for
 Q. The beat layout is specified in the Eigg-EQ Interface, section LLR stream.
 The formatter takes 4 cycles for each symbol, so it produces at most one beat
-every 4 cycles.
+every 4 cycles, and exactly one every 4 cycles while the LLR stream is ready.
 
 Block schedule
 ==============
@@ -548,35 +556,41 @@ still wait on the LLR stream at that point.
 Cycle budget
 ------------
 
-The budget below gives the cycles of each phase at 8 lanes. It is a budget,
-not a measurement. S is the sweep count and s the start block.
+Every phase of a block has a fixed length at 8 lanes, set by the sweep count
+S, the start block s and the number n of enabled code slots, so the phases
+below add up exactly. The figures hold with the sample stream always valid
+and the LLR stream always ready.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14 14
+   :widths: 18 52 16 14
 
    * - Phase
      - Work
      - Cycles
-     - S = 4
-   * - Pairing and start
-     - Tag compare, descriptor and register latch
+     - S = 4, s = 127, n = 2
+   * - Start
+     - Tag compare, descriptor and register latch, counted from the release
+       of the block before
      - 4
      - 4
    * - Seek
-     - Scrambler steps to chip 512 s, up to 127 steps
-     - s
-     - s
+     - Scrambler steps to chip 512 s, one step a cycle, and at least 4
+       cycles
+     - max(4, s + 3)
+     - 130
    * - Pass 1
      - 512 chips x 32 taps over 8 lanes in 2,048 cycles, plus the window
        fill and the pipeline
      - 2,058
      - 2,058
    * - Rounds
-     - 20 rounds of 512 window positions, a window fill of 4 cycles each,
-       and the drain of the last round
-     - about 10,361
-     - 10,361
+     - 20 rounds of 516 cycles (a window fill of 4 and 512 window positions)
+       and the drain of the last round take 10,408 cycles. The correlation
+       rounds wait 27 more cycles for the first rebuilt chips with one
+       enabled code slot and 33 with two.
+     - R_n = 10,408, 10,435 or 10,441
+     - 10,441
    * - Solve
      - Per sweep 28 rows of 10 cycles and 4 rows of 19 cycles at a branch
        change, plus 4
@@ -586,28 +600,60 @@ not a measurement. S is the sweep count and s the start block.
      - The update of the last row lands
      - 13
      - 13
+   * - Pass 2 start
+     - ``u_ss1`` released and the noise reciprocal ready
+     - 1
+     - 1
    * - Pass 2
      - As pass 1
      - 2,058
      - 2,058
    * - Finish
-     - Pipeline drain and buffer release
-     - 12
-     - 12
+     - Pipeline drain and release of the chip buffer
+     - 11
+     - 11
    * - Total
      -
-     -
-     - 15,934 + s
+     - 4,149 + max(4, s + 3) + R_n + 356 S
+     - 16,144
 
-The input delivers one block every 512 / 3.84 Mchip/s = 133.3 us, which is
-18,667 cycles of the core clock.
+The total T is the block period, the number of cycles from the start of a
+block to the start of the next one when that one is waiting. The input
+delivers one block every 512 / 3.84 Mchip/s = 133.3 us, which is 18,667
+cycles of the core clock.
 
-The block time is the number of cycles between the last LLR beats of
-consecutive blocks in steady state, with the sample stream always valid and
-the LLR stream always ready. The target is a block time under 16,500 cycles at
-every legal sweep count. S = 4 is the slowest sweep count, so the testbench
-run ``workload`` measures the block time at S = 4, with start blocks 122 to
-127 near the longest seek. It reports the block time as
+Block timing at the ports
+-------------------------
+
+Cycles are counted in rising edges of ``clk``. A block starts at the latest
+of these edges:
+
+* the third edge after the edge that accepts its last sample word,
+* the second edge after the edge that accepts word 3 of its descriptor,
+* the start of the block before plus its period T, when there was a block
+  before since the last core reset.
+
+A descriptor or a sample block dropped by the pairing delays the next start
+by a few cycles that this rule does not cover.
+
+The first LLR beat of a block is taken 89 cycles after its pass 2 ends, when
+``llr_ready`` is high. The despreader decides each DPCCH bit that is not known
+in a step of its own at the end of the pass, so each unknown bit adds 22
+cycles. The first beat therefore comes T + 74 + 22 u cycles after the block
+start, where u is the number of unknown DPCCH bits of the block. While
+``llr_ready`` stays high the beats follow each other every 4 cycles, so the
+last of N beats comes 4 (N - 1) cycles after the first. Pass 2 waits for
+``u_ss1`` only when back-pressure has held the formatter on the previous
+block, and the figures then do not apply.
+
+The block time is measured between the last LLR beats of consecutive blocks
+in steady state, with the sample stream always valid and the LLR stream
+always ready. For blocks alike in n, u and N it equals the period T of the
+later block.
+The target is a block time under 16,500 cycles at every legal sweep count.
+S = 4 is the slowest sweep count and s = 127 the longest seek, which gives the
+largest T, 16,144 cycles. The testbench run ``workload`` measures the block
+time at S = 4 with start blocks 122 to 127, reports the largest as
 ``FIGURE block_cycles`` and fails when it is not under the target.
 
 .. list-table::

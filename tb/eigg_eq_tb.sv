@@ -41,6 +41,12 @@ module eigg_eq_tb;
   localparam int CTRL_BOOT_CYCLES = 4;
   localparam int CTRL_BOOT_GAP = 3;
 
+  // block start after the edge that completes the block's samples or its descriptor, and the beat
+  // spacing while llr_ready is high
+  localparam int SAMPLE_TO_START = 3;
+  localparam int DESCRIPTOR_TO_START = 2;
+  localparam int BEAT_SPACING = 4;
+
   // ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -113,6 +119,14 @@ module eigg_eq_tb;
   int          check_index[$];
   int          check_reference[$];
   int          check_tolerance[$];
+  int          timing_block[$];
+  int          timing_first[$];
+  int          timing_beats[$];
+  int          timing_samples[$];
+  int          timing_descriptors[$];
+  bit          timing_follows[$];
+  int          timing_cycles[$];
+  int          timing_latency[$];
   longint      cycle_budget = 400000;
   int          tail_cycles = 2000;
   int          llr_duty = 100;
@@ -144,6 +158,9 @@ module eigg_eq_tb;
   int          core_quiet = 0;
   int          ctrl_quiet = 0;
   longint      last_beat_cycle[$];
+  longint      beat_cycle[$];
+  longint      smp_cycle[$];
+  longint      desc_cycle[$];
 
   // thread state
   int          tail_left = -1;
@@ -277,6 +294,11 @@ module eigg_eq_tb;
     bit          known;
     int          previous_block;
     int          beat_in_block;
+    int          timing_samples_value;
+    int          timing_descriptors_value;
+    int          timing_follows_value;
+    int          timing_cycles_value;
+    int          timing_latency_value;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -331,6 +353,20 @@ module eigg_eq_tb;
           check_index.push_back(a);
           check_reference.push_back(b);
           check_tolerance.push_back(c);
+        end
+      end else if (thread == "timing") begin
+        fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d", thread, a, b, c, timing_samples_value,
+                         timing_descriptors_value, timing_follows_value, timing_cycles_value, timing_latency_value);
+        if (fields != 9 || b < 0 || c < 0 || timing_samples_value < 1 || timing_descriptors_value < 1) known = 1'b0;
+        else begin
+          timing_block.push_back(a);
+          timing_first.push_back(b);
+          timing_beats.push_back(c);
+          timing_samples.push_back(timing_samples_value);
+          timing_descriptors.push_back(timing_descriptors_value);
+          timing_follows.push_back(timing_follows_value != 0);
+          timing_cycles.push_back(timing_cycles_value);
+          timing_latency.push_back(timing_latency_value);
         end
       end else if (operation == "wait") begin
         fields = $sscanf(line, "%s %s %s %d", thread, operation, name, b);
@@ -463,6 +499,59 @@ module eigg_eq_tb;
                       expect_data.size(), llr_blocks)};
   endtask
 
+  // every block start and first beat from the accepted words and the block before
+  task automatic check_timing();
+    longint start;
+    longint previous_start;
+    longint previous_cycles;
+    longint expected;
+    bit     have_previous;
+    have_previous = 1'b0;
+    previous_start = 0;
+    previous_cycles = 0;
+    for (int i = 0; i < timing_block.size(); i++) begin
+      if (timing_samples[i] > smp_cycle.size() || timing_descriptors[i] > desc_cycle.size()) begin
+        fail($sformatf("timing of block %0d: only %0d sample and %0d descriptor words accepted", timing_block[i],
+                       smp_cycle.size(), desc_cycle.size()));
+        return;
+      end
+      if (timing_first[i] + timing_beats[i] > beat_cycle.size()) begin
+        fail($sformatf("timing of block %0d: only %0d beats received", timing_block[i], beat_cycle.size()));
+        return;
+      end
+      start = smp_cycle[timing_samples[i] - 1] + SAMPLE_TO_START;
+      if (desc_cycle[timing_descriptors[i] - 1] + DESCRIPTOR_TO_START > start) begin
+        start = desc_cycle[timing_descriptors[i] - 1] + DESCRIPTOR_TO_START;
+      end
+      if (timing_follows[i]) begin
+        if (!have_previous) begin
+          fail($sformatf("timing of block %0d follows a block whose start is not known", timing_block[i]));
+          return;
+        end
+        if (previous_start + previous_cycles > start) start = previous_start + previous_cycles;
+      end
+      expected = start + timing_latency[i];
+      if (timing_beats[i] > 0) begin
+        if (beat_cycle[timing_first[i]] != expected) begin
+          fail($sformatf("block %0d sent its first beat at cycle %0d, expected %0d (start at %0d, %0d cycles)",
+                         timing_block[i], beat_cycle[timing_first[i]], expected, start, timing_latency[i]));
+          return;
+        end
+        expected = expected + BEAT_SPACING * (timing_beats[i] - 1);
+        if (beat_cycle[timing_first[i] + timing_beats[i] - 1] != expected) begin
+          fail($sformatf("block %0d sent its last beat at cycle %0d, expected %0d", timing_block[i],
+                         beat_cycle[timing_first[i] + timing_beats[i] - 1], expected));
+          return;
+        end
+      end
+      $display("block timing: block %0d started at cycle %0d, %0d beats from cycle %0d exact", timing_block[i],
+               start, timing_beats[i], start + timing_latency[i]);
+      have_previous = 1'b1;
+      previous_start = start;
+      previous_cycles = timing_cycles[i];
+    end
+  endtask
+
   task automatic finish_run();
     longint interval;
     longint reference;
@@ -472,6 +561,8 @@ module eigg_eq_tb;
       $display("block time: received block %0d ended %0d cycles after block %0d", i,
                last_beat_cycle[i] - last_beat_cycle[i - 1], i - 1);
     end
+    check_timing();
+    if (failed) return;
     for (int i = 0; i < check_index.size(); i++) begin
       if (check_index[i] >= last_beat_cycle.size() || check_reference[i] >= last_beat_cycle.size()) begin
         fail($sformatf("block time check %0d against %0d: only %0d blocks received", check_index[i],
@@ -606,6 +697,7 @@ module eigg_eq_tb;
       if (!rst_n || core_quiet < 2) fail($sformatf("sample word accepted during core reset at cycle %0d", cycle));
       smp_accepted_count++;
       smp_accepted <= smp_accepted_count;
+      smp_cycle.push_back(cycle);
       smp_busy = 1'b0;
       drive_smp_valid <= 1'b0;
     end
@@ -664,6 +756,7 @@ module eigg_eq_tb;
       if (!rst_n || core_quiet < 2) fail($sformatf("descriptor word accepted during core reset at cycle %0d", cycle));
       desc_accepted_count++;
       desc_accepted <= desc_accepted_count;
+      desc_cycle.push_back(cycle);
       desc_busy = 1'b0;
       drive_desc_valid <= 1'b0;
     end
@@ -746,6 +839,7 @@ module eigg_eq_tb;
                          expect_block[beat_index], expect_beat[beat_index], cycle, expect_data[beat_index],
                          expect_last[beat_index], llr_data, llr_last));
         end else begin
+          beat_cycle.push_back(cycle);
           if (llr_last) begin
             block_count++;
             llr_blocks <= block_count;
@@ -822,6 +916,9 @@ module eigg_eq_tb;
     if (ctrl_booted && reg_ack === 1'b1) begin
       if (quiet <= 2) fail($sformatf("reg_ack during control reset at control cycle %0d", ctrl_cycle));
       if (reg_ack_before) fail($sformatf("reg_ack high for two cycles at control cycle %0d", ctrl_cycle));
+    end
+    if (ctrl_booted && reg_ack !== 1'b1 && reg_rdata !== 16'd0) begin
+      fail($sformatf("reg_rdata is %h without reg_ack at control cycle %0d", reg_rdata, ctrl_cycle));
     end
     reg_ack_before = reg_ack === 1'b1;
     if (!ctrl_booted) begin

@@ -23,6 +23,90 @@ BLOCK_TARGET = 16500
 # request and acknowledge handshake, with margin
 SYNC_SLEEP = 24
 RESET_HOLD = 16
+# control cycles from the last beat of a block to a register write that lands in the drain of round
+# 0 of the next block, between the reciprocals of its second and third diagonal
+DRAIN_SLEEP = 373
+
+# block schedule at 8 lanes: cycles from one block start to the next in steady state, by sweep count,
+# start block and enabled code slots, and from a block start to its first LLR beat
+ROUND_CYCLES = (10408, 10435, 10441)
+SWEEP_CYCLES = 356
+OTHER_CYCLES = 4149
+FIRST_BEAT_AFTER_NEXT_START = 74
+UNKNOWN_BIT_CYCLES = 22
+
+
+def block_cycles(descriptor, sweeps):
+    enabled = sum(slot.enabled for slot in descriptor.slots)
+    seek = max(4, descriptor.start_block + 3)
+    return seek + ROUND_CYCLES[enabled] + SWEEP_CYCLES * sweeps + OTHER_CYCLES
+
+
+def first_beat_cycles(descriptor, sweeps):
+    unknown = sum(not known for known in descriptor.bit_known)
+    return block_cycles(descriptor, sweeps) + FIRST_BEAT_AFTER_NEXT_START + UNKNOWN_BIT_CYCLES * unknown
+
+
+class TimedModel(model.StreamModel):
+    # notes for each started block the word counts at which its samples and its descriptor were
+    # complete, and whether the engine went to it straight from the block before
+    def __init__(self):
+        super().__init__()
+        self.sample_count = 0
+        self.descriptor_count = 0
+        self.sample_marks = []
+        self.descriptor_marks = []
+        self.chain = "idle"
+        self.holding = False
+
+    def sample_word(self, data, last, tag=0):
+        self.sample_count += 1
+        queued = len(self.block_queue)
+        self.holding = True
+        super().sample_word(data, last, tag)
+        self.holding = False
+        if len(self.block_queue) > queued:
+            self.sample_marks.append(self.sample_count)
+        self._start_blocks()
+
+    def descriptor_word(self, data, last):
+        self.descriptor_count += 1
+        queued = len(self.descriptor_queue)
+        self.holding = True
+        super().descriptor_word(data, last)
+        self.holding = False
+        if len(self.descriptor_queue) > queued:
+            self.descriptor_marks.append(self.descriptor_count)
+        self._start_blocks()
+
+    def _start_blocks(self):
+        if self.holding:
+            return
+        blocks, descriptors, outputs = len(self.block_queue), len(self.descriptor_queue), len(self.outputs)
+        super()._start_blocks()
+        started = self.outputs[outputs:]
+        popped_blocks = blocks - len(self.block_queue)
+        popped_descriptors = descriptors - len(self.descriptor_queue)
+        block_marks = self.sample_marks[:popped_blocks]
+        descriptor_marks = self.descriptor_marks[:popped_descriptors]
+        del self.sample_marks[:popped_blocks]
+        del self.descriptor_marks[:popped_descriptors]
+
+        # a drop by the pairing costs cycles that the bench does not follow, so the blocks after
+        # it go unchecked until the next core reset
+        if popped_blocks + popped_descriptors > 2 * len(started):
+            self.chain = "broken"
+        for output in started:
+            output.timing = None
+            if self.chain != "broken":
+                output.timing = (block_marks[-1], descriptor_marks[-1], self.chain == "running")
+                self.chain = "running"
+
+    def core_reset(self):
+        super().core_reset()
+        self.sample_marks = []
+        self.descriptor_marks = []
+        self.chain = "idle"
 
 
 class FixedStart(channel.Transmitter):
@@ -79,6 +163,7 @@ class CutBlock:
         self.result = output.result
         self.noise_floor = output.noise_floor
         self.sweeps = output.sweeps
+        self.timing = output.timing
 
     @property
     def beats(self):
@@ -89,7 +174,7 @@ class Case:
     def __init__(self, name, title):
         self.name = name
         self.title = title
-        self.model = model.StreamModel()
+        self.model = TimedModel()
         self.threads = {"smp": [], "desc": [], "reset": [], "reg": [], "ready": []}
         self.config = {"tail": 3000, "llr_duty": 100, "llr_seed": 1}
         self.intervals = []
@@ -232,6 +317,23 @@ class Case:
 
     # output
 
+    def timing_lines(self):
+        # exact block timing needs llr_ready high throughout; a hold before a reset comes only after
+        # the last beat that is checked
+        if self.config["llr_duty"] != 100:
+            return []
+        lines = []
+        first_beat = 0
+        for number, output in enumerate(self.expected):
+            if output.timing is not None:
+                sample_words, descriptor_words, follows = output.timing
+                descriptor = output.result.descriptor
+                lines.append(f"timing {number} {first_beat} {len(output.beats)} {sample_words} {descriptor_words} "
+                             f"{int(follows)} {block_cycles(descriptor, output.sweeps)} "
+                             f"{first_beat_cycles(descriptor, output.sweeps)}")
+            first_beat += len(output.beats)
+        return lines
+
     def write(self):
         self.expected += self.model.outputs
         self.model.outputs = []
@@ -244,6 +346,7 @@ class Case:
         for thread in ("reg", "reset", "ready", "desc", "smp"):
             lines += self.threads[thread]
         lines += [f"interval {index} {reference} {tolerance}" for index, reference, tolerance in self.intervals]
+        lines += self.timing_lines()
         for number, output in enumerate(self.expected):
             descriptor = output.result.descriptor
             cut = " before a core reset" if isinstance(output, CutBlock) else ""
@@ -542,6 +645,12 @@ def registers():
     third = case.reg_mark()
     case.descriptor(blocks[2].descriptor_words)
     case.sample_block(blocks[2], hold=[third])
+
+    # a NOISE write that reaches the core copy while block 2 drains the diagonals of round 0 and
+    # takes their reciprocals; the block keeps the noise floor latched at its start
+    case.after_starts("reg")
+    case.sleep("reg", DRAIN_SLEEP)
+    case.reg_write(model.REG_NOISE, 0x0300)
 
     # a short block sets SMP_FRAME; clearing another bit leaves it set
     case.sample_words([0x0101010101010101 * n for n in range(10)], 0, last_at=9)
