@@ -231,6 +231,7 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	$(MAKE) --no-print-directory netlist-checks CHECKS_DIR=$(BUILD)/checks SCAN_NETLISTS=$(FINAL_NETLIST) \
 	  XCHECK_NETLISTS=$(FINAL_NETLIST) LATENCY_NETLISTS=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory routed-checks CHECKS_DIR=$(BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory port-timing CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
 	exit $$status
@@ -245,6 +246,13 @@ routed-checks: views
 	  build/signoff/$(DESIGN)/ir > $(CHECKS_DIR)/electromigration.txt || status=1; \
 	cat $(CHECKS_DIR)/electromigration.txt; \
 	exit $$status
+
+# setup, hold and clock to output of each port group in the timing views, against the port budgets
+.PHONY: port-timing
+port-timing: views
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/port_timing.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  --arrivals build/signoff/$(DESIGN)/report.json --rst > $(CHECKS_DIR)/port_timing.rst
 
 # figures of the run record from the sign-off reports, the routed clock reports and the current density
 record:
