@@ -870,7 +870,7 @@ RTL freeze
 At RTL freeze the outline, the die area and LANES are fixed from the
 synthesized area of the frozen RTL. Later changes to the RTL must fit them.
 
-The floorplan derives the outline from the synthesized area. The standard
+The outline is derived from the synthesized area. The standard
 cells and the seven macros fill 46% of a core that is 3.5 times as wide as it
 is high. The core height is rounded to whole rows of 3.78 um and the width to
 whole sites of 0.48 um. The die adds 9.60 um on the east and west sides and
@@ -889,6 +889,16 @@ The RTL is frozen at commit c8eb5c7 with LANES = 8. Its synthesis gives
 841,042 um2 of standard cells and 585,272 um2 of macros, so the core is
 3294.24 x 941.22 um (3.500:1) at 46.0% utilization and the die is
 3313.44 x 963.90 um, 3.19 mm2 (run 007).
+
+The floorplan now holds these figures fixed. The core lies 9.60 um from the
+west die edge and 11.34 um from the south die edge. For each synthesis the
+floorplan still derives an outline by the rule above, and it stops with an
+error when that outline is larger than the fixed core in either direction,
+because the cells and macros then no longer fit at 46%. The frozen RTL fills
+the fixed core to 46.00%, so it leaves no room. In a trial on the frozen
+netlist, one added flop (53 um2) still fitted and three added flops
+(158 um2) stopped the floorplan. An RTL change that adds cells must
+therefore save area elsewhere or reopen the freeze.
 
 Floorplan
 =========
@@ -987,6 +997,82 @@ west edge. The 69 sample pins lie in the gap of the north strip between
 ``u_ts`` and ``u_cb2``, which is free of macros. The 35 LLR pins lie in the
 LLR channel between ``u_ss0`` and ``u_ss1``. The 96 west pins lie along the
 middle band, between the two strips.
+
+Input diodes
+------------
+
+The abstract of the block carries no antenna figures, so the router of the
+chip cannot protect the gates behind the input pins. Before global routing,
+one ``sg13g2_antennanp`` is placed beside the gate nearest each input pin and
+joined to the net of that pin. Every input port gets one, the clocks, resets
+and test inputs included, which makes 139 diodes. The layout reports list
+each pin with its gate and its diode. The gates that the block's outputs
+drive lie in the chip, and their diodes are the chip's to place.
+
+Spare cells
+-----------
+
+Spare cells stand in the middle band for metal-only changes. They are placed
+in clusters of a fixed mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_inv_2``
+     - 2
+     - Tied low
+   * - ``sg13g2_nand2_2``
+     - 2
+     - Tied low
+   * - ``sg13g2_nor2_2``
+     - 2
+     - Tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Tied low
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - D and RESET_B tied low, CLK on a clock root
+   * - ``sg13g2_tielo``
+     - 3
+     - None, each drives six inputs at most
+
+The outputs of the spares are left open. A spare flop is held in reset, and
+its clock pin is joined to the root net of its cluster's clock. A flop with a
+tied clock would leave a register unclocked, which the timing checks reject,
+and a clocked spare can be taken into a change without touching the clock
+tree. The tree builder balances the spare flops with the other registers.
+With them among its sinks, a skew bound of 0.10 ns for the tree gave a routed
+skew of 0.152 ns at the slow corner, so the bound is 0.09 ns, which gives
+0.141 ns. The spares are placed after the scan chains are stitched. They
+have no scan twin and take no part in the chains.
+
+Each top-level unit ``u_*`` gets one cluster at the centroid of its standard
+cells, 33 clusters in all, and the cluster takes the clock of most of that
+unit's registers. This is ``ctrl_clk`` for ``u_ctrl_reset`` and
+``u_reg_port`` and ``clk`` for every other unit. A grid of 20 columns by
+3 rows covers the band with 60 more clusters on ``clk``. The band is
+3294.24 um long and 703.66 um high between the macro strips, so the grid
+clusters are 164.7 um apart east-west and 234.6 um apart north-south. No
+point of the band then lies more than about 82 um east-west and 117 um
+north-south from a grid cluster.
+
+The 93 clusters hold 744 spare gates and 279 tie cells. The synthesized
+netlist has 53,746 logic cells, so the spares are 1.4% of them, within the
+usual share of 1 to 2%. A cluster takes 150.6 um2, and all clusters take
+14,005 um2, which raises the utilization of the core by 0.45 points.
+
+The spares are named ``spare_<unit>_<cell>`` or
+``spare_band_<row>_<column>_<cell>``, for example ``spare_lane0_nand_1``, and
+their tie nets end in ``_low_<n>``. The layout checks exclude spare flops
+from the scan checks by this prefix. The combinational spares and the two tie
+cells that feed only them are marked dont_touch. The flops and the third tie
+cell, which feeds a flop, are not marked, because a dont_touch flop stops the
+clock tree builder.
 
 Routing layers
 --------------

@@ -31,6 +31,9 @@ export DONT_USE_CELLS = sg13g2_ebufn_* sg13g2_einvn_*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # floorplan
+# the outline of the frozen RTL, with margins of 9.60 and 11.34 um that keep the core on the site grid
+export DIE_AREA = 0 0 3313.44 963.90
+export CORE_AREA = 9.60 11.34 3303.84 952.56
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
@@ -45,6 +48,8 @@ export REMOVE_ABC_BUFFERS = 1
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+# spare cells join after repair, so that it leaves them alone, and detailed placement makes them legal
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 # a lower density relieves routing less than it lengthens the reset distribution
 export PLACE_DENSITY = 0.60
 # scan_en gates every clock ahead of the ports' reference pins, where the stock reports' report_checks -from can run on without end
@@ -54,7 +59,8 @@ export SKIP_REPORT_METRICS = 1
 # CTS_ARGS replaces the stock arguments, so the kit's fanout limit of 8 is repeated as a flag
 # no distance between buffers is set: the least that the tree builder takes, 151 um, gave 34 levels and 2.8 ns of latency against 10 and 1.7 ns without
 # the bound leaves about 0.05 ns for what routing adds to the tree
-export CTS_MAX_SKEW = 0.10
+# with the spare flops among the sinks, 0.10 gave a routed skew of 0.152 ns at the slow corner and 0.09 gave 0.141 ns
+export CTS_MAX_SKEW = 0.09
 # the strongest buffer at the root and in the trunk: with the stock choice the routed skew at the slow corner was 0.153 ns (run 007), with it 0.138 ns (run 008)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) \
   -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_16
@@ -64,6 +70,7 @@ export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
 # global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 # judged before detailed routing: the hook writes timing at both corners beside the router's overflow
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_route.tcl
 

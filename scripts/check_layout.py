@@ -18,6 +18,7 @@ SUPPLY_LAYER = "TopMetal1"
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 LOCKUP = "sg13g2_dllrq_1"
 MAX_FANOUT = 8
+SPARE = "spare_"
 
 failures = []
 
@@ -97,14 +98,12 @@ def main():
                       + [os.path.join(memories, name) for name in sorted(os.listdir(memories))
                          if name.startswith(("RM_IHPSG13_1P_256x64", "RM_IHPSG13_1P_256x48"))])
     config = read(os.path.join(root, "flow", "config.mk"))
-    floorplan = read(os.path.join(root, "flow", "floorplan.tcl"))
     routing = read(os.path.join(root, "flow", "fastroute.tcl"))
     design = read_def(placed_def)
     components = design["components"]
 
     # outline and utilization at the floorplan, from the synthesized netlist
-    margin_x = float(re.search(r"^set margin_x (\S+)", floorplan, re.M).group(1))
-    margin_y = float(re.search(r"^set margin_y (\S+)", floorplan, re.M).group(1))
+    margin_x, margin_y = map(float, config_value(config, "CORE_AREA")[:2])
     die = design["die"]
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
@@ -220,8 +219,12 @@ def main():
         return found[1] if found and found[0] == "PIN" else None
 
     registers = [name for name, value in components.items() if value[0].startswith("sg13g2_sdf")]
-    plain = [name for name, value in components.items() if re.match(r"sg13g2_df", value[0])]
-    check(not plain, "every flop has its scan twin (%d scan flops)%s" % (len(registers), (": " + " ".join(plain[:5])) if plain else ""))
+    # spare flops stay out of the chains
+    spares = [name for name in components if name.startswith(SPARE)]
+    plain = [name for name, value in components.items() if re.match(r"sg13g2_df", value[0]) and not name.startswith(SPARE)]
+    check(not plain, "every flop but the %d spares has its scan twin (%d scan flops)%s"
+          % (sum(1 for name in spares if re.match(r"sg13g2_df", components[name][0])), len(registers),
+             (": " + " ".join(plain[:5])) if plain else ""))
     follower = {}
     faults = []
     for name, value in components.items():
