@@ -68,8 +68,9 @@ RTL was written.
      - Medium
      - The target holds at every legal sweep count and is measured at S = 4.
        The 10-cycle row of D2, normalization during the rounds and a short
-       branch reload bring the budget at 8 lanes to 15,934 + s cycles
-       (Eigg-EQ Specification, section Cycle budget).
+       branch reload bring the block period at 8 lanes to 4,149 +
+       max(4, s + 3) + R_n + 356 S cycles, 16,144 at S = 4, s = 127 and two
+       code slots (Eigg-EQ Specification, section Cycle budget).
      - ``workload`` (``FIGURE block_cycles`` at S = 4), ``sweeps1``
    * - D6
      - Hold was closed at the fast corner only. The SRAM data and address hold

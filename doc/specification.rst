@@ -633,18 +633,28 @@ of these edges:
 * the start of the block before plus its period T, when there was a block
   before since the last core reset.
 
-A descriptor or a sample block dropped by the pairing delays the next start
-by a few cycles that this rule does not cover.
+When the tags of the waiting block and descriptor differ, the pairing drops
+one of them at the edge that this rule gives for a start, and the next start
+or drop comes no earlier than 4 cycles later.
 
-The first LLR beat of a block is taken 89 cycles after its pass 2 ends, when
-``llr_ready`` is high. The despreader decides each DPCCH bit that is not known
-in a step of its own at the end of the pass, so each unknown bit adds 22
-cycles. The first beat therefore comes T + 74 + 22 u cycles after the block
-start, where u is the number of unknown DPCCH bits of the block. While
-``llr_ready`` stays high the beats follow each other every 4 cycles, so the
-last of N beats comes 4 (N - 1) cycles after the first. Pass 2 waits for
-``u_ss1`` only when back-pressure has held the formatter on the previous
-block, and the figures then do not apply.
+A beat is offered when ``llr_valid`` is first high for it and taken in the
+first cycle from then on with ``llr_ready`` high. The first LLR beat of a
+block is offered 89 cycles after its pass 2 ends. The despreader decides each
+DPCCH bit that is not known in a step of its own at the end of the pass, so
+each unknown bit adds 22 cycles. The first beat is therefore offered
+T + 74 + 22 u cycles after the block start, where u is the number of unknown
+DPCCH bits of the block. Each later beat of the block is offered exactly 4
+cycles after the one before it was taken, because the whole formatter
+pipeline stops while a beat waits. With ``llr_ready`` always high the last of
+N beats is taken 4 (N - 1) cycles after the first.
+
+Pass 2 normally starts 2,073 cycles before the end of the block period. When
+back-pressure still holds the formatter on the block before, pass 2 starts
+instead 2 cycles after the last beat of that block is offered, whether or not
+that beat has been taken. The first beat of the block, the end of its period
+and so the start of the next block move by the same delay. The rule assumes
+that the last beat of the block before has been taken by the time the first
+beat of the block would be offered.
 
 The block time is measured between the last LLR beats of consecutive blocks
 in steady state, with the sample stream always valid and the LLR stream

@@ -45,10 +45,51 @@ and with ``reg_rdata`` holding the last read value, four runs stopped with::
 
     BENCH FAIL reg_rdata is 0100 without reg_ack at control cycle 17
 
+Attempt c extended the exact timing to back-pressure and to the pairing. The
+formatter pipeline stops as a whole while a beat waits, so every beat of a
+block after the first is offered exactly 4 cycles after the one before was
+taken, whatever ``llr_ready`` does. When the formatter still holds the block
+before, pass 2 starts 2 cycles after the last beat of that block is offered,
+taken or not, and the first beat and the next start move by the same delay.
+A pair from which the pairing drops a block or a descriptor is decided at the
+edge that the start rule gives, and holds the next start or drop back by 4
+cycles. The specification now states all three (section Block timing at the
+ports), and the design review states the block period in place of the old
+estimate. The bench checks the beat rule on every beat of every run, and the
+first beat of all 57 blocks of the ten runs to the cycle, including the three
+blocks of ``llr_stall``, whose second and third pass 2 waited 12,027 and
+10,439 cycles, and the blocks after the drops in ``core_reset`` and
+``framing``. Only one start, that of the block after the first drop in
+``core_reset``, is set by a drop.
+
+Attempt c also pushed the stores to their edges. In ``llr_stall`` the last
+beat of a block stays offered across the release of ``u_ss1`` and, once, for
+600 cycles into the pass 2 that writes it (survivor 30). ``core_reset`` gained
+a fourth reset whose ``rst_n`` falls half a cycle before a block start, while
+``stored_pop`` is high and before the edge that pops the descriptor, with the
+next descriptor taken in the first cycles after the release (survivor 1).
+
+The new checks were seen to fail on broken copies of the RTL. A formatter that
+waits one more cycle after each taken beat passes every run whose
+``llr_ready`` is always high but stops ``llr_stall`` with::
+
+    BENCH FAIL block 0 beat 1 was offered at cycle 16008, 5 cycles after beat 0 was taken, expected 4
+
+a ``u_ss1`` release one cycle late stops it with::
+
+    BENCH FAIL block 1 offered its first beat at cycle 43385, expected 43384 (start at 15917, 15440 cycles, 12027 waiting for u_ss1)
+
+and a drop cost of 3 or 5 cycles in the bench stops ``core_reset`` with::
+
+    BENCH FAIL block 2 offered its first beat at cycle 59285, expected 59284 (start at 43521, 15763 cycles, 0 waiting for u_ss1)
+
 The bench still has ten runs. Their simulation took 11.2 s and 10.5 s in the
-two runs of the sign-off command (10.1 s before), line and branch coverage
-stayed at 99.08% and 98.35%, and ``bench_block_cycles`` stayed at 16,144. All
-ten runs also pass in the four-state simulator.
+sign-off runs of attempts a and b and 14.1 s in attempt c (10.1 s before), line
+and branch coverage stayed at 99.08% and 98.35%, and ``bench_block_cycles``
+stayed at 16,144. The ten runs of attempts a and c also pass in the
+four-state simulator. After the sign-off run of attempt c only the wrapping of
+three bench messages changed, and the ten runs were repeated with the same
+results.
 
 Attempts
 --------
@@ -60,12 +101,18 @@ at four cores. Attempt a reported::
     OPEN  mutants      1 of 2 items passed, 385 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
 
-and attempt b, with the NOISE write added to ``registers``::
+attempt b, with the NOISE write added to ``registers``::
 
     OPEN  mutants      1 of 2 items passed, 417 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
 
-The control draw passed both times with 17 of 20 (at least 70%). The late
+and attempt c, with the timing under back-pressure and after drops and the
+boundary cases::
+
+    OPEN  mutants      1 of 2 items passed, 428 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The control draw passed each time with 17 of 20 (at least 70%). The late
 ``scrambler_ready`` was first caught by ``registers``.
 
 .. list-table::
@@ -88,13 +135,19 @@ The control draw passed both times with 17 of 20 (at least 70%). The late
      - 24 of 30
      - 17 of 20
      - none; the NOISE write in the drain of round 0
+   * - 010 attempt c
+     - 24 of 30
+     - 17 of 20
+     - none; beat timing under back-pressure, pass 2 waiting for ``u_ss1``,
+       drops by the pairing, a reset at a descriptor pop, last beats held
+       across the ``u_ss1`` release
 
-No attempt c was made. Every remaining survivor was also written into a copy
-of the RTL, and all ten runs were compared cycle by cycle on every output
-(``smp_ready``, ``desc_ready``, the LLR stream, ``reg_ack`` and
-``reg_rdata``). Only the late ``scrambler_ready`` changed them. The reasoning
-below finds no legal input that would, so a further bench change has no
-survivor to aim at.
+After attempt b every remaining survivor was written into a copy of the RTL,
+and all ten runs were compared cycle by cycle on every output (``smp_ready``,
+``desc_ready``, the LLR stream, ``reg_ack`` and ``reg_rdata``). Only the late
+``scrambler_ready`` changed them. After attempt c the ten runs of the new
+bench were run again on each of these copies, and all of them passed. No new
+test failed on the frozen RTL.
 
 Open
 ----
@@ -112,7 +165,9 @@ draw. None of the survivors below changes an output under legal input.
    * - 1
      - ``stored_pop`` keeps its value through a core reset, but the
        descriptor store pops only while it holds a descriptor, and after a
-       reset it holds none for at least four accepted words.
+       reset it holds none for at least four accepted words. The reset of
+       attempt c falls while ``stored_pop`` is high, so the mutant carries it
+       into the first cycle after the release, where the store is empty.
      - undecided, cut at its time limit
    * - 4
      - ``lane_conj`` is not reset, but the lane sample and operand are, so
@@ -123,7 +178,9 @@ draw. None of the survivors below changes an output under legal input.
      - Slots 4 and 5 of the window FIFO take the same data half a cycle
        early. The FIFO never pops a slot in the cycle that writes it, because
        it pops only with a word counted in, and never overwrites an unread
-       slot.
+       slot. Its pushes and pops come from the sequencer alone, in the same
+       order in every pass and round, and the chip buffer of a block is
+       complete before the block starts, so no input timing reaches them.
      - counterexample in frame 0, on a proof model without latches
    * - 23, 95
      - Extra reciprocal starts come only in the drain of round 0, where the
@@ -141,7 +198,9 @@ draw. None of the survivors below changes an output under legal input.
    * - 30
      - An extra read of ``u_ss1`` changes the macro output only after the
        wrapper register has taken the word that the formatter asked for, and
-       the formatter takes nothing else from that register.
+       the formatter takes nothing else from that register. After the release
+       the formatter reads nothing until pass 2 has ended, and the beat held
+       across the release sits in ``llr_data``, not in the store.
      - undecided, cut at its time limit
    * - 108 (control)
      - The issue stalls only in the correlation rounds, where the sample
@@ -157,8 +216,10 @@ shorter local check ran to its CPU limit without a verdict. For mutant 19
 both checks reported a difference at once, on a model that has no latches, so
 the inverted clock of the gate appears there as a plain logic change.
 
-The rule for block timing does not cover a block that follows a drop by the
-pairing, so three blocks of ``core_reset`` and two of ``framing`` have their
-LLRs checked but not their timing, and neither has ``llr_stall``, whose
-``llr_ready`` is random. The budget in the
-design review, which still reads 15,934 + s cycles, was not changed.
+Since attempt c every block of the ten runs has its first beat checked to the
+cycle, but some parts of the rule are reached only once or not at all. Only
+one start in the bench is set by a drop, and none by two drops in a row,
+although ``framing`` has two. The wait of pass 2 for ``u_ss1`` assumes that
+the last beat of the block before has been taken when the first beat of the
+block would be offered, and no run tests the case in which it has not, where
+the bench fails rather than predicts.

@@ -47,6 +47,14 @@ module eigg_eq_tb;
   localparam int DESCRIPTOR_TO_START = 2;
   localparam int BEAT_SPACING = 4;
 
+  // pass 2 of a block starts this many cycles before the next block can start, and no earlier than
+  // RELEASE_TO_PASS2 cycles after the last beat of the block before is offered
+  localparam int PASS2_TO_NEXT_START = 2073;
+  localparam int RELEASE_TO_PASS2 = 2;
+
+  // a pair on which the pairing drops a block or a descriptor holds the next decision back this long
+  localparam int DROP_CYCLES = 4;
+
   // ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -127,6 +135,9 @@ module eigg_eq_tb;
   bit          timing_follows[$];
   int          timing_cycles[$];
   int          timing_latency[$];
+  int          drop_block[$];
+  int          drop_samples[$];
+  int          drop_descriptors[$];
   longint      cycle_budget = 400000;
   int          tail_cycles = 2000;
   int          llr_duty = 100;
@@ -159,6 +170,8 @@ module eigg_eq_tb;
   int          ctrl_quiet = 0;
   longint      last_beat_cycle[$];
   longint      beat_cycle[$];
+  longint      offer_cycle[$];
+  longint      beat_offered = 0;
   longint      smp_cycle[$];
   longint      desc_cycle[$];
 
@@ -368,6 +381,14 @@ module eigg_eq_tb;
           timing_cycles.push_back(timing_cycles_value);
           timing_latency.push_back(timing_latency_value);
         end
+      end else if (thread == "drop") begin
+        fields = $sscanf(line, "%s %d %d %d", thread, a, b, c);
+        if (fields != 4 || b < 1 || c < 1) known = 1'b0;
+        else begin
+          drop_block.push_back(a);
+          drop_samples.push_back(b);
+          drop_descriptors.push_back(c);
+        end
       end else if (operation == "wait") begin
         fields = $sscanf(line, "%s %s %s %d", thread, operation, name, b);
         a = event_code(name);
@@ -504,11 +525,19 @@ module eigg_eq_tb;
     longint start;
     longint previous_start;
     longint previous_cycles;
+    longint previous_release;
+    longint pass2;
+    longint delay;
     longint expected;
+    longint decision;
+    longint chain;
     bit     have_previous;
+    int     drop_index;
+    drop_index = 0;
     have_previous = 1'b0;
     previous_start = 0;
     previous_cycles = 0;
+    previous_release = -1;
     for (int i = 0; i < timing_block.size(); i++) begin
       if (timing_samples[i] > smp_cycle.size() || timing_descriptors[i] > desc_cycle.size()) begin
         fail($sformatf("timing of block %0d: only %0d sample and %0d descriptor words accepted", timing_block[i],
@@ -519,37 +548,71 @@ module eigg_eq_tb;
         fail($sformatf("timing of block %0d: only %0d beats received", timing_block[i], beat_cycle.size()));
         return;
       end
+      if (timing_follows[i] && !have_previous) begin
+        fail($sformatf("timing of block %0d follows a block whose start is not known", timing_block[i]));
+        return;
+      end
+      chain = timing_follows[i] ? previous_start + previous_cycles : 0;
+
+      // drops before this block, each decided like a start
+      while (drop_index < drop_block.size() && drop_block[drop_index] == timing_block[i]) begin
+        if (drop_samples[drop_index] > smp_cycle.size() || drop_descriptors[drop_index] > desc_cycle.size()) begin
+          fail($sformatf("drop before block %0d: only %0d sample and %0d descriptor words accepted", timing_block[i],
+                         smp_cycle.size(), desc_cycle.size()));
+          return;
+        end
+        decision = smp_cycle[drop_samples[drop_index] - 1] + SAMPLE_TO_START;
+        if (desc_cycle[drop_descriptors[drop_index] - 1] + DESCRIPTOR_TO_START > decision) begin
+          decision = desc_cycle[drop_descriptors[drop_index] - 1] + DESCRIPTOR_TO_START;
+        end
+        if (chain > decision) decision = chain;
+        chain = decision + DROP_CYCLES;
+        drop_index++;
+      end
+
       start = smp_cycle[timing_samples[i] - 1] + SAMPLE_TO_START;
       if (desc_cycle[timing_descriptors[i] - 1] + DESCRIPTOR_TO_START > start) begin
         start = desc_cycle[timing_descriptors[i] - 1] + DESCRIPTOR_TO_START;
       end
-      if (timing_follows[i]) begin
-        if (!have_previous) begin
-          fail($sformatf("timing of block %0d follows a block whose start is not known", timing_block[i]));
-          return;
-        end
-        if (previous_start + previous_cycles > start) start = previous_start + previous_cycles;
+      if (chain > start) start = chain;
+
+      // pass 2 waits for u_ss1 while the block before still formats its beats
+      pass2 = start + timing_cycles[i] - PASS2_TO_NEXT_START;
+      delay = 0;
+      if (timing_follows[i] && previous_release >= 0 && previous_release + RELEASE_TO_PASS2 > pass2) begin
+        delay = previous_release + RELEASE_TO_PASS2 - pass2;
       end
-      expected = start + timing_latency[i];
+
+      expected = start + timing_latency[i] + delay;
       if (timing_beats[i] > 0) begin
-        if (beat_cycle[timing_first[i]] != expected) begin
-          fail($sformatf("block %0d sent its first beat at cycle %0d, expected %0d (start at %0d, %0d cycles)",
-                         timing_block[i], beat_cycle[timing_first[i]], expected, start, timing_latency[i]));
+        if (timing_first[i] > 0 && beat_cycle[timing_first[i] - 1] >= expected) begin
+          fail($sformatf("timing of block %0d: the beat before its first was taken at cycle %0d, not before %0d",
+                         timing_block[i], beat_cycle[timing_first[i] - 1], expected));
           return;
         end
-        expected = expected + BEAT_SPACING * (timing_beats[i] - 1);
-        if (beat_cycle[timing_first[i] + timing_beats[i] - 1] != expected) begin
-          fail($sformatf("block %0d sent its last beat at cycle %0d, expected %0d", timing_block[i],
-                         beat_cycle[timing_first[i] + timing_beats[i] - 1], expected));
+        if (offer_cycle[timing_first[i]] != expected) begin
+          fail($sformatf("block %0d offered its first beat at cycle %0d, expected %0d (start at %0d, %0d %s)",
+                         timing_block[i], offer_cycle[timing_first[i]], expected, start, timing_latency[i],
+                         $sformatf("cycles, %0d waiting for u_ss1", delay)));
           return;
+        end
+        if (llr_duty == 100) begin
+          expected = expected + BEAT_SPACING * (timing_beats[i] - 1);
+          if (beat_cycle[timing_first[i] + timing_beats[i] - 1] != expected) begin
+            fail($sformatf("block %0d sent its last beat at cycle %0d, expected %0d", timing_block[i],
+                           beat_cycle[timing_first[i] + timing_beats[i] - 1], expected));
+            return;
+          end
         end
       end
-      $display("block timing: block %0d started at cycle %0d, %0d beats from cycle %0d exact", timing_block[i],
-               start, timing_beats[i], start + timing_latency[i]);
+      $display("block timing: block %0d started at cycle %0d, pass 2 waited %0d cycles, %0d beats from cycle %0d %s",
+               timing_block[i], start, delay, timing_beats[i], start + timing_latency[i] + delay, "exact");
       have_previous = 1'b1;
       previous_start = start;
-      previous_cycles = timing_cycles[i];
+      previous_cycles = timing_cycles[i] + delay;
+      previous_release = timing_beats[i] > 0 ? offer_cycle[timing_first[i] + timing_beats[i] - 1] : -1;
     end
+    if (drop_index != drop_block.size()) fail($sformatf("drop %0d names no block with timing", drop_index));
   endtask
 
   task automatic finish_run();
@@ -815,6 +878,8 @@ module eigg_eq_tb;
         fail($sformatf("llr_valid high during core reset at cycle %0d", cycle));
       end
 
+      if (llr_valid === 1'b1 && rst_n && !llr_hold) beat_offered = cycle;
+
       // a beat must stay offered and unchanged until it is taken
       if (llr_hold && rst_n) begin
         if (llr_valid !== 1'b1) begin
@@ -838,8 +903,14 @@ module eigg_eq_tb;
           fail($sformatf("LLR mismatch in block %0d beat %0d at cycle %0d: expected %h last %0b, got %h last %0b",
                          expect_block[beat_index], expect_beat[beat_index], cycle, expect_data[beat_index],
                          expect_last[beat_index], llr_data, llr_last));
+        end else if (expect_beat[beat_index] > 0 && beat_offered != beat_cycle[beat_index - 1] + BEAT_SPACING) begin
+          fail($sformatf("block %0d beat %0d was offered at cycle %0d, %0d cycles after beat %0d was taken, %s %0d",
+                         expect_block[beat_index], expect_beat[beat_index], beat_offered,
+                         beat_offered - beat_cycle[beat_index - 1], expect_beat[beat_index] - 1, "expected",
+                         BEAT_SPACING));
         end else begin
           beat_cycle.push_back(cycle);
+          offer_cycle.push_back(beat_offered);
           if (llr_last) begin
             block_count++;
             llr_blocks <= block_count;

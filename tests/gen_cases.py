@@ -26,6 +26,10 @@ RESET_HOLD = 16
 # control cycles from the last beat of a block to a register write that lands in the drain of round
 # 0 of the next block, between the reciprocals of its second and third diagonal
 DRAIN_SLEEP = 373
+# cycles from the edge that takes a block's last sample word to the core reset command, so that
+# rst_n falls half a cycle before the block start, while the sequencer asks for its descriptor to be
+# popped and before the edge that pops it
+POP_DELAY = 1
 
 # block schedule at 8 lanes: cycles from one block start to the next in steady state, by sweep count,
 # start block and enabled code slots, and from a block start to its first LLR beat
@@ -49,14 +53,16 @@ def first_beat_cycles(descriptor, sweeps):
 
 class TimedModel(model.StreamModel):
     # notes for each started block the word counts at which its samples and its descriptor were
-    # complete, and whether the engine went to it straight from the block before
+    # complete, whether the engine went to it straight from the block before, and the pairs that
+    # the pairing dropped a block or descriptor from since then
     def __init__(self):
         super().__init__()
         self.sample_count = 0
         self.descriptor_count = 0
         self.sample_marks = []
         self.descriptor_marks = []
-        self.chain = "idle"
+        self.drops = []
+        self.running = False
         self.holding = False
 
     def sample_word(self, data, last, tag=0):
@@ -80,33 +86,34 @@ class TimedModel(model.StreamModel):
         self._start_blocks()
 
     def _start_blocks(self):
+        # one pairing decision at a time, so that each drop is seen with the pair it was made on
         if self.holding:
             return
-        blocks, descriptors, outputs = len(self.block_queue), len(self.descriptor_queue), len(self.outputs)
-        super()._start_blocks()
-        started = self.outputs[outputs:]
-        popped_blocks = blocks - len(self.block_queue)
-        popped_descriptors = descriptors - len(self.descriptor_queue)
-        block_marks = self.sample_marks[:popped_blocks]
-        descriptor_marks = self.descriptor_marks[:popped_descriptors]
-        del self.sample_marks[:popped_blocks]
-        del self.descriptor_marks[:popped_descriptors]
-
-        # a drop by the pairing costs cycles that the bench does not follow, so the blocks after
-        # it go unchecked until the next core reset
-        if popped_blocks + popped_descriptors > 2 * len(started):
-            self.chain = "broken"
-        for output in started:
-            output.timing = None
-            if self.chain != "broken":
-                output.timing = (block_marks[-1], descriptor_marks[-1], self.chain == "running")
-                self.chain = "running"
+        while self.block_queue and self.descriptor_queue:
+            blocks, descriptors = self.block_queue[1:], self.descriptor_queue[1:]
+            self.block_queue, self.descriptor_queue = self.block_queue[:1], self.descriptor_queue[:1]
+            outputs = len(self.outputs)
+            marks = (self.sample_marks[0], self.descriptor_marks[0])
+            super()._start_blocks()
+            if not self.block_queue:
+                self.sample_marks.pop(0)
+            if not self.descriptor_queue:
+                self.descriptor_marks.pop(0)
+            self.block_queue += blocks
+            self.descriptor_queue += descriptors
+            if len(self.outputs) == outputs:
+                self.drops.append(marks)
+                continue
+            self.outputs[-1].timing = marks + (self.running, self.drops)
+            self.drops = []
+            self.running = True
 
     def core_reset(self):
         super().core_reset()
         self.sample_marks = []
         self.descriptor_marks = []
-        self.chain = "idle"
+        self.drops = []
+        self.running = False
 
 
 class FixedStart(channel.Transmitter):
@@ -318,16 +325,13 @@ class Case:
     # output
 
     def timing_lines(self):
-        # exact block timing needs llr_ready high throughout; a hold before a reset comes only after
-        # the last beat that is checked
-        if self.config["llr_duty"] != 100:
-            return []
         lines = []
         first_beat = 0
         for number, output in enumerate(self.expected):
             if output.timing is not None:
-                sample_words, descriptor_words, follows = output.timing
+                sample_words, descriptor_words, follows, drops = output.timing
                 descriptor = output.result.descriptor
+                lines += [f"drop {number} {samples} {descriptors}" for samples, descriptors in drops]
                 lines.append(f"timing {number} {first_beat} {len(output.beats)} {sample_words} {descriptor_words} "
                              f"{int(follows)} {block_cycles(descriptor, output.sweeps)} "
                              f"{first_beat_cycles(descriptor, output.sweeps)}")
@@ -420,7 +424,16 @@ def llr_stall():
     for block in blocks:
         case.descriptor(block.descriptor_words)
         case.sample_block(block)
-    case.extra_cycles = sum(slot.symbols for block in blocks for slot in block.descriptor.slots) * 100 // duty
+
+    # the last beat of block 0 stays offered until pass 2 of block 1 has started, and that of block 1
+    # for the first 600 cycles of pass 2 of block 2, which writes u_ss1 meanwhile
+    for block, hold in ((1, 4), (2, 600)):
+        last = case.beats_before(block) - 1
+        case.emit("ready", f"hold {last}")
+        case.wait("ready", "beats", last)
+        case.sleep("ready", hold)
+        case.emit("ready", "release")
+    case.extra_cycles = sum(slot.symbols for block in blocks for slot in block.descriptor.slots) * 100 // duty + 604
     return case
 
 
@@ -521,6 +534,18 @@ def core_reset():
     case.reg_write(model.REG_STATUS, 0x000F)
     case.sleep("reg", SYNC_SLEEP)
     case.reg_read(model.REG_STATUS)
+
+    # a fourth reset falls in the cycle in which the sequencer asks to pop descriptor 12 as block 12
+    # starts; the markers and descriptor 13 are offered during the reset and taken right after it
+    late = channel.simulate(channel.nominal_channel(), 2, seed=52, snr_db=SNR_DB,
+                            transmitter=channel.Transmitter(first_block=40))
+    case.quiesce("smp")
+    case.descriptor(late[0].descriptor_words)
+    case.sample_block(late[0])
+    case.core_reset(keep=len(case.model.outputs) - 1, delay=POP_DELAY)
+    case.marker_words()
+    case.descriptor(late[1].descriptor_words)
+    case.sample_block(late[1])
     return case
 
 
