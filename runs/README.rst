@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 009 at eight.
+Runs 001 to 005 ran at four threads and runs 006 to 011 at eight.
 
 Rows that end at placement give timing at the slow corner (1.08 V, 125 C)
 with the flow constraints, 5% derates on cells and nets, 0.2 ns setup
@@ -28,6 +28,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 007    sign-off     +0.776     0.000     +0.101     2 on 2 gcell edges      0        1,030,020   63,938
 008    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
 009    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
+011    release      +0.756     0.000     +0.100     2 on 2 gcell edges      0        1,060,246   65,026
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -74,6 +75,17 @@ Records
     The whole sign-off after run 008's changes: 28 checks pass and only
     mutants stay open; every own check passes and fails on its broken input.
 
-``placed.png`` is the placed design of run 001, drawn by ``make picture``
-from the placed DEF. ``routed.png`` is the routed design of run 008, drawn by
-``make routed-picture`` from the final DEF.
+``010_mutant_tests.rst``
+    Three bench attempts on the surviving mutants, with the block timing
+    specified exactly and checked to the cycle: 24 of 30 caught, and the six
+    survivors change no output under legal input. No layout was built.
+
+``011_release_1_0.rst``
+    Release 1.0: the fixed outline, a diode at every input pin and spare
+    cells; the whole sign-off from a clean clone with its figures, and the
+    release check.
+
+``placed.png`` is the final placement of run 011 with the units in colour,
+the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
+from the final DEF. ``routed.png`` is the routed design of run 011, drawn by
+``make routed-picture`` from the same DEF.
