@@ -1247,8 +1247,10 @@ tied clock would leave a register unclocked, which the timing checks reject,
 and a clocked spare can be taken into a change without touching the clock
 tree. The tree builder balances the spare flops with the other registers.
 With them among its sinks, a skew bound of 0.10 ns for the tree gave a routed
-skew of 0.152 ns at the slow corner, so the bound is 0.09 ns, which gives
-0.141 ns. The spares are placed after the scan chains are stitched. They
+skew of 0.152 ns at the slow corner in a trial layout, so the bound is
+0.09 ns, which gave 0.141 ns there and 0.136 ns in run 011. Both trial
+figures were read on parasitics that scaled only the capacitance to the
+corner. The spares are placed after the scan chains are stitched. They
 have no scan twin and take no part in the chains.
 
 Each top-level unit ``u_*`` gets one cluster at the centroid of its standard
