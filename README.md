@@ -8,53 +8,87 @@ and the second pass produces the LLRs. The block is a flat macro on IHP SG13G2
 at 140 MHz with seven single-port SRAMs, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed design](runs/routed.png)
+![Final placement of release 1.0](runs/placed.png)
+
+The final placement of release 1.0 (run 011), 3313.44 x 963.90 um. The
+SRAM macros stand in strips along the north and south edges with their names,
+and the TopMetal1 supply straps cross the block north-south. The signal pins
+lie on the west edge, in the gap of the north strip (samples) and in the
+channel of the south strip (LLRs). The units are coloured by group: input,
+chip buffers and register port in light green, window and shuffle in yellow,
+MAC lanes and tap bank in cyan, reduction tree and accumulator in magenta,
+sequencer in red, solver and reciprocal in dark green, despreader, scrambler,
+symbol stores, slicer and respreader in purple, and the LLR formatter in blue.
+The grey dots in a regular grid are the spare cells.
+
+## Release 1.0
+
+Release 1.0 is commit 5cbf4e7. Its figures come from run 011, in which
+`make signoff` rebuilt that commit from a fresh clone and an empty build
+folder (`runs/011_release_1_0.rst`).
+
+**The design is not signed off.** Run 011 ends in SIGNOFF OPEN: 28 checks
+pass, among them every timing, layout, deck, power, equivalence and
+gate-level check, and only the mutant score stays open at 24 of 30 with 26
+needed. Three bench attempts (run 010) raised it from 23, and the six
+mutants that survive change no output under legal input, so no port-level
+test can catch them with this draw. `signoff/pending` gives the reason for
+each. The release check (`signoff run signoff/eigg_eq.toml --release`) on
+the same build ended in SIGNOFF FAIL, since under the release bars the open
+mutant row counts as a failure; its other 29 checks passed.
 
 ## Targets and results
 
-Figures from sign-off run 008 (RTL of commit c8eb5c7, layout rebuilt from a
-clean build folder; `runs/008_shift_hold_and_trunk.rst`). Run 009 rebuilt the
-same layout and repeated every figure (`runs/009_final_signoff.rst`).
+| target | limit | measured (run 011) |
+|---|---|---|
+| clock | 140 MHz (7.142 ns) | setup slack +0.612 ns (func, slow) |
+| hold, every mode and corner | at least 0 | +0.048 ns (func, fast), +0.085 ns (shift, fast) |
+| block time at S = 4 | under 16,500 cycles | 16,144 cycles on the RTL and on the routed netlist |
+| window to accumulator | 7 cycles | 7 cycles on the routed netlist |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.35% of branches |
+| mutants caught | 26 of 30 | 24 of 30 (open), 17 of 20 in control logic |
+| DRC | no violation | 0 markers |
+| antenna | no violation | 0 nets over the rule |
+| LVS | clean | 0 opens, 0 shorts |
+| static IR drop | 3% per rail | 0.142% VDD, 0.144% VSS |
+| DC current density | technology LEF limits | 34.7% of the Metal1 limit at worst |
+| power | | 74.9 mW, 17.6 mW of it in the clock trees |
+| core clock skew (own bound) | 0.15 ns | 0.136 ns at slow, 0.054 ns at fast |
+| clock insertion delay | | `clk` 1.574 ns slow, 0.658 ns fast; `ctrl_clk` 1.702 ns, 0.723 ns (mean) |
+| port timing against the budgets | at least 0 | smallest margin +0.064 ns (hold of `scan_out`, fast) |
+| scan | 8 balanced chains, all registers | 8 chains of 969 or 970, flush passes |
+| outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
+| utilization (own bound) | at most 56% | 53.0% |
+| cells | about 32,000 (estimate) | 55,809 synthesized, 65,026 placed |
+| spare cells | | 744 gates and 279 tie cells in 93 clusters |
+| input antenna diodes | one at every input pin | 139 |
 
-| target | limit | measured | source |
-|---|---|---|---|
-| clock | 140 MHz (7.142 ns) | setup slack +0.696 ns | run 008 |
-| hold, every mode and corner | at least 0 | +0.042 ns (func, fast) | run 008 |
-| block time at S = 4 | under 16,500 cycles | 16,144 cycles | run 008, testbench `workload` |
-| window to accumulator | at most 7 cycles | 7 cycles on the routed netlist | run 008, latency check |
-| coverage | 90% lines and branches | pass | run 008 |
-| mutants caught | 26 of 30 | 23 of 30 | run 008 |
-| DRC, LVS, antenna | no violation | pass | run 008 |
-| static IR drop | specification's limit | pass | run 008 |
-| DC current density | technology LEF limits | 36.7% of the Metal1 limit at worst | run 008, current-density script |
-| power | | 71.9 mW | run 008 |
-| core clock skew (own bound) | 0.15 ns | 0.138 ns at slow, 0.061 ns at fast | run 008, clock script |
-| scan | 8 balanced chains, all registers | 8 chains of 969 to 970, flush passes | run 008, scan script |
-| outline | 3.5:1 at 46% | core 3294.24 x 941.22 um, 46.0% | synthesis of c8eb5c7 |
-| synthesized cells | about 32,000 | 55,809 (LANES = 8) | run 008 |
+The run record gives the five worst setup paths, the worst hold path of each
+mode and corner, and the clock trees in detail. The specification explains
+the cell count by unit (section RTL freeze).
 
-## Status
+## What is closed and what is open
 
-The design is **not signed off**. Run 009 ends in SIGNOFF OPEN: 28 checks
-pass, with every timing, layout, deck, power and equivalence check among
-them, and every one of the project's own scripts passes on the routed
-design. The mutant score (23 of 30, 26 needed) stays open. Its seven survivors and the reasons no test reaches them stand in
-`signoff/pending`. No check is waived. The register comparison with the RTL
-passes with 42 registers of the sequencer listed as restructured by
-synthesis. They differ from the RTL only from states that reset never
-reaches, and the project's equivalence check proves the placed netlist equal
-to the RTL from reset. That comparison rests on random runs for 150 of its
-25,144 points, most of them in the LLR formatter's multiplier, which it does
-not prove. Each of the project's own scripts is shown failing on a broken
-copy of its input by `make bad-inputs`, which `make signoff` runs last.
+Closed in release 1.0: timing in both modes at the three corners, DRC, LVS
+and antennas, static IR drop and current density, the equivalence of the
+placed netlist with the RTL and the register comparison of the routed one,
+the gate-level runs of every test, the fixed outline, the hand-off views with
+the integration notes, the input diodes and the spare cells. Every project
+check passes, and each is shown failing on a broken copy of its input by
+`make bad-inputs`, which `make signoff` runs last.
 
-The RTL is frozen at commit c8eb5c7 with LANES = 8, the smallest lane count
-whose block time meets the target. Its synthesized area (841,042 um2 of cells
-and 585,272 um2 of macros) fixes the outline: a core of 3294.24 x 941.22 um
-at 46.0% utilization and 3.5:1, and a die of 3313.44 x 963.90 um
-(3.19 mm2). Later RTL changes need a reason from a report, a review or a
-failing test. Chips outside a block still read as zero, which the
-specification lists as an open item.
+Open:
+
+- Mutants, 24 of 30 against 26 (see above).
+- The register comparison rests on random runs for 150 of its 25,144
+  points, most of them in the LLR formatter's multiplier, which it does not
+  prove. The project's own equivalence check proves the placed netlist equal
+  to the RTL from reset.
+- The corner parasitics of the views scale the nominal extraction and are
+  estimates (Eigg-EQ Integration Notes, section Parasitics).
+- The stricter antenna deck for the merged chip GDS was not run on the block.
+- Chips outside a block read as zero, which the specification lists as an
+  open item of the algorithm.
 
 ## Repository
 
@@ -64,25 +98,31 @@ specification lists as an open item.
 | `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases |
 | `model/` | the bit-exact reference model, the channel generator and the convergence run |
 | `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
-| `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, clock tree, fill and view scripts |
-| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density) and the broken inputs that each must fail |
+| `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts |
+| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing), the table and record generators, and the broken inputs that each check must fail |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
 
 ## Running
 
 The test command is `make ci`. It runs the model's self-test, the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through
-global placement with equivalence of the placed netlist, the early sign-off
-on the placed DEF, the layout target check and the netlist checks.
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs the
-whole sign-off with the project's own routed checks, then `make bad-inputs`. `make views` writes the
-hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF
-and SDC) under `build/`.
+placement with equivalence of the placed netlist, the early sign-off on the
+placed DEF, the layout target check and the netlist checks.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+views, runs the whole sign-off, the project's routed checks, the port timing
+script and `make bad-inputs`, and writes the figures of the run record with
+`make record`. `make views` writes the hand-off views under
+`build/eigg_eq/views`: the GDS with the macros merged, the abstract LEF,
+Liberty at the slow and fast corners, the netlist with scan and the powered
+netlist that LVS compares, the SPEF of each corner and the SDC of the `func`
+and `shift` modes. `make picture` draws `runs/placed.png` and `make units`
+writes the specification's table of cells by unit.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with
-OpenROAD and KLayout, the IHP SG13G2 kit, Verilator, Python 3 and the four
-programs listed in `tools/README.rst`. `build/` may be a link to a folder
-outside the checkout.
+OpenROAD and KLayout, the IHP SG13G2 kit, Verilator, Python 3, ImageMagick
+and the four programs listed in `tools/README.rst`. `build/` may be a link to
+a folder outside the checkout.
