@@ -25,7 +25,7 @@ The grey dots in a regular grid are the spare cells.
 
 Release 1.0 is commit 5cbf4e7. Its figures come from run 011, in which
 `make signoff` rebuilt that commit from a fresh clone and an empty build
-folder (`runs/011_release_1_0.rst`).
+folder (the record of run 011 in `runs/`).
 
 **The design is not signed off.** Run 011 ends in SIGNOFF OPEN: 28 checks
 pass, among them every timing, layout, deck, power, equivalence and
