@@ -287,6 +287,29 @@ and including the next word with ``smp_last``. A sender that starts at a block
 boundary therefore loses its first block. Discarded words are accepted, with
 ``smp_ready`` high, and dropped.
 
+Contiguous blocks
+-----------------
+
+The equalizer of a block reaches 4 chips before its chip 0 and 3 chips after
+its chip 511. A sender that sets NEXT in a block's descriptor lets the
+equalizer read chips 0 to 2 of the next block as chips 512 to 514, and the
+next block read chips 508 to 511 of this one as chips -4 to -1 (Eigg-EQ
+Specification, section Block edges). The chips are taken from the sample
+stream as it arrives, so the neighbouring chips count only where the next
+block follows without a gap in the stream: its chip 0 must be the word after
+chip 511, and its tag the tag of this block plus 1. Any other case reads zeros,
+as release 1.0 always did. A sender that leaves NEXT clear sees exactly the
+LLRs and the timing of release 1.0.
+
+Setting NEXT is a promise to send the next block. Pass 1 of the block holds
+before its last three outputs until the first three words after its chip 511
+have been accepted, or until one of them shows that the next block does not
+follow (a word with ``smp_last``, or a first word with another tag). At the
+chip rate those words arrive long before they are needed. A sender that sets
+NEXT and then stops holds the block, and the blocks after it, until it sends
+again or the core is reset. The sender must therefore clear NEXT on the last
+block of a stream.
+
 Descriptor link
 ===============
 
@@ -326,6 +349,9 @@ word 3. Bits not listed are reserved. They must be written 0 and are ignored.
    * - 1
      - [11]
      - DPCCH bit 1 known
+   * - 1
+     - [12]
+     - NEXT. The next sample block follows this one without a gap.
    * - 2, 3
      - [0]
      - Code slot enabled (word 2 is slot 0, word 3 is slot 1)
@@ -583,6 +609,9 @@ low. They fall as ``rst_n`` falls.
 * The taps return to the unit tap, the reference gain to its reset value, the
   core copy of NF and S to the defaults (the reset values of NOISE and
   SWEEPS), and the core status bits to 0.
+* The head and the tail of the neighbouring chips are lost. The first block
+  after the reset reads its chips -4 to -1 as zero, and a block held in pass 1
+  for its head is lost with the rest.
 * The core asks the control side to send the register values again. The
   programmed NF and S reach the core copy before the first block after the
   reset can start, because that block needs at least 512 accepted words. This

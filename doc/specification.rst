@@ -61,6 +61,7 @@ Each unit is one module in one file, instantiated once in the top module
      - ``sample_writer``
      - Takes the sample stream, checks the block framing, writes each chip
        into the buffer being filled and hands full buffers to the sequencer.
+       Keeps the head, the three words after a chip 511.
    * - Chip buffers
      - ``sram_256x64`` (4)
      - Two blocks of chips, used as ping-pong buffers A and B.
@@ -79,7 +80,8 @@ Each unit is one module in one file, instantiated once in the top module
    * - Window
      - ``window``
      - 32 complex samples that shift by one chip, fed through a small chip
-       queue. Holds one covariance row while solving.
+       queue. Holds one covariance row while solving. Keeps the tail, the
+       last four chips of the block.
    * - Shuffle
      - ``shuffle``
      - Gives each lane a window entry and its second operand. At 8 lanes each
@@ -532,7 +534,8 @@ then runs these phases in order.
 
 #. Pass 1. The chips go to the despreader and the soft symbols to ``u_ss0``.
    The gain, the DPCCH bits, the thresholds and the coherence test follow
-   at the end of the pass.
+   at the end of the pass. A block with NEXT holds before output 509 until
+   the head is known (`Hold for the head`_).
 #. Covariance and correlation rounds. Each round drains its results through
    the tree and the accumulator, normalizes them and writes them to ``u_ts``.
    Rounds with correlation tasks take the rebuilt chips, which the slicer
@@ -588,9 +591,11 @@ and the LLR stream always ready.
      - 20 rounds of 516 cycles (a window fill of 4 and 512 window positions)
        and the drain of the last round take 10,408 cycles. The correlation
        rounds wait 27 more cycles for the first rebuilt chips with one
-       enabled code slot and 33 with two.
-     - R_n = 10,408, 10,435 or 10,441
-     - 10,441
+       enabled code slot and 33 with two. A block with neighbours refills
+       with 8 shifts, and its rounds take R'_n = 10,487, 10,503 or 10,509
+       cycles, because the longer fills hide part of the wait.
+     - R_n = 10,408, 10,435 or 10,441 (R'_n with neighbours)
+     - 10,441 (10,509)
    * - Solve
      - Per sweep 28 rows of 10 cycles and 4 rows of 19 cycles at a branch
        change, plus 4
@@ -614,11 +619,13 @@ and the LLR stream always ready.
      - 11
    * - Total
      -
-     - 4,149 + max(4, s + 3) + R_n + 356 S
-     - 16,144
+     - 4,149 + max(4, s + 3) + R_n + 356 S + H
+     - 16,144 (16,212)
 
 The total T is the block period, the number of cycles from the start of a
-block to the start of the next one when that one is waiting. The input
+block to the start of the next one when that one is waiting. H is the hold
+for the head, which is 0 unless the next block is late (`Block timing at the
+ports`_). The figures in parentheses are those of a block with neighbours. The input
 delivers one block every 512 / 3.84 Mchip/s = 133.3 us, which is 18,667
 cycles of the core clock.
 
@@ -946,15 +953,34 @@ The RTL is frozen at commit c8eb5c7 with LANES = 8. Its synthesis gives
 3294.24 x 941.22 um (3.500:1) at 46.0% utilization and the die is
 3313.44 x 963.90 um, 3.19 mm2 (run 007).
 
-The floorplan now holds these figures fixed. The core lies 9.60 um from the
-west die edge and 11.34 um from the south die edge. For each synthesis the
-floorplan still derives an outline by the rule above, and it stops with an
-error when that outline is larger than the fixed core in either direction,
-because the cells and macros then no longer fit at 46%. The frozen RTL fills
-the fixed core to 46.00%, so it leaves no room. In a trial on the frozen
+The floorplan holds these figures fixed. The core lies 9.60 um from the
+west die edge and 11.34 um from the south die edge. Release 1.0 stopped the
+floorplan when a synthesis no longer fitted the fixed core at 46%, and the
+frozen RTL filled it to 46.00%, which left no room. In a trial on the frozen
 netlist, one added flop (53 um2) still fitted and three added flops
-(158 um2) stopped the floorplan. An RTL change that adds cells must
-therefore save area elsewhere or reopen the freeze.
+(158 um2) stopped the floorplan.
+
+Release 1.1
+-----------
+
+The freeze was lifted for release 1.1 to read the neighbouring chips at the
+block edges (review finding D11, section `Block edges`_). The change adds
+about 450 flip-flops and their selects, about one point of utilization. The
+outline, the die area, the macro places and every pin stay as release 1.0
+has them, so a chip that placed release 1.0 takes release 1.1 without a
+change of its floorplan.
+
+The check that a synthesis fits the core at 46% within one point would fail
+every landing of this change (review finding D15). A plain bound at the
+routed limit of 56% would not be sound either, because scan, the clock tree
+and repair grow the cells after synthesis. Release 1.0 grew from 46.0% at
+synthesis to 53.0% routed (run 011), a factor of 1.152. The bound for a
+synthesis is therefore 56% / 1.152 = 48.6%, which leaves the routed design
+within 56% if it grows as release 1.0 did. The floorplan stops with an error
+above this bound, and the layout check accepts 45.0% to 48.6%. The starting
+utilization of 46% still defines the outline of release 1.0 above.
+
+The synthesis of the release 1.1 RTL fills the fixed core to 46.89%.
 
 Cells by unit
 -------------
@@ -1321,18 +1347,140 @@ electromigration is held within the limits of the technology LEF.
 Block edges
 ===========
 
-Chips outside the block read as zero. The equalizer reaches 4 chips before the
-block and D = 3 chips after it (x_b[-4] to x_b[514]), and the rounds use the
-same window positions. The energy of the late paths of the last D chips and
-of the early paths of the first chips is therefore lost. This is a known
-limitation of the plan and stays open. The model shares it, so the
-bit-exact comparison is not affected.
+The equalizer of a block reaches 4 chips before it and D = 3 chips after it
+(x_b[-4] to x_b[514]), and the rounds use the same window positions. Chips
+-4 to -1 and 512 to 514 are the neighbouring chips of the block. Release 1.0
+read them all as zero, which lost the late paths of the last chips and the
+early paths of the first ones (review finding D11). Release 1.1 reads the real
+neighbouring chips when the blocks are contiguous on the sample stream.
+
+Bit NEXT of descriptor word 1 says that the sender will send the next sample
+block without a gap (Eigg-EQ Interface, section Descriptor link). The
+neighbouring chips of block k are:
+
+* Chips 512 to 514: the three sample words that follow chip 511 of block k on
+  the stream, when NEXT of block k is set and those words are chips 0 to 2 of a
+  block whose tag is the tag of block k plus 1, modulo 4, with no framing error
+  among them. Otherwise they read as zero. What happens to that next block
+  later does not change them, whether a framing error after its chip 2 or a
+  drop by the pairing of the block or of its descriptor.
+* Chips -4 to -1: chips 508 to 511 of the block processed just before block k,
+  when that block's descriptor had NEXT, chip 0 of block k is the word that
+  followed that block's chip 511 on the stream and no core reset came between.
+  Otherwise they read as zero. The tags play no part in this rule, but a block
+  dropped by the pairing in between breaks it, because chip 0 of block k then
+  no longer follows the chip 511 of the block processed before it.
+
+The rule depends on the stream alone, not on when the core processes block k.
+The same chips are used in pass 1, in every round and in pass 2, and the
+model implements the rule bit for bit. With NEXT clear on every block, the
+LLRs and the timing are exactly those of release 1.0.
+
+Head and tail
+-------------
+
+The head holds chips 512 to 514 and the tail chips -4 to -1. Both are
+ordinary scan flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Register
+     - Unit
+     - Content
+   * - Head
+     - Input writer
+     - 3 x 64 bits, the three words after a chip 511, and a state (empty,
+       filling, valid, absent)
+   * - Tail
+     - Window
+     - 4 x 64 bits, chips 508 to 511 of the block in processing, written as
+       pass 2 shifts them into the window
+   * - ``tail_valid``
+     - Sequencer
+     - The block just finished had NEXT. Cleared by a core reset and by a
+       block dropped by the pairing.
+   * - ``follow_a``, ``follow_b``
+     - Input writer
+     - Chip 0 of the block in the buffer was the first word after a chip 511
+       whose block had not been released
+
+The writer takes the head for the block in the buffer that its last chip 511
+filled. It starts with the first word after that chip 511, provided that this
+block has not been released. The state becomes absent when the first word
+carries ``smp_last`` or a tag other than the block's tag plus 1, or when the
+second or third word carries ``smp_last``, and valid with the third good word.
+Every release of a block empties the head. The head is therefore held from its
+first word until the block that it belongs to is done or dropped. The writer
+cannot overwrite it in that time, because the next chip 511 fills the other
+buffer, and the word after it waits until a buffer is free, which is the
+release of the block that holds the head (review finding D13). A framing
+error of the next block after its chip 2 restarts that block in the same
+buffer but leaves the head as it is.
+
+The window takes the tail as pass 2 shifts chips 508 to 511 in. The tail of
+the block before is last used at the window fill of pass 2, before that, so
+one set is enough.
+
+Window loads
+------------
+
+The window's chip queue selects zero, the chip buffer, the head or the tail
+by position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Window shift
+     - Release 1.0
+     - Release 1.1
+   * - Window fill of a pass, first 4 shifts (chips -4 to -1)
+     - Zero
+     - Tail when taken, else zero
+   * - Pass output or round step n = 508 to 510 (chips 512 to 514)
+     - Zero
+     - Head when NEXT is set and the head is valid, else zero
+   * - Pass output or round step 511 (chip 515)
+     - Zero
+     - Zero
+   * - Round refill
+     - 4 shifts of chips 0 to 3
+     - A block with neighbours: 4 shifts of the tail or zeros, then chips 0
+       to 3. Other blocks as 1.0.
+
+The 1.0 refill of a round shifts in chips 0 to 3 only, and takes the zeros
+that the last positions of the pass or round before left in the window as
+chips -4 to -1. With the head in use those columns hold chips 512 to 515
+instead, and with the tail valid they must hold the tail (review finding
+D14). A block has neighbours when NEXT is set or it takes the tail, and such a
+block refills each round with 8 shifts. The cycle budget carries the extra
+cycles.
+
+Hold for the head
+-----------------
+
+A block starts under the 1.0 rule. At the chip rate, chip 2 of block k + 1
+arrives about 110 cycles after chip 511 of block k, and a start rule that
+waited for it would delay every block (review finding D16). Pass 1 instead
+holds before output 509, the first that needs chip 512, until the head is
+valid or absent. In the throughput run and at the chip rate the head is known
+long before that point, so the hold only acts when the next block is late. A
+sender that sets NEXT and then stops holds the block in pass 1 until it sends
+again or the core is reset.
+
+A core reset empties the head, clears ``tail_valid`` and both follow flags,
+and loses the block in processing as in release 1.0. The writer discards up to
+the next ``smp_last`` after the reset, so no block after a reset can take the
+tail or the head of a block before it.
 
 Open items
 ==========
 
-* Chips outside the block read as zero, which loses the late paths of the
-  last chips of a block (`Block edges`_).
+* Chips outside the block still read as zero where the neighbouring block is
+  absent or not contiguous, for the first block after a reset and for a block
+  whose sender leaves NEXT clear (`Block edges`_).
 * No DPCCH-only rebuild is made when neither DPCCH bit is known, so a
   misaligned channel after a reset converges slowly on such blocks
   (`DPCCH-only rebuild`_).
