@@ -43,12 +43,12 @@ module desc_store (
 
   // reserved descriptor bits are not stored and read back as 0
   logic [31:0] word0;
-  logic [8:0]  word1;
+  logic [9:0]  word1;
   logic [8:0]  word2;
-  logic [58:0] packed_words;
-  logic [58:0] slot0;
-  logic [58:0] slot1;
-  logic [58:0] head;
+  logic [59:0] packed_words;
+  logic [59:0] slot0;
+  logic [59:0] slot1;
+  logic [59:0] head;
 
   // handshake and framing
   assign desc_ready = running & ~(word_last & (count == 2'd2));
@@ -154,7 +154,7 @@ module desc_store (
   end
 
   always_ff @(posedge word1_clk) begin
-    word1 <= {desc_data[11:8], desc_data[4:0]};
+    word1 <= {desc_data[12:8], desc_data[4:0]};
   end
 
   always_ff @(posedge word2_clk) begin
@@ -175,8 +175,8 @@ module desc_store (
   assign head = read_slot ? slot1 : slot0;
   assign stored_valid = count != 2'd0;
   assign stored_words[31:0] = head[31:0];
-  assign stored_words[63:32] = {20'd0, head[40:37], 3'd0, head[36:32]};
-  assign stored_words[95:64] = {23'd0, head[49:41]};
-  assign stored_words[127:96] = {23'd0, head[58:50]};
+  assign stored_words[63:32] = {19'd0, head[41:37], 3'd0, head[36:32]};
+  assign stored_words[95:64] = {23'd0, head[50:42]};
+  assign stored_words[127:96] = {23'd0, head[59:51]};
 
 endmodule

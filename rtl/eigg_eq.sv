@@ -43,6 +43,11 @@ module eigg_eq #(
   logic         block_ready;
   logic         block_buffer;
   logic [1:0]   block_tag;
+  logic         block_follows;
+  logic         head_ready;
+  logic [63:0]  head_chip;
+  logic [1:0]   shift_index;
+  logic         tail_write;
   logic         block_release;
   logic         chip_read;
   logic [7:0]   chip_pair;
@@ -192,6 +197,7 @@ module eigg_eq #(
   sample_writer u_sample_writer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .smp_valid        (smp_valid),
     .smp_ready        (smp_ready),
     .smp_last         (smp_last),
@@ -203,6 +209,10 @@ module eigg_eq #(
     .block_release    (block_release),
     .chip_read        (chip_read),
     .chip_pair        (chip_pair),
+    .block_follows    (block_follows),
+    .head_ready       (head_ready),
+    .head_index       (shift_index),
+    .head_chip        (head_chip),
     .cb0_enable       (cb0_enable),
     .cb0_write        (cb0_write),
     .cb0_address      (cb0_address),
@@ -260,7 +270,7 @@ module eigg_eq #(
   logic [2:0]            fifo_count;
   logic                  chip_push;
   logic                  shift_enable;
-  logic [1:0]            shift_source;
+  logic [2:0]            shift_source;
   logic                  row_stage;
   logic [639:0]          window_samples;
   logic [639:0]          taps;
@@ -321,6 +331,8 @@ module eigg_eq #(
     .scan_en        (scan_en),
     .block_ready    (block_ready),
     .block_tag      (block_tag),
+    .block_follows  (block_follows),
+    .head_ready     (head_ready),
     .block_release  (block_release),
     .chip_read      (chip_read),
     .chip_pair      (chip_pair),
@@ -352,6 +364,8 @@ module eigg_eq #(
     .chip_push      (chip_push),
     .shift_enable   (shift_enable),
     .shift_source   (shift_source),
+    .shift_index    (shift_index),
+    .tail_write     (tail_write),
     .row_stage      (row_stage),
     .issue_valid    (issue_valid),
     .sample_select  (sample_select),
@@ -405,6 +419,9 @@ module eigg_eq #(
     .chip_push     (chip_push),
     .shift_enable  (shift_enable),
     .shift_source  (shift_source),
+    .shift_index   (shift_index),
+    .tail_write    (tail_write),
+    .head_chip     (head_chip),
     .row_stage     (row_stage),
     .ts_read_data  (ts_read_data),
     .fifo_count    (fifo_count),

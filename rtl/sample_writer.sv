@@ -1,6 +1,7 @@
 module sample_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   output logic        smp_ready,
@@ -14,6 +15,11 @@ module sample_writer (
   input  logic        block_release,
   input  logic        chip_read,
   input  logic [7:0]  chip_pair,
+  output logic        block_follows,
+
+  output logic        head_ready,
+  input  logic [1:0]  head_index,
+  output logic [63:0] head_chip,
 
   output logic        cb0_enable,
   output logic        cb0_write,
@@ -58,6 +64,10 @@ module sample_writer (
 
   logic        release_valid;
 
+  logic        after_end;
+  logic        follow_a;
+  logic        follow_b;
+
   // input handshake
   assign smp_ready = running & ~full[fill_buffer];
   assign accept = smp_valid & smp_ready;
@@ -76,6 +86,9 @@ module sample_writer (
       fill_buffer <= 1'b0;
       tag_a <= 2'd0;
       tag_b <= 2'd0;
+      follow_a <= 1'b0;
+      follow_b <= 1'b0;
+      after_end <= 1'b0;
       status_smp_frame <= 1'b0;
     end else begin
       running <= 1'b1;
@@ -99,9 +112,18 @@ module sample_writer (
 
       if (keep_word & (chip == 9'd0) & ~fill_buffer) begin
         tag_a <= smp_tag;
+        follow_a <= after_end;
       end
       if (keep_word & (chip == 9'd0) & fill_buffer) begin
         tag_b <= smp_tag;
+        follow_b <= after_end;
+      end
+
+      // the block that ends a chip 511 can be dropped before the next word comes
+      if (accept) begin
+        after_end <= keep_word & chip_last;
+      end else if (release_valid & (read_buffer != fill_buffer)) begin
+        after_end <= 1'b0;
       end
     end
   end
@@ -155,6 +177,79 @@ module sample_writer (
   assign block_ready = full[read_buffer];
   assign block_buffer = read_buffer;
   assign block_tag = read_buffer ? tag_b : tag_a;
+  assign block_follows = read_buffer ? follow_b : follow_a;
+
+  // head: the three words after a chip 511, kept for the block that ends with it
+  // the release of that block frees them, and the words after the next chip 511 wait for that
+  // release in any case, since both buffers are full until then
+  typedef enum logic [1:0] {
+    HEAD_NONE,
+    HEAD_COLLECT,
+    HEAD_VALID,
+    HEAD_ABSENT
+  } head_state_t;
+
+  head_state_t head_state;
+  logic [1:0]  head_count;
+  logic        head_open;
+  logic        head_first_good;
+  logic [1:0]  end_tag;
+  logic [63:0] head_word [3];
+
+  assign end_tag = fill_buffer ? tag_a : tag_b;
+  assign head_open = accept & after_end;
+  assign head_first_good = ~smp_last & (smp_tag == end_tag + 2'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_state <= HEAD_NONE;
+      head_count <= 2'd0;
+    end else if (release_valid) begin
+      head_state <= HEAD_NONE;
+    end else if (head_open) begin
+      head_state <= head_first_good ? HEAD_COLLECT : HEAD_ABSENT;
+      head_count <= 2'd1;
+    end else if (head_state == HEAD_COLLECT && accept) begin
+      head_count <= head_count + 2'd1;
+      if (smp_last) begin
+        head_state <= HEAD_ABSENT;
+      end else if (head_count == 2'd2) begin
+        head_state <= HEAD_VALID;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_head
+    logic head_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (i == 0 ? head_open : (head_state == HEAD_COLLECT && accept && head_count == 2'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_word[i] <= 64'd0;
+      end else begin
+        head_word[i] <= smp_data;
+      end
+    end
+  end
+
+  assign head_ready = head_state == HEAD_VALID || head_state == HEAD_ABSENT;
+
+  always_comb begin
+    head_chip = 64'd0;
+    if (head_state == HEAD_VALID) begin
+      case (head_index)
+        2'd0: head_chip = head_word[0];
+        2'd1: head_chip = head_word[1];
+        default: head_chip = head_word[2];
+      endcase
+    end
+  end
 
   // macro requests
   // the fill buffer takes the writes and the other buffer serves the engine's reads

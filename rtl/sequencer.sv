@@ -8,6 +8,8 @@ module sequencer #(
 
   input  logic                block_ready,
   input  logic [1:0]          block_tag,
+  input  logic                block_follows,
+  input  logic                head_ready,
   output logic                block_release,
   output logic                chip_read,
   output logic [7:0]          chip_pair,
@@ -43,7 +45,9 @@ module sequencer #(
   input  logic [2:0]          fifo_count,
   output logic                chip_push,
   output logic                shift_enable,
-  output logic [1:0]          shift_source,
+  output logic [2:0]          shift_source,
+  output logic [1:0]          shift_index,
+  output logic                tail_write,
   output logic                row_stage,
 
   output logic [LANES-1:0]    issue_valid,
@@ -94,9 +98,11 @@ module sequencer #(
   localparam int RB_DEPTH = 4;
 
   // window shift sources
-  localparam logic [1:0] FROM_ZERO = 2'd0;
-  localparam logic [1:0] FROM_FIFO = 2'd1;
-  localparam logic [1:0] FROM_ROW = 2'd2;
+  localparam logic [2:0] FROM_ZERO = 3'd0;
+  localparam logic [2:0] FROM_FIFO = 3'd1;
+  localparam logic [2:0] FROM_ROW = 3'd2;
+  localparam logic [2:0] FROM_TAIL = 3'd3;
+  localparam logic [2:0] FROM_HEAD = 3'd4;
 
   // lane operand sources
   localparam logic [1:0] FROM_TAP = 2'd0;
@@ -251,6 +257,17 @@ module sequencer #(
     lane_setup = setup;
   endfunction
 
+  // chip shifted in at a pass output or round step n: n + 4 from the buffer, 512 to 514 from the head
+  function automatic logic [2:0] edge_source(input logic [8:0] position, input logic with_head);
+    if (position < 9'd508) begin
+      edge_source = FROM_FIFO;
+    end else if (with_head && position != 9'd511) begin
+      edge_source = FROM_HEAD;
+    end else begin
+      edge_source = FROM_ZERO;
+    end
+  endfunction
+
   // block control
 
   typedef enum logic [3:0] {
@@ -283,6 +300,15 @@ module sequencer #(
 
   logic         block_accept;
   logic         desc_clk;
+
+  // neighbouring chips: NEXT is word 1 bit 12 of the descriptor
+  logic         next_block;
+  logic         tail_valid;
+  logic         use_tail;
+  logic         neighbours;
+
+  assign next_block = blk_desc[44];
+  assign neighbours = next_block || use_tail;
 
   assign tag_difference = block_tag - stored_words[31:30];
   assign block_accept = state == ST_IDLE && wait_count == 4'd0 && block_ready && stored_valid && tag_difference == 2'd0;
@@ -317,6 +343,8 @@ module sequencer #(
       eq_pass <= 1'b0;
       noise_mantissa <= 10'd0;
       noise_shift <= 5'd0;
+      tail_valid <= 1'b0;
+      use_tail <= 1'b0;
     end else begin
       blk_start <= 1'b0;
       stored_pop <= 1'b0;
@@ -335,6 +363,7 @@ module sequencer #(
               wait_count <= 4'd3;
               blk_start <= 1'b1;
               stored_pop <= 1'b1;
+              use_tail <= tail_valid && block_follows;
               noise_floor <= cfg_noise;
               if (cfg_sweeps == 3'd0) begin
                 sweeps <= 3'd1;
@@ -347,6 +376,7 @@ module sequencer #(
               block_release <= 1'b1;
               status_pair <= 1'b1;
               wait_count <= 4'd3;
+              tail_valid <= 1'b0;
             end else begin
               stored_pop <= 1'b1;
               status_pair <= 1'b1;
@@ -412,6 +442,7 @@ module sequencer #(
             state <= ST_IDLE;
             block_release <= 1'b1;
             wait_count <= 4'd3;
+            tail_valid <= next_block;
           end
         end
 
@@ -567,7 +598,9 @@ module sequencer #(
   logic                 issue_active;
   logic [LANES-1:0]     issue_lanes;
   logic                 issue_shift;
-  logic [1:0]           issue_shift_source;
+  logic [2:0]           issue_shift_source;
+  logic [1:0]           issue_shift_index;
+  logic                 issue_tail_write;
   logic                 issue_needs_rebuilt;
   logic                 issue_pass_end;
   logic                 issue_round_end;
@@ -584,7 +617,9 @@ module sequencer #(
   logic [LANES-1:0]     next_column_conj;
   logic [6*LANES-1:0]   next_control;
   logic                 next_shift;
-  logic [1:0]           next_shift_source;
+  logic [2:0]           next_shift_source;
+  logic [1:0]           next_shift_index;
+  logic                 next_tail_write;
   logic                 next_needs_rebuilt;
   logic                 next_pass_end;
   logic                 next_round_end;
@@ -595,7 +630,9 @@ module sequencer #(
   logic [7:0]           solve_address;
   logic [1:0]           solve_tag;
 
+  // pass 1 holds before the first output that needs chip 512 until the head is known
   assign proceed = !(issue_shift && issue_shift_source == FROM_FIFO && fifo_count == 3'd0)
+                   && !(issue_shift && issue_shift_source == FROM_HEAD && !head_ready)
                    && !(issue_needs_rebuilt && rb_count == 4'd0);
   assign rb_pop = issue_active && issue_needs_rebuilt && proceed;
   assign issue_valid = issue_lanes & {LANES{proceed}};
@@ -641,6 +678,8 @@ module sequencer #(
     next_control = '0;
     next_shift = 1'b0;
     next_shift_source = FROM_ZERO;
+    next_shift_index = 2'd0;
+    next_tail_write = 1'b0;
     next_needs_rebuilt = 1'b0;
     next_pass_end = 1'b0;
     next_round_end = 1'b0;
@@ -650,11 +689,12 @@ module sequencer #(
     solve_tag = TAG_NONE;
 
     case (mode)
-      // four zero chips, then chips 0 to 3
+      // chips -4 to -1, then chips 0 to 3
       IM_PASS_FILL: begin
         next_active = 1'b1;
         next_shift = 1'b1;
-        next_shift_source = fill_count[2] ? FROM_FIFO : FROM_ZERO;
+        next_shift_source = fill_count[2] ? FROM_FIFO : (use_tail ? FROM_TAIL : FROM_ZERO);
+        next_shift_index = fill_count[1:0];
       end
 
       // products 32n .. 32n+31, k = 0 last, so a product of the next output never needs k = 0
@@ -676,17 +716,21 @@ module sequencer #(
           next_control[6*j +: 6] = {3'b000, pass_next_output, SHIFT_NONE};
         end
         next_shift = 6'(pass_offset) + 6'(LANES) >= 6'd32;
-        next_shift_source = (pass_output < 9'd508) ? FROM_FIFO : FROM_ZERO;
+        next_shift_source = edge_source(pass_output, next_block);
+        next_shift_index = pass_output[1:0];
+        next_tail_write = eq_pass && pass_output >= 9'd504 && pass_output < 9'd508;
         next_pass_end = next_shift && pass_output == 9'd511;
         next_acc.add = 1'b1;
         next_acc.first = pass_offset < 5'(LANES);
         next_acc.close = next_shift;
       end
 
+      // a block with neighbours loads chips -4 to -1 again, over chips 512 to 515 of the round before
       IM_ROUND_FILL: begin
         next_active = 1'b1;
         next_shift = 1'b1;
-        next_shift_source = FROM_FIFO;
+        next_shift_source = (fill_count[2] || !neighbours) ? FROM_FIFO : (use_tail ? FROM_TAIL : FROM_ZERO);
+        next_shift_index = fill_count[1:0];
       end
 
       // window position m = step - 4, shifting in chip m + 8
@@ -707,7 +751,8 @@ module sequencer #(
           next_control[6*j +: 6] = {step == 9'd511, step == 9'd0, 1'b1, 1'b0, round_setup.shift};
         end
         next_shift = 1'b1;
-        next_shift_source = (step < 9'd508) ? FROM_FIFO : FROM_ZERO;
+        next_shift_source = edge_source(step, next_block);
+        next_shift_index = step[1:0];
         next_needs_rebuilt = round >= 5'(FIRST_CORRELATION_ROUND);
         next_round_end = step == 9'd511;
       end
@@ -808,6 +853,8 @@ module sequencer #(
       column_conj <= '0;
       issue_shift <= 1'b0;
       issue_shift_source <= FROM_ZERO;
+      issue_shift_index <= 2'd0;
+      issue_tail_write <= 1'b0;
       issue_needs_rebuilt <= 1'b0;
       issue_pass_end <= 1'b0;
       issue_round_end <= 1'b0;
@@ -823,6 +870,8 @@ module sequencer #(
         column_conj <= next_column_conj;
         issue_shift <= next_shift;
         issue_shift_source <= next_shift_source;
+        issue_shift_index <= next_shift_index;
+        issue_tail_write <= next_tail_write;
         issue_needs_rebuilt <= next_needs_rebuilt;
         issue_pass_end <= next_pass_end;
         issue_round_end <= next_round_end;
@@ -852,7 +901,7 @@ module sequencer #(
 
           IM_ROUND_FILL: begin
             fill_count <= fill_count + 3'd1;
-            if (fill_count == 3'd3) begin
+            if (fill_count == (neighbours ? 3'd7 : 3'd3)) begin
               mode <= IM_ROUND;
               step <= 9'd0;
             end
@@ -971,6 +1020,8 @@ module sequencer #(
 
   assign shift_enable = (issue_active && issue_shift && proceed) || read_tag3 == TAG_SHIFT;
   assign shift_source = (read_tag3 == TAG_SHIFT) ? FROM_ROW : issue_shift_source;
+  assign shift_index = issue_shift_index;
+  assign tail_write = issue_active && issue_shift && proceed && issue_tail_write;
   assign row_stage = read_tag3 == TAG_STAGE;
 
   // accumulator control, six cycles behind the issue

@@ -9,7 +9,10 @@ module window (
   input  logic [63:0]  cb3_read_data,
   input  logic         chip_push,
   input  logic         shift_enable,
-  input  logic [1:0]   shift_source,
+  input  logic [2:0]   shift_source,
+  input  logic [1:0]   shift_index,
+  input  logic         tail_write,
+  input  logic [63:0]  head_chip,
   input  logic         row_stage,
   input  logic [47:0]  ts_read_data,
   output logic [2:0]   fifo_count,
@@ -17,8 +20,10 @@ module window (
 );
 
   // shift sources
-  localparam logic [1:0] FROM_FIFO = 2'd1;
-  localparam logic [1:0] FROM_ROW = 2'd2;
+  localparam logic [2:0] FROM_FIFO = 3'd1;
+  localparam logic [2:0] FROM_ROW = 3'd2;
+  localparam logic [2:0] FROM_TAIL = 3'd3;
+  localparam logic [2:0] FROM_HEAD = 3'd4;
 
   localparam int DEPTH = 6;
 
@@ -90,6 +95,8 @@ module window (
 
   // new chip for column 0
   logic [63:0] sample_chip;
+  logic [63:0] tail_chip;
+  logic [63:0] edge_chip;
   logic [79:0] incoming;
 
   always_comb begin
@@ -101,14 +108,47 @@ module window (
     end
   end
 
+  // chips 508 to 511, taken as pass 2 shifts them in, are chips -4 to -1 of the next block
+  logic [63:0] tail_word [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_tail
+    logic tail_clk;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (tail_write && shift_index == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_word[i] <= 64'd0;
+      end else begin
+        tail_word[i] <= sample_chip;
+      end
+    end
+  end
+
+  assign tail_chip = tail_word[shift_index];
+
+  always_comb begin
+    case (shift_source)
+      FROM_FIFO: edge_chip = sample_chip;
+      FROM_TAIL: edge_chip = tail_chip;
+      FROM_HEAD: edge_chip = head_chip;
+      default: edge_chip = 64'd0;
+    endcase
+  end
+
   always_comb begin
     incoming = 80'd0;
     for (int b = 0; b < 4; b++) begin
-      if (shift_source == FROM_FIFO) begin
-        incoming[20*b +: 10] = {{2{sample_chip[16*b + 7]}}, sample_chip[16*b +: 8]};
-        incoming[20*b + 10 +: 10] = {{2{sample_chip[16*b + 15]}}, sample_chip[16*b + 8 +: 8]};
-      end else if (shift_source == FROM_ROW) begin
+      if (shift_source == FROM_ROW) begin
         incoming[20*b +: 20] = (b < 2) ? staged_word[20*b +: 20] : ts_read_data[20*(b-2) +: 20];
+      end else begin
+        incoming[20*b +: 10] = {{2{edge_chip[16*b + 7]}}, edge_chip[16*b +: 8]};
+        incoming[20*b + 10 +: 10] = {{2{edge_chip[16*b + 15]}}, edge_chip[16*b + 8 +: 8]};
       end
     end
   end
