@@ -30,14 +30,16 @@ set needed_height [expr {round(sqrt($needed_area / $aspect) / $row_height) * $ro
 set needed_width [expr {round($needed_area / $needed_height / $site_width) * $site_width}]
 
 # fit in the fixed core
-# the outline is frozen, so a synthesis whose own outline comes out larger than it no longer fits at 46%
+# the outline belongs to the frozen 1.0 RTL at 46%; a later synthesis may fill it up to the routed
+# bound of 56% divided by the growth from synthesis to routing of release 1.0 (46.0% to 53.0%)
+set max_filled 48.6
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set filled [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, fixed core %.2f x %.2f um at %.1f%% utilization, %.2f x %.2f um needed" \
+puts [format "Outline: cells %.0f um2, macros %.0f um2, fixed core %.2f x %.2f um at %.2f%% utilization, %.2f x %.2f um needed at 46%%" \
   $cell_area $macro_area $core_width $core_height $filled $needed_width $needed_height]
-if {$needed_width > $core_width + 0.001 || $needed_height > $core_height + 0.001} {
-  error [format "cells and macros of %.0f um2 need a core of %.2f x %.2f um at 46%%, and the fixed core is %.2f x %.2f um" \
-    [expr {$cell_area + $macro_area}] $needed_width $needed_height $core_width $core_height]
+if {$filled > $max_filled} {
+  error [format "cells and macros of %.0f um2 fill %.2f%% of the fixed core of %.2f x %.2f um, above the bound of %.1f%%" \
+    [expr {$cell_area + $macro_area}] $filled $core_width $core_height $max_filled]
 }

@@ -6,8 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 1.0
+# the frozen 1.0 RTL fills the fixed core to 46%, and a later synthesis may grow up to the bound
+UTILIZATION_MIN = 45.0
+UTILIZATION_MAX = 48.6
 ASPECT = 3.5
 ASPECT_TOLERANCE = 0.03
 CHAINS = 8
@@ -112,8 +113,8 @@ def main():
     check(not unknown, "every synthesized cell has a LEF size" + (": missing %s" % unknown if unknown else ""))
     area = sum(sizes[master][0] * sizes[master][1] for master in synthesized if master in sizes)
     utilization = 100.0 * area / (core_width * core_height)
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          "floorplan utilization %.1f%% (target %.0f%%)" % (utilization, UTILIZATION))
+    check(UTILIZATION_MIN <= utilization <= UTILIZATION_MAX,
+          "floorplan utilization %.2f%% (%.1f%% to %.1f%%)" % (utilization, UTILIZATION_MIN, UTILIZATION_MAX))
     aspect = core_width / core_height
     check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
           "core %.1f x %.1f um, %.2f:1, long side east-west" % (core_width, core_height, aspect))
