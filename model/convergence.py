@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 
 import channel
 import eigg_eq_model as model
@@ -18,7 +19,7 @@ def cases():
 
 
 def inner_errors(decisions, symbols, descriptor):
-    # symbols within one window span of either block end see the zero fill outside the block
+    # symbols within one window span of either block end see the zero fill of an absent neighbour
     errors = 0
     for m, slot in enumerate(descriptor.slots):
         sf = slot.spreading_factor
@@ -36,12 +37,38 @@ def first_clean(counts):
     return None
 
 
-def run_case(link, blocks, seed, snr_db, sweeps, noise_floor, transmitter):
-    stimulus = channel.simulate(link, blocks, seed=seed, snr_db=snr_db, transmitter=transmitter)
-    equalizer = model.BlockEqualizer()
-    rows = []
+def contiguous_results(stimulus, sweeps, noise_floor):
+    stream = model.StreamModel()
+    stream.register_write(model.REG_NOISE, noise_floor)
+    stream.register_write(model.REG_SWEEPS, sweeps)
+    if stream.core_copy != {"noise": noise_floor, "sweeps": sweeps}:
+        raise ValueError(f"NF {noise_floor} or S {sweeps} cannot be written to the registers")
+    stream.sample_word(0, True)
+    stream.descriptor_word(0, True)
     for block in stimulus:
-        result = equalizer.process(block.samples, block.descriptor_words, noise_floor, sweeps)
+        words = model.pack_descriptor(dataclasses.replace(block.descriptor, next_block=True))
+        for n, chip in enumerate(block.samples):
+            stream.sample_word(model.pack_sample_word(chip), n == model.BLOCK_CHIPS - 1, block.descriptor.tag)
+        for w, word in enumerate(words):
+            stream.descriptor_word(word, w == 3)
+
+    # the closing word ends the stream, so the last block reads chips 512..514 as zero
+    stream.sample_word(0, True)
+    if len(stream.outputs) != len(stimulus) or any(output.result is None for output in stream.outputs):
+        raise RuntimeError("the stream model did not process every block")
+    return [output.result for output in stream.outputs]
+
+
+def run_case(link, blocks, seed, snr_db, sweeps, noise_floor, transmitter, contiguous=False):
+    stimulus = channel.simulate(link, blocks, seed=seed, snr_db=snr_db, transmitter=transmitter)
+    if contiguous:
+        results = contiguous_results(stimulus, sweeps, noise_floor)
+    else:
+        equalizer = model.BlockEqualizer()
+        results = [equalizer.process(block.samples, block.descriptor_words, noise_floor, sweeps)
+                   for block in stimulus]
+    rows = []
+    for block, result in zip(stimulus, results):
         rows.append((channel.symbol_errors(result.decisions, block.symbols),
                      inner_errors(result.decisions, block.symbols, block.descriptor),
                      channel.llr_bit_errors(result.beats, block.symbols),
@@ -59,6 +86,8 @@ def main():
     parser.add_argument("--noise-floor", type=int, default=model.NOISE_DEFAULT)
     parser.add_argument("--dpcch-gain", type=int, default=16)
     parser.add_argument("--code-gain", type=int, default=12)
+    parser.add_argument("--next", action="store_true",
+                        help="set NEXT on every block and send the blocks contiguously through the stream model")
     arguments = parser.parse_args()
 
     transmitter = channel.Transmitter(
@@ -69,6 +98,11 @@ def main():
     print(f"{arguments.blocks} blocks after reset, seed {arguments.seed}, chip SNR {arguments.snr:g} dB "
           f"per branch, S = {arguments.sweeps}, NF = {arguments.noise_floor}, gc = {arguments.dpcch_gain}, "
           f"slots SF2 code 1 and SF4 code 1 at g = {arguments.code_gain}, {symbols} symbols a block")
+    if arguments.next:
+        print("NEXT set on every block, blocks contiguous on the stream: chips -4..-1 and 512..514 are the "
+              "neighbouring chips, except before the first block and after the last")
+    else:
+        print("NEXT clear: chips outside each block read as zero")
     print("clean: first block from which pass 1 has no symbol error to the end of the run, at least two blocks")
     print(f"inner: the same, leaving out symbols within {EDGE_CHIPS} chips of either block end")
     print("errors: pass 1 symbol errors and pass 2 LLR sign errors summed from the inner-clean block on")
@@ -78,7 +112,7 @@ def main():
     failures = []
     for label, name, link in cases():
         rows = run_case(link, arguments.blocks, arguments.seed, arguments.snr, arguments.sweeps,
-                        arguments.noise_floor, transmitter)
+                        arguments.noise_floor, transmitter, arguments.next)
         clean = first_clean([row[0] for row in rows])
         inner = first_clean([row[1] for row in rows])
         if inner is None:

@@ -2,6 +2,8 @@ import functools
 from dataclasses import dataclass, field
 
 BLOCK_CHIPS = 512
+TAIL_CHIPS = 4
+HEAD_CHIPS = 3
 BRANCHES = 4
 TAPS_PER_BRANCH = 8
 DECISION_DELAY = 3
@@ -20,6 +22,8 @@ STATUS_SAT = 0x1
 STATUS_SMP_FRAME = 0x2
 STATUS_DESC_FRAME = 0x4
 STATUS_PAIR = 0x8
+
+NEXT_BIT = 12
 
 
 class WidthError(AssertionError):
@@ -101,6 +105,7 @@ class Descriptor:
     bit_value: tuple = (0, 0)
     bit_known: tuple = (False, False)
     slots: tuple = (CodeSlot(), CodeSlot())
+    next_block: bool = False
 
 
 def pack_descriptor(descriptor):
@@ -114,6 +119,7 @@ def pack_descriptor(descriptor):
     for h in range(2):
         word1 |= (d.bit_value[h] & 1) << (8 + 2 * h)
         word1 |= int(bool(d.bit_known[h])) << (9 + 2 * h)
+    word1 |= int(bool(d.next_block)) << NEXT_BIT
     words.append(word1)
     for m, slot in enumerate(d.slots):
         if slot.spreading_factor not in (2, 4):
@@ -142,7 +148,8 @@ def unpack_descriptor(words):
                       dpcch_gain=words[1] & 31,
                       bit_value=((words[1] >> 8) & 1, (words[1] >> 10) & 1),
                       bit_known=(bool((words[1] >> 9) & 1), bool((words[1] >> 11) & 1)),
-                      slots=tuple(slots))
+                      slots=tuple(slots),
+                      next_block=bool((words[1] >> NEXT_BIT) & 1))
 
 
 # scrambling code
@@ -195,6 +202,27 @@ def check_samples(samples):
             check_signed(q, 8, f"sample Q chip {n} branch {b}")
 
 
+def neighbour_chips(chips, count, what):
+    if chips is None:
+        return [[(0, 0)] * BRANCHES for _ in range(count)]
+    if len(chips) != count:
+        raise ValueError(f"{what} has {count} chips, got {len(chips)}")
+    for n, chip in enumerate(chips):
+        if len(chip) != BRANCHES:
+            raise ValueError(f"{what} chip {n} has {len(chip)} branches")
+        for b, (i, q) in enumerate(chip):
+            check_signed(i, 8, f"{what} sample I chip {n} branch {b}")
+            check_signed(q, 8, f"{what} sample Q chip {n} branch {b}")
+    return [list(chip) for chip in chips]
+
+
+def chip_window(samples, tail=None, head=None):
+    # chips -4 .. 514, so chip n is at index n + TAIL_CHIPS
+    check_samples(samples)
+    return (neighbour_chips(tail, TAIL_CHIPS, "tail") + [list(chip) for chip in samples]
+            + neighbour_chips(head, HEAD_CHIPS, "head"))
+
+
 def check_taps(taps):
     for b in range(BRANCHES):
         for k in range(TAPS_PER_BRANCH):
@@ -208,20 +236,18 @@ def unit_taps():
     return taps
 
 
-def equalize(samples, taps):
-    check_samples(samples)
+def equalize(samples, taps, tail=None, head=None):
+    window = chip_window(samples, tail, head)
     check_taps(taps)
     z = []
     for n in range(BLOCK_CHIPS):
         acc_i = acc_q = 0
         for b in range(BRANCHES):
             for k in range(TAPS_PER_BRANCH):
-                chip = n + DECISION_DELAY - k
-                if 0 <= chip < BLOCK_CHIPS:
-                    x_i, x_q = samples[chip][b]
-                    w_i, w_q = taps[b][k]
-                    acc_i += w_i * x_i - w_q * x_q
-                    acc_q += w_i * x_q + w_q * x_i
+                x_i, x_q = window[n + DECISION_DELAY - k + TAIL_CHIPS][b]
+                w_i, w_q = taps[b][k]
+                acc_i += w_i * x_i - w_q * x_q
+                acc_q += w_i * x_q + w_q * x_i
         check_signed(acc_i, 24, f"pass accumulator I chip {n}")
         check_signed(acc_q, 24, f"pass accumulator Q chip {n}")
         z.append((sat((acc_i + 32) >> 6, 10), sat((acc_q + 32) >> 6, 10)))
@@ -479,11 +505,11 @@ class TaskSums(list):
     saturated = False
 
 
-def lane_tasks(samples, rebuilt):
-    check_samples(samples)
+def lane_tasks(samples, rebuilt, tail=None, head=None):
+    window = chip_window(samples, tail, head)
 
     def sample(b, chip):
-        return samples[chip][b] if 0 <= chip < BLOCK_CHIPS else (0, 0)
+        return window[chip + TAIL_CHIPS][b]
 
     def rebuilt_chip(chip):
         return rebuilt[chip] if 0 <= chip < BLOCK_CHIPS else (0, 0)
@@ -675,6 +701,8 @@ class BlockResult:
     beats: list
     saturated: bool
     dpcch_only: bool = False
+    tail: list = None
+    head: list = None
 
     @property
     def soft1(self):
@@ -725,7 +753,9 @@ class BlockEqualizer:
         self.taps = unit_taps()
         self.gain_reference = GAIN_REFERENCE_RESET
 
-    def process(self, samples, descriptor_words, noise_floor=NOISE_DEFAULT, sweeps=SWEEPS_DEFAULT):
+    def process(self, samples, descriptor_words, noise_floor=NOISE_DEFAULT, sweeps=SWEEPS_DEFAULT,
+                tail=None, head=None):
+        # tail is chips -4..-1 and head chips 512..514, each None when that neighbour is absent
         if isinstance(descriptor_words, Descriptor):
             descriptor = descriptor_words
         else:
@@ -734,7 +764,7 @@ class BlockEqualizer:
         reference = self.gain_reference
 
         # pass 1
-        z1 = equalize(samples, taps_before)
+        z1 = equalize(samples, taps_before, tail, head)
         pass1 = despread(z1, descriptor, reference)
         self.gain_reference = pass1.gain
 
@@ -744,13 +774,13 @@ class BlockEqualizer:
         rebuilt = respread(descriptor, decisions, pass1.bits, dpcch_only)
 
         # covariance, correlation and solve
-        task_sums = lane_tasks(samples, rebuilt)
+        task_sums = lane_tasks(samples, rebuilt, tail, head)
         normalized = normalize(task_sums, noise_floor)
         history = gauss_seidel(normalized, taps_before, sweeps)
         self.taps = [list(row) for row in history[-1]]
 
         # pass 2
-        z2 = equalize(samples, self.taps)
+        z2 = equalize(samples, self.taps, tail, head)
         pass2 = despread(z2, descriptor, self.gain_reference)
         self.gain_reference = pass2.gain
         beats = llr_beats(pass2, descriptor, normalized.noise_reciprocal)
@@ -760,10 +790,26 @@ class BlockEqualizer:
                            pass1=pass1, decisions=decisions, rebuilt=rebuilt,
                            task_sums=task_sums, normalized=normalized, taps_per_sweep=history,
                            z2=z2, pass2=pass2, beats=beats,
-                           saturated=task_sums.saturated, dpcch_only=dpcch_only)
+                           saturated=task_sums.saturated, dpcch_only=dpcch_only,
+                           tail=None if tail is None else [list(chip) for chip in tail],
+                           head=None if head is None else [list(chip) for chip in head])
 
 
 # port level
+
+@dataclass
+class SampleBlock:
+    number: int
+    tag: int
+    chips: list
+    follows: int = None
+    head_words: list = field(default_factory=list)
+    head_known: bool = False
+
+    @property
+    def head(self):
+        return self.head_words if self.head_known and len(self.head_words) == HEAD_CHIPS else None
+
 
 @dataclass
 class OutputBlock:
@@ -773,9 +819,23 @@ class OutputBlock:
     noise_floor: int
     sweeps: int
     at_risk: bool = False
+    block: SampleBlock = None
+    next_block: bool = False
+    tail: list = None
+    lost: bool = False
+
+    @property
+    def waiting(self):
+        return self.result is None and not self.lost
+
+    @property
+    def head(self):
+        return self.block.head if self.next_block else None
 
     @property
     def beats(self):
+        if self.result is None:
+            return []
         beats = self.result.beats
         return [(beat, position == len(beats) - 1) for position, beat in enumerate(beats)]
 
@@ -818,7 +878,13 @@ class StreamModel:
         self.block_queue = []
         self.descriptor_queue = []
         self.outputs = []
+        self.waiting = []
         self.settled = 0
+        self.completed = 0
+        self.frame_follows = None
+        self.last_end = None
+        self.watched = None
+        self.previous = None
         self.control_in_reset = False
         self.control = {"noise": NOISE_DEFAULT, "sweeps": SWEEPS_DEFAULT}
         self.core_copy = dict(self.control)
@@ -830,13 +896,37 @@ class StreamModel:
         if not self.samples.discarding and not self.samples.words:
             check_unsigned(tag, 2, "sample tag")
             self.sample_tag = tag
+            self.frame_follows = self.last_end
+        self._watch_head(data, last, tag)
         block, error = self.samples.push(data, last)
+        self.last_end = None
         if error:
             self.core_status |= STATUS_SMP_FRAME
         if block is not None:
-            chips = [unpack_sample_word(word) for word in block]
-            self.block_queue.append((self.sample_tag, chips))
+            self.completed += 1
+            record = SampleBlock(number=self.completed, tag=self.sample_tag,
+                                 chips=[unpack_sample_word(word) for word in block],
+                                 follows=self.frame_follows)
+            self.last_end = record.number
+            self.watched = record
+            self.block_queue.append(record)
             self._start_blocks()
+        self._process_waiting()
+
+    def _watch_head(self, data, last, tag):
+        # the three words after a block's chip 511 are its head, whatever becomes of their own block
+        record = self.watched
+        if record is None:
+            return
+        if last or (not record.head_words and tag != (record.tag + 1) % 4):
+            record.head_words = []
+            record.head_known = True
+            self.watched = None
+            return
+        record.head_words.append(unpack_sample_word(data))
+        if len(record.head_words) == HEAD_CHIPS:
+            record.head_known = True
+            self.watched = None
 
     def descriptor_word(self, data, last):
         check_unsigned(data, 32, "descriptor word")
@@ -849,9 +939,9 @@ class StreamModel:
 
     def _start_blocks(self):
         while self.block_queue and self.descriptor_queue:
-            tag, chips = self.block_queue[0]
+            block = self.block_queue[0]
             words = self.descriptor_queue[0]
-            difference = (tag - ((words[0] >> 30) & 3)) % 4
+            difference = (block.tag - ((words[0] >> 30) & 3)) % 4
             if difference in (1, 2):
                 self.descriptor_queue.pop(0)
                 self.core_status |= STATUS_PAIR
@@ -866,13 +956,39 @@ class StreamModel:
             # the real start comes later than this event, so a register write close to it
             # may or may not reach this block
             noise, sweeps = self.core_copy["noise"], self.core_copy["sweeps"]
-            result = self.equalizer.process(chips, words, noise, sweeps)
 
-            # SAT is set during processing, well after this event, and PAIR at the real start
+            # tail from the block paired before, if it had NEXT and nothing came between
+            tail = None
+            if self.previous is not None:
+                previous, previous_next = self.previous
+                if previous_next and block.follows == previous.number:
+                    tail = previous.chips[BLOCK_CHIPS - TAIL_CHIPS:]
+            next_block = bool((words[1] >> NEXT_BIT) & 1)
+            self.previous = (block, next_block)
+
+            output = OutputBlock(tag=block.tag, descriptor_words=list(words), result=None,
+                                 noise_floor=noise, sweeps=sweeps, block=block,
+                                 next_block=next_block, tail=tail)
+            self.outputs.append(output)
+            self.waiting.append(output)
+        self._process_waiting()
+
+    def _process_waiting(self):
+        # a block with NEXT waits for its head to be seen or shown absent, and the blocks paired
+        # after it wait behind it, because they take its taps and gain reference
+        while self.waiting:
+            output = self.waiting[0]
+            if output.next_block and not output.block.head_known:
+                return
+            result = self.equalizer.process(output.block.chips, output.descriptor_words,
+                                            output.noise_floor, output.sweeps,
+                                            tail=output.tail, head=output.head)
+
+            # SAT is set during processing, well after the pairing, and PAIR at the real start
             if result.saturated:
                 self.core_status |= STATUS_SAT
-            self.outputs.append(OutputBlock(tag=tag, descriptor_words=list(words), result=result,
-                                            noise_floor=noise, sweeps=sweeps))
+            output.result = result
+            self.waiting.pop(0)
 
     # registers
 
@@ -924,11 +1040,21 @@ class StreamModel:
         for output in self.outputs[self.settled:]:
             output.at_risk = True
         self.settled = len(self.outputs)
+
+        # a block still waiting for its head never reached pass 2, so it is lost with no beats
+        for output in self.waiting:
+            output.lost = True
+        self.waiting = []
+
         self.equalizer.reset()
         self.samples.reset()
         self.descriptors.reset()
         self.block_queue = []
         self.descriptor_queue = []
+        self.frame_follows = None
+        self.last_end = None
+        self.watched = None
+        self.previous = None
         self.core_status = 0
         self.core_copy = {"noise": NOISE_DEFAULT, "sweeps": SWEEPS_DEFAULT}
         self._transfer()
@@ -946,8 +1072,8 @@ class StreamModel:
         self.control_reset_release()
 
     def idle(self):
-        # the bench has seen every expected beat so far
-        self.settled = len(self.outputs)
+        # the bench has seen every expected beat so far, and a waiting block has sent none
+        self.settled = len(self.outputs) - len(self.waiting)
 
     # expected output
 

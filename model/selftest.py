@@ -125,8 +125,12 @@ def test_descriptor_words():
     words = model.pack_descriptor(descriptor)
     expect_equal(words, [0x41800005, 0x00000E08, 0x00000145, 0x00000147], "descriptor words")
     expect_equal(model.unpack_descriptor(words), descriptor, "unpacked descriptor")
-    reserved = [words[0], words[1] | 0xFFFFF000, words[2] | 0xFFFFFE00, words[3]]
+    reserved = [words[0], words[1] | 0xFFFFE000, words[2] | 0xFFFFFE00, words[3]]
     expect_equal(model.unpack_descriptor(reserved), descriptor, "reserved bits ignored")
+    descriptor.next_block = True
+    expect_equal(model.pack_descriptor(descriptor)[1], 0x00001E08, "NEXT in word 1 bit 12")
+    expect_equal(model.unpack_descriptor([words[0], words[1] | 0x1000, words[2], words[3]]), descriptor,
+                 "unpacked NEXT")
 
 
 # equalizer
@@ -145,6 +149,32 @@ def test_late_tap_reads_zero_outside_block():
     expected = [(4 * samples[n + 3][2][0], 4 * samples[n + 3][2][1]) if n + 3 < 512 else (0, 0)
                 for n in range(512)]
     expect_equal(z, expected, "z with a tap at k = 0 on branch 2")
+
+
+def test_neighbour_chips_in_equalizer():
+    samples = random_samples(2)
+    tail = random_samples(20)[:4]
+    head = random_samples(21)[:3]
+
+    # a tap at k = 0 reads chip n + 3, so outputs 509..511 read chips 512..514
+    taps = [[(0, 0)] * 8 for _ in range(4)]
+    taps[2][0] = (256, 0)
+    z = model.equalize(samples, taps, tail, head)
+    expect_equal(z[509:], [(4 * chip[2][0], 4 * chip[2][1]) for chip in head], "z 509..511 from the head")
+    expect_equal(z[:509], [(4 * chip[2][0], 4 * chip[2][1]) for chip in samples[3:]], "z 0..508")
+
+    # a tap at k = 7 reads chip n - 4, so outputs 0..3 read chips -4..-1
+    taps = [[(0, 0)] * 8 for _ in range(4)]
+    taps[1][7] = (0, 256)
+    z = model.equalize(samples, taps, tail, head)
+    expect_equal(z[:4], [(-4 * chip[1][1], 4 * chip[1][0]) for chip in tail], "z 0..3 from the tail")
+    expect_equal(model.equalize(samples, taps, tail, None)[:4], z[:4], "tail alone")
+    expect_equal(model.equalize(samples, taps, None, head)[:4], [(0, 0)] * 4, "no tail reads zero")
+
+    bad = [list(chip) for chip in head]
+    bad[1][3] = (0, 128)
+    expect_raises(model.WidthError, model.equalize, samples, taps, tail, bad)
+    expect_raises(ValueError, model.equalize, samples, taps, tail[:3], head)
 
 
 def test_rounding_half_up():
@@ -313,6 +343,35 @@ def test_lane_task_sums():
         expect_equal(sums[index[("corr", 0, k)]], (4 * count, 0), f"p(0,{k})")
     expect_equal(sums[index[("corr", 1, 3)]], (0, 0), "p(1,3)")
     expect(not sums.saturated, "no saturation")
+
+
+def test_lane_task_sums_with_neighbours():
+    # with every chip -4..514 at 4 on branch 0, each of the 512 window positions adds 16 >> 2 to a
+    # lag and (16 * 4) >> 4 to a correlation
+    samples = [[(4, 0), (0, 0), (0, 0), (0, 0)] for _ in range(512)]
+    tail = [[(4, 0), (0, 0), (0, 0), (0, 0)]] * 4
+    head = [[(4, 0), (0, 0), (0, 0), (0, 0)]] * 3
+    sums = model.lane_tasks(samples, [(16, 0)] * 512, tail, head)
+    index = model.TASK_INDEX
+    for lag in range(8):
+        expect_equal(sums[index[("lag", 0, 0, lag)]], (2048, 0), f"C(0,0,{lag})")
+    for k in range(8):
+        expect_equal(sums[index[("corr", 0, k)]], (2048, 0), f"p(0,{k})")
+
+    # the tail alone: positions -4..507 with chip m + l within 511 give 512, 511, 510, 509 terms
+    # at lags 4..7, and p(0,k) reads chips 3 - k .. 514 - k, of which chips above 511 read zero
+    sums = model.lane_tasks(samples, [(16, 0)] * 512, tail, None)
+    for lag, count in ((0, 512), (4, 512), (5, 511), (7, 509)):
+        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * count, 0), f"C(0,0,{lag}) with the tail")
+    for k, count in ((0, 509), (2, 511), (3, 512), (7, 512)):
+        expect_equal(sums[index[("corr", 0, k)]], (4 * count, 0), f"p(0,{k}) with the tail")
+
+    # the head alone: chip m is zero below 0, so every lag keeps the 508 positions 0..507
+    sums = model.lane_tasks(samples, [(16, 0)] * 512, None, head)
+    for lag in range(8):
+        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * 508, 0), f"C(0,0,{lag}) with the head")
+    for k, count in ((0, 512), (3, 512), (4, 511), (7, 508)):
+        expect_equal(sums[index[("corr", 0, k)]], (4 * count, 0), f"p(0,{k}) with the head")
 
 
 def test_lag_floor_and_mirror():
@@ -532,6 +591,248 @@ def test_stream_core_reset():
     fresh = model.BlockEqualizer().process(blocks[3].samples, blocks[3].descriptor_words, 0x100, 1)
     expect_equal(stream.outputs[1].result.beats, fresh.beats, "state reset by the core reset")
     expect(not stream.outputs[1].at_risk, "block after the reset is certain")
+
+
+# neighbouring blocks on the stream
+
+def contiguous_blocks(count, seed):
+    return channel.simulate(channel.nominal_channel(), count, seed=seed, snr_db=30)
+
+
+def words_with(block, tag, next_block):
+    words = list(block.descriptor_words)
+    words[0] = (words[0] & 0x3FFFFFFF) | (tag << 30)
+    words[1] = (words[1] & ~(1 << 12)) | (int(next_block) << 12)
+    return words
+
+
+def send_samples(stream, block, tag, count=512):
+    # only the first word carries the block tag, the others carry a different one
+    for n in range(count):
+        stream.sample_word(model.pack_sample_word(block.samples[n]), n == count - 1,
+                           tag if n == 0 else (tag + 2) % 4)
+
+
+def send_descriptor(stream, words):
+    for w, word in enumerate(words):
+        stream.descriptor_word(word, w == 3)
+
+
+def started_stream():
+    stream = model.StreamModel()
+    stream.sample_word(0, True, 0)
+    stream.descriptor_word(0, True)
+    return stream
+
+
+def reference_beats(blocks):
+    # blocks as (samples, descriptor words, tail, head) in processing order after a reset
+    equalizer = model.BlockEqualizer()
+    return [equalizer.process(samples, words, tail=tail, head=head).beats
+            for samples, words, tail, head in blocks]
+
+
+def expect_outputs(stream, expected, what):
+    expect_equal(len(stream.outputs), len(expected), f"{what}: blocks paired")
+    beats = reference_beats(expected)
+    for number, (output, (_, _, tail, head)) in enumerate(zip(stream.outputs, expected)):
+        expect(output.result is not None, f"{what}: block {number} not processed")
+        expect_equal(output.tail, tail, f"{what}: tail of block {number}")
+        expect_equal(output.head, head, f"{what}: head of block {number}")
+        expect(output.result.beats == beats[number], f"{what}: beats of block {number}")
+
+
+def test_next_clear_gives_release_1_0():
+    blocks = contiguous_blocks(3, 30)
+    stream = started_stream()
+    for index, block in enumerate(blocks):
+        send_samples(stream, block, index)
+        send_descriptor(stream, words_with(block, index, False))
+        expect(stream.outputs[-1].result is not None, f"block {index} processed at its pairing")
+    equalizer = model.BlockEqualizer()
+    for index, (output, block) in enumerate(zip(stream.outputs, blocks)):
+        expected = equalizer.process(block.samples, block.descriptor_words)
+        expect(output.result.beats == expected.beats, f"beats of block {index} as in release 1.0")
+        expect_equal((output.tail, output.head), (None, None), f"no neighbours for block {index}")
+
+
+def test_next_contiguous():
+    blocks = contiguous_blocks(4, 31)
+    stream = started_stream()
+    for index, block in enumerate(blocks):
+        send_samples(stream, block, index)
+        send_descriptor(stream, words_with(block, index, True))
+    expect(stream.outputs[3].waiting, "the last block waits for its head")
+
+    # a word with smp_last among the three shows the head absent and releases the block
+    stream.sample_word(0, True, 0)
+    expected = [(block.samples, words_with(block, index, True),
+                 blocks[index - 1].samples[508:] if index else None,
+                 blocks[index + 1].samples[:3] if index < 3 else None)
+                for index, block in enumerate(blocks)]
+    expect_outputs(stream, expected, "contiguous blocks")
+    plain = reference_beats([(block.samples, block.descriptor_words, None, None) for block in blocks])
+    for index, output in enumerate(stream.outputs):
+        expect(output.result.beats != plain[index], f"block {index} unchanged by its neighbours")
+
+
+def test_next_deferral():
+    blocks = contiguous_blocks(3, 32)
+    stream = started_stream()
+    stream.register_write(model.REG_SWEEPS, 3)
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    expect(stream.outputs[0].waiting, "block 0 waits for chips 512..514")
+
+    # the core copy at the pairing holds for the block, although it is processed later
+    stream.register_write(model.REG_SWEEPS, 1)
+    send_descriptor(stream, words_with(blocks[1], 1, False))
+    for n in range(2):
+        stream.sample_word(model.pack_sample_word(blocks[1].samples[n]), False, 1 if n == 0 else 0)
+    expect(stream.outputs[0].waiting, "block 0 waits after two words")
+    stream.idle()
+    expect_equal(stream.settled, 0, "a waiting block is not settled")
+    stream.sample_word(model.pack_sample_word(blocks[1].samples[2]), False, 0)
+    expect(not stream.outputs[0].waiting, "block 0 processed at the third word")
+    expect_equal(len(stream.outputs[0].result.taps_per_sweep), 3, "sweep count of the pairing")
+
+    # block 1 has NEXT clear, so it is processed at its pairing
+    for n in range(3, 512):
+        stream.sample_word(model.pack_sample_word(blocks[1].samples[n]), n == 511, 0)
+    expect(stream.outputs[1].result is not None, "block 1 processed at its pairing")
+    expect_equal(stream.outputs[1].sweeps, 1, "sweep count of block 1")
+    equalizer = model.BlockEqualizer()
+    first = equalizer.process(blocks[0].samples, words_with(blocks[0], 0, True), sweeps=3,
+                              head=blocks[1].samples[:3])
+    second = equalizer.process(blocks[1].samples, words_with(blocks[1], 1, False), sweeps=1,
+                               tail=blocks[0].samples[508:])
+    expect(stream.outputs[0].result.beats == first.beats, "beats of block 0")
+    expect(stream.outputs[1].result.beats == second.beats, "beats of block 1")
+
+
+def test_next_framing_error_in_head():
+    blocks = contiguous_blocks(4, 33)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+
+    # chips 0 and 1 of the next block, the second with smp_last
+    send_samples(stream, blocks[1], 1, count=2)
+    expect(not stream.outputs[0].waiting, "block 0 released by the early smp_last")
+    send_samples(stream, blocks[2], 1)
+    send_descriptor(stream, words_with(blocks[2], 1, True))
+    send_samples(stream, blocks[3], 2)
+    send_descriptor(stream, words_with(blocks[3], 2, False))
+    expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, None),
+                            (blocks[2].samples, words_with(blocks[2], 1, True), None, blocks[3].samples[:3]),
+                            (blocks[3].samples, words_with(blocks[3], 2, False), blocks[2].samples[508:], None)],
+                   "framing error among chips 0..2")
+    expect_equal(stream.status, model.STATUS_SMP_FRAME, "SMP_FRAME")
+
+
+def test_next_framing_error_after_head():
+    blocks = contiguous_blocks(3, 34)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    send_samples(stream, blocks[1], 1, count=100)
+    send_samples(stream, blocks[2], 1)
+    send_descriptor(stream, words_with(blocks[2], 1, False))
+    expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
+                            (blocks[2].samples, words_with(blocks[2], 1, False), None, None)],
+                   "framing error after chip 2")
+
+
+def test_next_wrong_tag():
+    blocks = contiguous_blocks(2, 35)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    send_samples(stream, blocks[1], 2)
+    expect(not stream.outputs[0].waiting, "block 0 released by the tag of the next block")
+    send_descriptor(stream, words_with(blocks[1], 2, False))
+    expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, None),
+                            (blocks[1].samples, words_with(blocks[1], 2, False), blocks[0].samples[508:], None)],
+                   "tag 2 after tag 0")
+
+
+def test_next_block_dropped_by_pairing():
+    blocks = contiguous_blocks(3, 36)
+    stream = started_stream()
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    send_descriptor(stream, words_with(blocks[2], 2, True))
+    for index, block in enumerate(blocks):
+        send_samples(stream, block, index)
+    stream.sample_word(0, True, 0)
+    expect_equal(stream.status, model.STATUS_PAIR | model.STATUS_SMP_FRAME, "PAIR and the closing word")
+    expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
+                            (blocks[2].samples, words_with(blocks[2], 2, True), None, None)],
+                   "block 1 dropped")
+
+
+def test_next_descriptor_dropped_by_pairing():
+    blocks = contiguous_blocks(2, 37)
+    stream = started_stream()
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    send_descriptor(stream, words_with(blocks[0], 0, False))
+    send_descriptor(stream, words_with(blocks[1], 1, True))
+    for index, block in enumerate(blocks):
+        send_samples(stream, block, index)
+    stream.sample_word(0, True, 0)
+    expect_equal(stream.status, model.STATUS_PAIR | model.STATUS_SMP_FRAME, "PAIR and the closing word")
+    expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
+                            (blocks[1].samples, words_with(blocks[1], 1, True), blocks[0].samples[508:], None)],
+                   "stale descriptor dropped")
+
+
+def test_next_core_reset():
+    blocks = contiguous_blocks(4, 38)
+    stream = started_stream()
+    for index in range(2):
+        send_samples(stream, blocks[index], index)
+        send_descriptor(stream, words_with(blocks[index], index, True))
+    stream.sample_word(model.pack_sample_word(blocks[2].samples[0]), False, 2)
+
+    # block 0 has its head, block 1 waits for its own and is lost to the reset
+    stream.core_reset()
+    expect(stream.outputs[0].at_risk and stream.outputs[0].result is not None, "block 0 at risk")
+    expect(stream.outputs[1].lost and stream.outputs[1].at_risk, "block 1 lost")
+    expect_equal(stream.outputs[1].beats, [], "no beats from a lost block")
+    for n in range(1, 3):
+        stream.sample_word(model.pack_sample_word(blocks[2].samples[n]), False, 0)
+    expect(stream.outputs[1].result is None, "block 1 never processed")
+
+    # the block after the reset starts from a fresh state with no tail
+    stream.sample_word(0, True, 0)
+    stream.descriptor_word(0, True)
+    send_samples(stream, blocks[2], 2)
+    send_descriptor(stream, words_with(blocks[2], 2, True))
+    send_samples(stream, blocks[3], 3)
+    send_descriptor(stream, words_with(blocks[3], 3, False))
+    after = stream.outputs[2:]
+    equalizer = model.BlockEqualizer()
+    first = equalizer.process(blocks[2].samples, words_with(blocks[2], 2, True), head=blocks[3].samples[:3])
+    second = equalizer.process(blocks[3].samples, words_with(blocks[3], 3, False), tail=blocks[2].samples[508:])
+    expect_equal(len(after), 2, "blocks after the reset")
+    expect_equal(after[0].tail, None, "no tail across the reset")
+    expect(after[0].result.beats == first.beats, "block 2 from a fresh state")
+    expect(after[1].result.beats == second.beats, "block 3 with the tail of block 2")
+
+
+def test_next_clear_on_last_block():
+    blocks = contiguous_blocks(3, 39)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    send_samples(stream, blocks[1], 1)
+    send_descriptor(stream, words_with(blocks[1], 1, False))
+    expect(stream.outputs[1].result is not None, "block 1 processed at its pairing")
+    send_samples(stream, blocks[2], 2)
+    send_descriptor(stream, words_with(blocks[2], 2, False))
+    expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
+                            (blocks[1].samples, words_with(blocks[1], 1, False), blocks[0].samples[508:], None),
+                            (blocks[2].samples, words_with(blocks[2], 2, False), None, None)],
+                   "NEXT clear on block 1")
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
