@@ -157,53 +157,94 @@ Clean is the first block from which pass 1 makes no symbol error to the end
 of the run, over at least two blocks. Inner is the same, leaving out the
 symbols within 8 chips of either block end (finding D11). The error counts are
 the pass 1 symbol errors and the pass 2 LLR sign errors summed from the inner
-clean block on.
+clean block on. The rows with NEXT come from ``python3 model/convergence.py
+--next``, which sets NEXT on every block and sends the blocks contiguously,
+and the rows without it from ``python3 model/convergence.py``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 24
+   :widths: 26 8 10 10 12 12 22
 
    * - Case
+     - NEXT
      - Clean
      - Inner
      - Symbol errors
      - LLR errors
      - Model commit
    * - 90 degree phase
+     - clear
      - 10
      - 4
      - 4
      - 5
-     - 7787ce9
+     - 7787ce9, 168d053
+   * - 90 degree phase
+     - set
+     - 4
+     - 4
+     - 0
+     - 0
+     - 168d053
    * - Level 6 dB low
+     - clear
      - 10
      - 4
      - 1
      - 1
-     - 7787ce9
+     - 7787ce9, 168d053
+   * - Level 6 dB low
+     - set
+     - 4
+     - 4
+     - 0
+     - 0
+     - 168d053
    * - One chip late
+     - clear
      - never
      - 4
      - 13
      - 17
-     - 7787ce9
+     - 7787ce9, 168d053
+   * - One chip late
+     - set
+     - never
+     - 5
+     - 2
+     - 2
+     - 168d053
    * - Nominal
+     - clear
      - 10
      - 4
      - 1
      - 2
-     - 7787ce9
+     - 7787ce9, 168d053
+   * - Nominal
+     - set
+     - 4
+     - 4
+     - 0
+     - 0
+     - 168d053
    * - One chip late, without the fallback of D12
+     - clear
      - never
      - never
      -
      -
      - cb02947
 
-The fallback is taken on the first block of the one-chip case only. The other
-three cases give the same figures at both commits. Symbols near the block
-ends keep some errors in every case, which is why no case is clean before
-block 10.
+The fallback is taken on the first block of the one-chip case only. Without
+NEXT, symbols near the block ends keep some errors in every case, which is
+why no case is clean before block 10 (finding D11). With NEXT, three cases
+are clean from block 4, the block from which their inner symbols were already
+clean. The one-chip case keeps 2 errors at chips 508 to 511 of its last block,
+the only block whose next block is never sent, so its late path still falls
+outside the stream. At a chip SNR of 23 dB over 24 blocks
+(``--blocks 24 --snr 23``), the level and nominal cases go from clean at block
+21 to clean at block 4 with NEXT, and the 90 degree case from never to 15.
 
 Status of the checks
 ====================
