@@ -275,6 +275,27 @@ bad-clock:
 	  > $(BAD_CLOCK_DIR)/report.txt 2>&1; then echo "routed_clock passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  clk at slow: skew' $(BAD_CLOCK_DIR)/report.txt
 
+# pins of the abstract against the abstract of another release, from a build of its tag
+.PHONY: abstract-compare
+abstract-compare: views
+	@test -f "$(ABSTRACT_REFERENCE)" || { echo "ABSTRACT_REFERENCE names no abstract: '$(ABSTRACT_REFERENCE)'"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef | tee $(CHECKS_DIR)/abstract_compare.txt
+
+# the abstract comparison once against a copy of the abstract with the first pin moved by one site, which it must fail
+BAD_ABSTRACT_DIR := $(CHECKS_DIR)/bad_inputs/compare_abstract
+.PHONY: bad-abstract
+bad-inputs: bad-abstract
+bad-abstract: views
+	rm -rf $(BAD_ABSTRACT_DIR)
+	mkdir -p $(BAD_ABSTRACT_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(RECT\s+)([0-9.]+)(\s+\S+\s+)([0-9.]+)", lambda m: "%s%.2f%s%.2f" % (m.group(1), float(m.group(2)) + 0.48, m.group(3), float(m.group(4)) + 0.48), text, count=1); \
+	  open(sys.argv[2], "w").write(moved)' $(VIEWS_DIR)/$(DESIGN).lef $(BAD_ABSTRACT_DIR)/$(DESIGN).lef
+	if python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(BAD_ABSTRACT_DIR)/$(DESIGN).lef > $(BAD_ABSTRACT_DIR)/report.txt 2>&1; then \
+	  echo "compare_abstract passes on the bad input"; exit 1; fi
+	grep -m1 '^FAIL  pin .*: shapes' $(BAD_ABSTRACT_DIR)/report.txt
+
 clean:
 	rm -rf $(BUILD)
 
