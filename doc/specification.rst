@@ -1224,6 +1224,14 @@ west edge. The 69 sample pins lie in the gap of the north strip between
 LLR channel between ``u_ss0`` and ``u_ss1``. The 96 west pins lie along the
 middle band, between the two strips.
 
+Release 1.0 let the pin placer choose each pin's place within these regions.
+From release 1.1 on, the floorplan places every signal pin exactly where the
+abstract of release 1.0 has it, from ``flow/pin_positions.tcl``, which
+``scripts/pin_positions.py`` writes from that abstract. The placer's own
+choice had moved 192 of the 202 pins of the 1.1 layout. ``make
+abstract-compare`` compares the size, pins, layers and port shapes of the
+abstract with those of another release's abstract.
+
 Input diodes
 ------------
 
