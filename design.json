@@ -70,7 +70,8 @@
       "+test=framing",
       "+test=registers",
       "+test=full_scale",
-      "+test=channels"
+      "+test=channels",
+      "+test=neighbours"
     ],
     "timescale": "1ns/1ps"
   },

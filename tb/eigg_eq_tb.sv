@@ -52,8 +52,19 @@ module eigg_eq_tb;
   localparam int PASS2_TO_NEXT_START = 2073;
   localparam int RELEASE_TO_PASS2 = 2;
 
+  // the first beat of a block comes no earlier than this after the last beat of the block before is taken
+  localparam int LAST_TO_FIRST = 11;
+
+  // a word offered during a core reset is accepted at this rising edge after the release, where
+  // smp_ready and desc_ready have risen at the edge before
+  localparam int RELEASE_TO_ACCEPT = 4;
+
   // a pair on which the pairing drops a block or a descriptor holds the next decision back this long
   localparam int DROP_CYCLES = 4;
+
+  // pass 1 of a block with NEXT holds its issue of chip 512 until the cycle after the edge that
+  // accepts the sample word settling the head
+  localparam int HEAD_TO_ISSUE = 1;
 
   // ports
   logic        clk = 1'b0;
@@ -135,6 +146,8 @@ module eigg_eq_tb;
   bit          timing_follows[$];
   int          timing_cycles[$];
   int          timing_latency[$];
+  int          timing_head[$];
+  int          timing_head_cycles[$];
   int          drop_block[$];
   int          drop_samples[$];
   int          drop_descriptors[$];
@@ -187,12 +200,14 @@ module eigg_eq_tb;
   int          smp_sleep = 0;
   bit          smp_busy = 1'b0;
   bit          smp_gap_taken = 1'b0;
+  bit          smp_reset_offer = 1'b0;
   int          smp_mark_count = 0;
   int          smp_accepted_count = 0;
   int          desc_index = 0;
   int          desc_sleep = 0;
   bit          desc_busy = 1'b0;
   bit          desc_gap_taken = 1'b0;
+  bit          desc_reset_offer = 1'b0;
   int          desc_mark_count = 0;
   int          desc_accepted_count = 0;
   int          beat_index = 0;
@@ -312,6 +327,8 @@ module eigg_eq_tb;
     int          timing_follows_value;
     int          timing_cycles_value;
     int          timing_latency_value;
+    int          timing_head_value;
+    int          timing_head_cycles_value;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -368,9 +385,11 @@ module eigg_eq_tb;
           check_tolerance.push_back(c);
         end
       end else if (thread == "timing") begin
-        fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d", thread, a, b, c, timing_samples_value,
-                         timing_descriptors_value, timing_follows_value, timing_cycles_value, timing_latency_value);
-        if (fields != 9 || b < 0 || c < 0 || timing_samples_value < 1 || timing_descriptors_value < 1) known = 1'b0;
+        fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d", thread, a, b, c, timing_samples_value,
+                         timing_descriptors_value, timing_follows_value, timing_cycles_value, timing_latency_value,
+                         timing_head_value, timing_head_cycles_value);
+        if (fields != 11 || b < 0 || c < 0 || timing_samples_value < 1 || timing_descriptors_value < 1
+            || timing_head_value < 0 || timing_head_cycles_value < 1) known = 1'b0;
         else begin
           timing_block.push_back(a);
           timing_first.push_back(b);
@@ -380,6 +399,8 @@ module eigg_eq_tb;
           timing_follows.push_back(timing_follows_value != 0);
           timing_cycles.push_back(timing_cycles_value);
           timing_latency.push_back(timing_latency_value);
+          timing_head.push_back(timing_head_value);
+          timing_head_cycles.push_back(timing_head_cycles_value);
         end
       end else if (thread == "drop") begin
         fields = $sscanf(line, "%s %d %d %d", thread, a, b, c);
@@ -527,7 +548,9 @@ module eigg_eq_tb;
     longint previous_cycles;
     longint previous_release;
     longint pass2;
+    longint hold;
     longint delay;
+    longint late;
     longint expected;
     longint decision;
     longint chain;
@@ -542,6 +565,11 @@ module eigg_eq_tb;
       if (timing_samples[i] > smp_cycle.size() || timing_descriptors[i] > desc_cycle.size()) begin
         fail($sformatf("timing of block %0d: only %0d sample and %0d descriptor words accepted", timing_block[i],
                        smp_cycle.size(), desc_cycle.size()));
+        return;
+      end
+      if (timing_head[i] > smp_cycle.size()) begin
+        fail($sformatf("timing of block %0d: its head needs %0d accepted sample words, only %0d came", timing_block[i],
+                       timing_head[i], smp_cycle.size()));
         return;
       end
       if (timing_first[i] + timing_beats[i] > beat_cycle.size()) begin
@@ -576,24 +604,30 @@ module eigg_eq_tb;
       end
       if (chain > start) start = chain;
 
+      // pass 1 holds for the head
+      hold = 0;
+      if (timing_head[i] > 0 && smp_cycle[timing_head[i] - 1] + HEAD_TO_ISSUE > start + timing_head_cycles[i]) begin
+        hold = smp_cycle[timing_head[i] - 1] + HEAD_TO_ISSUE - start - timing_head_cycles[i];
+      end
+
       // pass 2 waits for u_ss1 while the block before still formats its beats
-      pass2 = start + timing_cycles[i] - PASS2_TO_NEXT_START;
+      pass2 = start + hold + timing_cycles[i] - PASS2_TO_NEXT_START;
       delay = 0;
       if (timing_follows[i] && previous_release >= 0 && previous_release + RELEASE_TO_PASS2 > pass2) begin
         delay = previous_release + RELEASE_TO_PASS2 - pass2;
       end
 
-      expected = start + timing_latency[i] + delay;
+      expected = start + hold + timing_latency[i] + delay;
+      late = 0;
       if (timing_beats[i] > 0) begin
-        if (timing_first[i] > 0 && beat_cycle[timing_first[i] - 1] >= expected) begin
-          fail($sformatf("timing of block %0d: the beat before its first was taken at cycle %0d, not before %0d",
-                         timing_block[i], beat_cycle[timing_first[i] - 1], expected));
-          return;
+        if (timing_first[i] > 0 && beat_cycle[timing_first[i] - 1] + LAST_TO_FIRST > expected) begin
+          late = beat_cycle[timing_first[i] - 1] + LAST_TO_FIRST - expected;
+          expected = beat_cycle[timing_first[i] - 1] + LAST_TO_FIRST;
         end
         if (offer_cycle[timing_first[i]] != expected) begin
           fail($sformatf("block %0d offered its first beat at cycle %0d, expected %0d (start at %0d, %0d %s)",
                          timing_block[i], offer_cycle[timing_first[i]], expected, start, timing_latency[i],
-                         $sformatf("cycles, %0d waiting for u_ss1", delay)));
+                         $sformatf("cycles, %0d held for the head, %0d waiting for u_ss1", hold, delay)));
           return;
         end
         if (llr_duty == 100) begin
@@ -605,11 +639,13 @@ module eigg_eq_tb;
           end
         end
       end
-      $display("block timing: block %0d started at cycle %0d, pass 2 waited %0d cycles, %0d beats from cycle %0d %s",
-               timing_block[i], start, delay, timing_beats[i], start + timing_latency[i] + delay, "exact");
+      $display("block timing: block %0d started at cycle %0d, %s %0d cycles, %0d beats from cycle %0d exact%s",
+               timing_block[i], start, $sformatf("pass 1 held %0d cycles for the head, pass 2 waited", hold), delay,
+               timing_beats[i], start + hold + timing_latency[i] + delay + late,
+               late > 0 ? $sformatf(", %0d cycles behind the last beat before", late) : "");
       have_previous = 1'b1;
       previous_start = start;
-      previous_cycles = timing_cycles[i] + delay;
+      previous_cycles = timing_cycles[i] + hold + delay;
       previous_release = timing_beats[i] > 0 ? offer_cycle[timing_first[i] + timing_beats[i] - 1] : -1;
     end
     if (drop_index != drop_block.size()) fail($sformatf("drop %0d names no block with timing", drop_index));
@@ -756,6 +792,14 @@ module eigg_eq_tb;
     command_t command;
     bit       stop;
     if (running && $isunknown(smp_ready)) fail($sformatf("smp_ready is unknown at cycle %0d", cycle));
+    if (!rst_n && smp_valid) smp_reset_offer = 1'b1;
+    if (smp_reset_offer && rst_n && core_quiet == RELEASE_TO_ACCEPT - 1) begin
+      if (!(smp_valid && smp_ready)) begin
+        fail($sformatf("sample word offered during the core reset not accepted at cycle %0d, edge %0d after the release",
+                       cycle, RELEASE_TO_ACCEPT));
+      end
+      smp_reset_offer = 1'b0;
+    end
     if (smp_valid && smp_ready) begin
       if (!rst_n || core_quiet < 2) fail($sformatf("sample word accepted during core reset at cycle %0d", cycle));
       smp_accepted_count++;
@@ -815,6 +859,14 @@ module eigg_eq_tb;
     command_t command;
     bit       stop;
     if (running && $isunknown(desc_ready)) fail($sformatf("desc_ready is unknown at cycle %0d", cycle));
+    if (!rst_n && desc_valid) desc_reset_offer = 1'b1;
+    if (desc_reset_offer && rst_n && core_quiet == RELEASE_TO_ACCEPT - 1) begin
+      if (!(desc_valid && desc_ready)) begin
+        fail($sformatf("descriptor word offered during the core reset not accepted at cycle %0d, edge %0d after the %s",
+                       cycle, RELEASE_TO_ACCEPT, "release"));
+      end
+      desc_reset_offer = 1'b0;
+    end
     if (desc_valid && desc_ready) begin
       if (!rst_n || core_quiet < 2) fail($sformatf("descriptor word accepted during core reset at cycle %0d", cycle));
       desc_accepted_count++;

@@ -26,6 +26,17 @@ RESET_HOLD = 16
 # control cycles from the last beat of a block to a register write that lands in the drain of round
 # 0 of the next block, between the reciprocals of its second and third diagonal
 DRAIN_SLEEP = 373
+# cycles that the last beat of a block stays offered in llr_stall, more than the 2,150 or so from the
+# offer to the first beat of the next block when its pass 2 waits for the release of u_ss1
+LAST_BEAT_HOLD = 3000
+# cycles from the last beat before a block with NEXT to a core reset, while its pass 1 holds for a head
+# that never comes: the hold begins about 2,100 cycles after the start
+HEAD_RESET_DELAY = 5000
+# cycles from the first beat of the block before to the first word of a late next block, against
+# about 2,100 from the start to the issue of chip 512
+LATE_HEAD_SLEEP = 2600
+# cycles from the last word of a block to the first word of its late next block
+LATE_BLOCK_SLEEP = 3000
 # cycles from the edge that takes a block's last sample word to the core reset command, so that
 # rst_n falls half a cycle before the block start, while the sequencer asks for its descriptor to be
 # popped and before the edge that pops it
@@ -39,41 +50,89 @@ OTHER_CYCLES = 4149
 FIRST_BEAT_AFTER_NEXT_START = 74
 UNKNOWN_BIT_CYCLES = 22
 
+# a block with either neighbour refills the window with 8 shifts in each of its 20 rounds
+NEIGHBOUR_ROUND_CYCLES = (10487, 10503, 10509)
 
-def block_cycles(descriptor, sweeps):
+# cycles from the end of the seek to the pass-1 issue that shifts chip 512 in
+HEAD_ISSUE_CYCLES = 2045
+
+# descriptor word 1 bit 12, and the words after a chip 511 that are read as chips 512 to 514
+NEXT = 1 << 12
+HEAD_WORDS = 3
+
+
+def seek_cycles(descriptor):
+    return max(4, descriptor.start_block + 3)
+
+
+def block_cycles(descriptor, sweeps, neighbours=False):
     enabled = sum(slot.enabled for slot in descriptor.slots)
-    seek = max(4, descriptor.start_block + 3)
-    return seek + ROUND_CYCLES[enabled] + SWEEP_CYCLES * sweeps + OTHER_CYCLES
+    rounds = (NEIGHBOUR_ROUND_CYCLES if neighbours else ROUND_CYCLES)[enabled]
+    return seek_cycles(descriptor) + rounds + SWEEP_CYCLES * sweeps + OTHER_CYCLES
 
 
-def first_beat_cycles(descriptor, sweeps):
+def first_beat_cycles(descriptor, sweeps, neighbours=False):
     unknown = sum(not known for known in descriptor.bit_known)
-    return block_cycles(descriptor, sweeps) + FIRST_BEAT_AFTER_NEXT_START + UNKNOWN_BIT_CYCLES * unknown
+    return (block_cycles(descriptor, sweeps, neighbours) + FIRST_BEAT_AFTER_NEXT_START
+            + UNKNOWN_BIT_CYCLES * unknown)
+
+
+def has_next(words):
+    return bool(words[1] & NEXT)
+
+
+def with_next(block):
+    words = list(block.descriptor_words)
+    words[1] |= NEXT
+    block.descriptor_words = words
+    return block
+
+
+def uses_tail(output):
+    return output.tail is not None
 
 
 class TimedModel(model.StreamModel):
     # notes for each started block the word counts at which its samples and its descriptor were
-    # complete, whether the engine went to it straight from the block before, and the pairs that
-    # the pairing dropped a block or descriptor from since then
+    # complete, whether the engine went to it straight from the block before, the pairs that the
+    # pairing dropped a block or descriptor from since then, and the count of the sample word that
+    # settles its head (the third word after its chip 511, or the one that shows the head absent)
     def __init__(self):
         super().__init__()
         self.sample_count = 0
         self.descriptor_count = 0
         self.sample_marks = []
         self.descriptor_marks = []
+        self.head_marks = []
+        self.head_watch = None
         self.drops = []
         self.running = False
         self.holding = False
 
     def sample_word(self, data, last, tag=0):
         self.sample_count += 1
+        self._note_head(last, tag)
         queued = len(self.block_queue)
         self.holding = True
         super().sample_word(data, last, tag)
         self.holding = False
         if len(self.block_queue) > queued:
             self.sample_marks.append(self.sample_count)
+            mark = [None]
+            self.head_marks.append(mark)
+            self.head_watch = [mark, self.sample_tag, 0]
         self._start_blocks()
+
+    def _note_head(self, last, tag):
+        if self.head_watch is None:
+            return
+        mark, block_tag, seen = self.head_watch
+        seen += 1
+        if last or seen == HEAD_WORDS or (seen == 1 and tag != (block_tag + 1) % 4):
+            mark[0] = self.sample_count
+            self.head_watch = None
+        else:
+            self.head_watch[2] = seen
 
     def descriptor_word(self, data, last):
         self.descriptor_count += 1
@@ -94,17 +153,22 @@ class TimedModel(model.StreamModel):
             self.block_queue, self.descriptor_queue = self.block_queue[:1], self.descriptor_queue[:1]
             outputs = len(self.outputs)
             marks = (self.sample_marks[0], self.descriptor_marks[0])
+            head = self.head_marks[0]
             super()._start_blocks()
             if not self.block_queue:
                 self.sample_marks.pop(0)
+                self.head_marks.pop(0)
             if not self.descriptor_queue:
                 self.descriptor_marks.pop(0)
+            paired = not self.block_queue and not self.descriptor_queue
             self.block_queue += blocks
             self.descriptor_queue += descriptors
-            if len(self.outputs) == outputs:
+            if not paired:
                 self.drops.append(marks)
                 continue
-            self.outputs[-1].timing = marks + (self.running, self.drops)
+            if len(self.outputs) != outputs + 1:
+                raise RuntimeError("the model did not note a paired block at its pairing")
+            self.outputs[-1].timing = marks + (self.running, self.drops, head)
             self.drops = []
             self.running = True
 
@@ -112,6 +176,8 @@ class TimedModel(model.StreamModel):
         super().core_reset()
         self.sample_marks = []
         self.descriptor_marks = []
+        self.head_marks = []
+        self.head_watch = None
         self.drops = []
         self.running = False
 
@@ -171,6 +237,8 @@ class CutBlock:
         self.noise_floor = output.noise_floor
         self.sweeps = output.sweeps
         self.timing = output.timing
+        self.descriptor_words = output.descriptor_words
+        self.tail = output.tail
 
     @property
     def beats(self):
@@ -329,12 +397,18 @@ class Case:
         first_beat = 0
         for number, output in enumerate(self.expected):
             if output.timing is not None:
-                sample_words, descriptor_words, follows, drops = output.timing
+                sample_words, descriptor_words, follows, drops, head = output.timing
                 descriptor = output.result.descriptor
+                next_block = has_next(output.descriptor_words)
+                neighbours = next_block or uses_tail(output)
+                if next_block and head[0] is None:
+                    raise ValueError(f"{self.name}: block {number} has NEXT and no word settles its head")
+                head_words = head[0] if next_block else 0
                 lines += [f"drop {number} {samples} {descriptors}" for samples, descriptors in drops]
                 lines.append(f"timing {number} {first_beat} {len(output.beats)} {sample_words} {descriptor_words} "
-                             f"{int(follows)} {block_cycles(descriptor, output.sweeps)} "
-                             f"{first_beat_cycles(descriptor, output.sweeps)}")
+                             f"{int(follows)} {block_cycles(descriptor, output.sweeps, neighbours)} "
+                             f"{first_beat_cycles(descriptor, output.sweeps, neighbours)} {head_words} "
+                             f"{seek_cycles(descriptor) + HEAD_ISSUE_CYCLES}")
             first_beat += len(output.beats)
         return lines
 
@@ -366,14 +440,17 @@ class Case:
 # runs
 
 def workload():
-    case = Case("workload", "sustained traffic at sweep count 4; block time and every beat")
+    case = Case("workload", "sustained traffic at sweep count 4 with NEXT on every block; block time and every beat")
     case.reg_write(model.REG_SWEEPS, 4)
     case.wait("smp", *case.reg_mark())
-    blocks = channel.simulate(channel.nominal_channel(), 6, seed=11, snr_db=SNR_DB,
+    blocks = channel.simulate(channel.nominal_channel(), 7, seed=11, snr_db=SNR_DB,
                               transmitter=channel.Transmitter(first_block=122))
-    for block in blocks:
-        case.descriptor(block.descriptor_words)
+    for block in blocks[:6]:
+        case.descriptor(with_next(block).descriptor_words)
         case.sample_block(block)
+
+    # the seventh block gives the sixth its chips 512 to 514 and is never paired
+    case.sample_block(blocks[6])
     case.config["figure_from"] = 2
     case.config["block_limit"] = BLOCK_TARGET
     return case
@@ -415,25 +492,30 @@ def sweeps1():
 
 
 def llr_stall():
-    case = Case("llr_stall", "random llr_ready, held long enough that the second pass waits for the drain")
+    case = Case("llr_stall", "random llr_ready, held long enough that the second pass waits for the drain and "
+                             "that a first beat waits for the last beat of the block before")
     duty = 2
     case.config["llr_duty"] = duty
     case.config["llr_seed"] = 0x5EED
     blocks = channel.simulate(channel.nominal_channel(), 3, seed=31, snr_db=SNR_DB,
                               transmitter=channel.Transmitter(first_block=60))
+    blocks.append(one_block(channel.nominal_channel(), 34, 3, channel.Transmitter(first_block=63)))
     for block in blocks:
         case.descriptor(block.descriptor_words)
         case.sample_block(block)
 
     # the last beat of block 0 stays offered until pass 2 of block 1 has started, and that of block 1
-    # for the first 600 cycles of pass 2 of block 2, which writes u_ss1 meanwhile
-    for block, hold in ((1, 4), (2, 600)):
+    # for the first 600 cycles of pass 2 of block 2, which writes u_ss1 meanwhile. That of block 2 is
+    # still offered when block 3 has its first beat ready
+    holds = ((1, 4), (2, 600), (3, LAST_BEAT_HOLD))
+    for block, hold in holds:
         last = case.beats_before(block) - 1
         case.emit("ready", f"hold {last}")
         case.wait("ready", "beats", last)
         case.sleep("ready", hold)
         case.emit("ready", "release")
-    case.extra_cycles = sum(slot.symbols for block in blocks for slot in block.descriptor.slots) * 100 // duty + 604
+    case.extra_cycles = (sum(slot.symbols for block in blocks for slot in block.descriptor.slots) * 100 // duty
+                         + sum(hold for _, hold in holds))
     return case
 
 
@@ -462,6 +544,27 @@ def input_stall():
         # block 4 is offered only once block 3 has left, so the writer runs dry
         if index == 4:
             case.quiesce("smp")
+        case.descriptor(block.descriptor_words, gaps=desc_gaps)
+        case.sample_block(block, gaps=sample_gaps, junk=rng)
+
+    # late next blocks under input gaps. Block 5 holds pass 1 until chip 2 of block 6 comes, and
+    # block 6 until the first word of block 7 shows a wrong tag. Blocks 5 and 6 have one and no
+    # enabled code slot, so that block 7 starts after a block period with neighbours for each count
+    late_specs = [(1, slots(None, (4, 2, 20))), (2, slots(None, None)), (0, specs[0])]
+    late = [one_block(link, 405 + index, tag, channel.Transmitter(first_block=95 + index, slots=spec))
+            for index, (tag, spec) in enumerate(late_specs)]
+    case.quiesce("smp")
+    for index, block in enumerate(late):
+        sample_gaps = [0 if rng.random() < 0.5 else rng.randint(1, 4) for _ in range(512)]
+        desc_gaps = [rng.randint(0, 40) for _ in range(4)]
+        if index == 1:
+            case.sleep("smp", LATE_BLOCK_SLEEP)
+            sample_gaps[1:3] = [rng.randint(100, 300) for _ in range(2)]
+        if index == 2:
+            case.wait("smp", "beats", case.beats_before(len(case.model.outputs) - 2) + 1)
+            case.sleep("smp", LATE_HEAD_SLEEP)
+        if index < 2:
+            with_next(block)
         case.descriptor(block.descriptor_words, gaps=desc_gaps)
         case.sample_block(block, gaps=sample_gaps, junk=rng)
     return case
@@ -546,6 +649,89 @@ def core_reset():
     case.marker_words()
     case.descriptor(late[1].descriptor_words)
     case.sample_block(late[1])
+
+    # a fifth reset comes while block 14, with NEXT, holds pass 1 for a head that is withheld. The
+    # markers are offered during the reset, and block 15 after them takes no tail
+    held = channel.simulate(channel.nominal_channel(), 2, seed=53, snr_db=SNR_DB,
+                            transmitter=channel.Transmitter(first_block=44))
+    case.descriptor(with_next(held[0]).descriptor_words)
+    case.sample_block(held[0])
+    case.core_reset(keep=len(case.model.outputs) - 1, delay=HEAD_RESET_DELAY)
+    case.marker_words()
+    case.descriptor(held[1].descriptor_words)
+    case.sample_block(held[1])
+    return case
+
+
+def neighbours():
+    case = Case("neighbours", "NEXT against framing errors, a wrong tag and pairing drops around the next block, a "
+                              "last block without NEXT, and starts set by one and by two drops")
+    blocks = channel.simulate(channel.nominal_channel(), 15, seed=101, snr_db=SNR_DB,
+                              transmitter=channel.Transmitter(first_block=8))
+    words = [[model.pack_sample_word(chip) for chip in block.samples] for block in blocks]
+    tags = [block.descriptor.tag for block in blocks]
+
+    # smp_last on chip 1 of the block after block 0 leaves block 0 without a head. Block 1 starts
+    # after that error, so it takes no tail, and its head is chips 0 to 2 of a block cut after chip 99
+    case.descriptor(with_next(blocks[0]).descriptor_words)
+    case.sample_words(words[0], tags[0])
+    case.sample_words(words[1], tags[1], last_at=1, count=2)
+    case.descriptor(with_next(blocks[1]).descriptor_words)
+    case.sample_words(words[1], tags[1])
+    case.sample_words(words[2], tags[2], last_at=99, count=100)
+
+    # block 3 follows block 2 with tag 0 instead of 3, so block 2 has no head and block 3 its tail
+    case.descriptor(with_next(blocks[2]).descriptor_words)
+    case.sample_words(words[2], tags[2])
+    case.descriptor(retag(blocks[3], 0).descriptor_words)
+    case.sample_words(words[3], 0)
+
+    # block 5 comes without its descriptor and is dropped as older than descriptor 6. Block 4 keeps
+    # its head from block 5, and block 6 takes no tail
+    case.descriptor(with_next(blocks[4]).descriptor_words)
+    case.sample_words(words[4], tags[4])
+    case.sample_words(words[5], tags[5])
+    case.descriptor(with_next(blocks[6]).descriptor_words)
+    case.sample_words(words[6], tags[6])
+
+    # a stale copy of descriptor 7 is dropped before it; block 6 keeps its head and block 7 takes its tail
+    stale = list(blocks[7].descriptor_words)
+    stale[0] = (stale[0] & 0x3FFFFFFF) | (tags[6] << 30)
+    case.descriptor(stale)
+    case.descriptor(blocks[7].descriptor_words)
+    case.sample_words(words[7], tags[7])
+
+    # block 9 without NEXT follows block 8 with NEXT, so it takes the tail and has no head. Block 10
+    # comes once block 9 has left and takes no tail
+    case.descriptor(with_next(blocks[8]).descriptor_words)
+    case.sample_words(words[8], tags[8])
+    case.descriptor(blocks[9].descriptor_words)
+    case.sample_words(words[9], tags[9])
+    case.quiesce("smp")
+    case.quiesce("desc")
+    case.descriptor(blocks[10].descriptor_words)
+    case.sample_words(words[10], tags[10])
+
+    # blocks 11 and 12 wait in the buffers for descriptor 12, which drops block 11 as older and then
+    # starts block 12, so the drop sets the start
+    case.quiesce("smp")
+    case.sample_words(words[11], tags[11])
+    case.sample_words(words[12], tags[12])
+    case.wait("desc", "smp", case.smp_words)
+    case.quiesce("desc")
+    case.descriptor(blocks[12].descriptor_words)
+
+    # blocks 13 and 14 wait for a descriptor tagged 2, which drops block 13 (tag 1) and is dropped
+    # against block 14 (tag 3); descriptor 14 then starts block 14 after two drops in a row
+    case.quiesce("smp")
+    case.sample_words(words[13], tags[13])
+    case.sample_words(words[14], 3)
+    case.wait("desc", "smp", case.smp_words)
+    case.quiesce("desc")
+    early = list(blocks[13].descriptor_words)
+    early[0] = (early[0] & 0x3FFFFFFF) | (((tags[13] + 1) % 4) << 30)
+    case.descriptor(early)
+    case.descriptor(retag(blocks[14], 3).descriptor_words)
     return case
 
 
@@ -814,7 +1000,7 @@ def channels():
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
-                                      registers, full_scale, channels)}
+                                      registers, full_scale, channels, neighbours)}
 
 
 def main():
