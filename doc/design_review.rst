@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work. Each
 finding was shown with a concrete failing case and led to the fix listed.
 D1 to D7 come from the review, and D8 to D11 from a second reading of the
 fixed plan. D12 was found with the convergence run of the model, after the
-RTL was written.
+RTL was written. D13 to D16 come from a review of the plan for release 1.1,
+which reads the neighbouring chips at the block edges, against the released
+specification and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +130,14 @@ RTL was written.
        chips of a block fall into the next block, so their energy is lost,
        and the early paths of the first chips likewise.
      - Low
-     - None yet. The limitation stays open and is listed in the Eigg-EQ
-       Specification, section Open items. The model shares it, so bit-exact
-       checks are not affected.
-     - None. No run measures the loss.
+     - Release 1.1. Descriptor bit NEXT says that the next block follows
+       without a gap, and the equalizer then reads chips 512 to 514 from the
+       three words after chip 511 and chips -4 to -1 from the block before
+       (Eigg-EQ Specification, section Block edges). With NEXT clear the
+       block reads zeros as before.
+     - ``workload`` with NEXT on every block, bit-exact, which fails when the
+       neighbours read as zero, and the convergence run of the model with
+       ``--next`` (below)
    * - D12
      - After a core reset, with a channel one chip late, pass 1 with the unit
        tap despreads misaligned chips. Most decisions are wrong, the chips
@@ -146,6 +152,55 @@ RTL was written.
        four convergence cases are then clean from block 4.
      - ``channels`` (a channel one chip late after a reset, bit-exact
        against the model), and the convergence run of the model
+   * - D13
+     - Block 5 (NEXT) takes chips 0 to 2 of block 6 as its head. Block 6 has
+       an early ``smp_last`` at word 100, the writer keeps its buffer and
+       restarts at chip 0, and the next three words overwrite the head while
+       block 5 is in its rounds. Pass 1 and the rest of block 5 then use
+       different chips 512 to 514, which no model can reproduce.
+     - High
+     - Chips 512 to 514 are the three words that follow chip 511 on the
+       stream, fixed by the stream alone. The head is held from its first
+       word until its block is done or dropped, and the writer takes a head
+       only after a chip 511, so a restart never writes it.
+     - ``neighbours``, bit-exact: a framing error of the next block at its
+       chip 1 (no head) and at its chip 99 (head kept)
+   * - D14
+     - The 1.0 refill of a round shifts in 4 chips and relies on the zeros
+       left by the last positions as chips -4 to -1. With the head in use
+       those columns hold chips 512 to 515, so every round reads them as
+       chips -4 to -1. With the tail valid and NEXT clear the rounds read
+       zeros instead of the tail.
+     - Medium
+     - A block with neighbours refills each round with 8 shifts, the tail or
+       zeros first. The cycle budget gives its rounds as R'_n (10,487,
+       10,503 or 10,509 cycles), and the exact timing rule uses them. A block
+       with neither neighbour keeps the 1.0 refill.
+     - ``workload`` (NEXT and tail on every block) and ``neighbours`` (NEXT
+       clear after a tail), bit-exact, and the block time of ``workload``
+   * - D15
+     - The frozen RTL fills the core to 46.00%, and the layout check fails a
+       synthesis more than one point from 46%. About 450 flip-flops and the
+       window select come to about one point, so every landing of 1.1 would
+       fail. A plain bound at 56% would be unsound, since that is the routed
+       bound and release 1.0 grew from 46.0% to 53.0% after synthesis.
+     - High
+     - The outline stays frozen, and the synthesis bound becomes 56% / 1.152
+       = 48.6%, recorded in the Eigg-EQ Specification, section RTL freeze,
+       with its reason.
+     - The layout check of ``make ci`` (46.89% for release 1.1) and the
+       routed utilization check of the release run
+   * - D16
+     - At the chip rate chip 2 of block k + 1 arrives about 110 cycles after
+       chip 511 of block k, so a start rule that waits for it delays every
+       block and its LLRs by that much against the 1.0 timing.
+     - Low
+     - The block starts under the 1.0 rule, and pass 1 holds before output
+       509 until the head is valid or known to be absent. In steady state the
+       hold never acts.
+     - ``input_stall`` (holds of 1,238 and 535 cycles, each start and first
+       beat checked to the cycle) and the unchanged start rule of every
+       ``workload`` block
 
 Convergence after a core reset
 ==============================
@@ -249,18 +304,16 @@ outside the stream. At a chip SNR of 23 dB over 24 blocks
 Status of the checks
 ====================
 
-The ten testbench runs (``workload``, ``sweeps1``, ``llr_stall``,
+The eleven testbench runs (``workload``, ``sweeps1``, ``llr_stall``,
 ``input_stall``, ``core_reset``, ``ctrl_reset``, ``framing``, ``registers``,
-``full_scale`` and ``channels``) pass bit-exact against the model on commit
-1c1e4e7, and again on commit c8eb5c7 after the engine's area reduction. The runs ``llr_stall``, ``input_stall`` and ``full_scale`` check
-the stalls of the three streams and full-scale arithmetic and are not tied to
-a finding. The netlist latency check measures the window-to-accumulator
-latency of D2, but no run record holds its result yet.
+``full_scale``, ``channels`` and ``neighbours``) pass bit-exact against the
+model on commit d1d58e0 of release 1.1. The first ten passed on commit
+c8eb5c7 of release 1.0 as well. The runs ``llr_stall`` and ``full_scale``
+check the stalls of the LLR stream and full-scale arithmetic and are not tied
+to a finding.
 
-The sign-off slack check that covers D6 ran once, in run 004 on the first
-routed layout. The functional mode passed at every corner, and the shift mode
-failed on reset recovery and on hold across the clock crossing. Run 005
-changed the reset tree and the control clock for those failures and reached a
-hold slack of +0.100 ns at both corners at global route, but did not run
-sign-off, so D6 is not yet shown closed. No run measures the energy lost at
-the block edges (D11).
+The sign-off slack check that covers D6 passed in run 009 and in run 011,
+the release run of 1.0, in both modes at both corners, and the netlist
+latency check measured the 7 cycles of D2 on the routed netlist of run 011.
+The model's convergence run measures what D11 cost: without NEXT no case is
+clean before block 10, and with NEXT three of the four are clean from block 4.

@@ -659,19 +659,32 @@ Pass 2 normally starts 2,073 cycles before the end of the block period. When
 back-pressure still holds the formatter on the block before, pass 2 starts
 instead 2 cycles after the last beat of that block is offered, whether or not
 that beat has been taken. The first beat of the block, the end of its period
-and so the start of the next block move by the same delay. The rule assumes
-that the last beat of the block before has been taken by the time the first
-beat of the block would be offered.
+and so the start of the next block move by the same delay. When the last beat
+of the block before is taken so late that the first beat of the block is
+ready before it, the first beat is offered 11 cycles after that last beat is
+taken.
+
+In a block with NEXT, pass 1 comes to the issue that shifts chip 512 into the
+window max(4, s + 3) + 2,045 cycles after the block start. That issue
+proceeds no earlier than the cycle after the edge that accepts the word which
+decides the head: the third word after the block's chip 511, or the first of
+those three words that carries ``smp_last``, or the first of them when its
+tag is wrong. The hold H is the number of cycles by which this delays the
+issue. The pass, the first beat, the end of the period and so the start of the
+next block move by H. H is 0 when the next block follows at the chip rate,
+because its chip 2 then arrives about 110 cycles after chip 511.
 
 The block time is measured between the last LLR beats of consecutive blocks
 in steady state, with the sample stream always valid and the LLR stream
 always ready. For blocks alike in n, u and N it equals the period T of the
 later block.
 The target is a block time under 16,500 cycles at every legal sweep count.
-S = 4 is the slowest sweep count and s = 127 the longest seek, which gives the
-largest T, 16,144 cycles. The testbench run ``workload`` measures the block
-time at S = 4 with start blocks 122 to 127, reports the largest as
-``FIGURE block_cycles`` and fails when it is not under the target.
+S = 4 is the slowest sweep count, s = 127 the longest seek and a block with
+neighbours is slower than one without, which gives the largest T, 16,212
+cycles (16,144 with NEXT clear). The testbench run ``workload`` sets NEXT on
+every block, measures the block time at S = 4 with start blocks 122 to 127,
+reports the largest as ``FIGURE block_cycles`` and fails when it is not under
+the target.
 
 .. list-table::
    :header-rows: 1
@@ -683,6 +696,9 @@ time at S = 4 with start blocks 122 to 127, reports the largest as
      - 16,140 cycles
    * - Testbench runs of commit c8eb5c7, after the engine's area reduction
      - 16,144 cycles
+   * - Sign-off testbench run of commit d1d58e0 (release 1.1), NEXT on every
+       block
+     - 16,212 cycles
 
 Pipelining
 ==========
