@@ -45,6 +45,10 @@ def read_case(path, blocks):
                 descriptors.append((int(fields[3]), int(fields[4], 16)))
             elif fields[:2] in (["smp", "word"], ["desc", "word"]):
                 raise NetlistError("%s line %d not understood" % (path, number))
+    # the three words after the last block decide its head, so that a block with NEXT is not held
+    head = samples[1 + blocks * CHIPS:4 + blocks * CHIPS]
+    if len(head) != 3 or any(word[0] for word in head):
+        raise NetlistError("%s has no three words after block %d" % (path, blocks))
     samples = samples[:1 + blocks * CHIPS]
     descriptors = descriptors[:1 + blocks * WORDS]
     lasts = [index for index, word in enumerate(samples) if word[0]]
@@ -53,7 +57,7 @@ def read_case(path, blocks):
     lasts = [index for index, word in enumerate(descriptors) if word[0]]
     if lasts != [WORDS * block for block in range(blocks + 1)]:
         raise NetlistError("%s has no marker word and %d whole descriptors" % (path, blocks))
-    return samples, descriptors
+    return samples + head, descriptors
 
 
 def write_stimulus(out_dir, samples, descriptors, accesses):
