@@ -43,11 +43,11 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # spare cells join after repair, so that it leaves them alone, and detailed placement makes them legal
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 # a lower density relieves routing less than it lengthens the reset distribution
