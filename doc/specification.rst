@@ -996,7 +996,9 @@ within 56% if it grows as release 1.0 did. The floorplan stops with an error
 above this bound, and the layout check accepts 45.0% to 48.6%. The starting
 utilization of 46% still defines the outline of release 1.0 above.
 
-The synthesis of the release 1.1 RTL fills the fixed core to 46.89%.
+The synthesis of the release 1.1 RTL has 56,864 cells without the macros
+(1,055 more than release 1.0) and fills the fixed core to 46.89%. The table
+of cells by unit below is that of release 1.0.
 
 Cells by unit
 -------------
