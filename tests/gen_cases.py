@@ -56,6 +56,10 @@ NEIGHBOUR_ROUND_CYCLES = (10487, 10503, 10509)
 # cycles from the end of the seek to the pass-1 issue that shifts chip 512 in
 HEAD_ISSUE_CYCLES = 2045
 
+# the largest distance of a rotated symbol from the outer level that the channels run accepts for its
+# last block
+EDGE_UNITS = 8
+
 # descriptor word 1 bit 12, and the words after a chip 511 that are read as chips 512 to 514
 NEXT = 1 << 12
 HEAD_WORDS = 3
@@ -952,7 +956,7 @@ def full_scale():
 def channels():
     case = Case("channels", "the first blocks of the model's convergence cases, after a core reset each: a channel "
                             "turned 90 degrees, one 6 dB low and one a chip late, the last followed by blocks "
-                            "with either DPCCH bit or none known")
+                            "with either DPCCH bit or none known, and a block with a symbol at the outer level")
     # the stimulus of the convergence cases: seed 1, 26 dB, gc 16, SF2 and SF4 code 1 at gain 12, 12 blocks
     transmitter = channel.Transmitter(dpcch_gain=16, slots=slots((2, 1, 12), (4, 1, 12)))
     known_after = [(True, False), (False, True), (False, False)]
@@ -996,7 +1000,39 @@ def channels():
               for i, q in result.pass1.pilots]
     case.notes.append(f"turned blocks: reference gain {result.gain_reference_pass1}, pilots {result.pass1.pilots} "
                       f"at {angles} degrees from it, bits decided {result.pass1.bits}")
+
+    # after a fourth core reset, the first block of the release 1.0 workload, with NEXT clear. Its first
+    # pass leaves one rotated symbol a few units short of the outer level, so that a slicer off by a
+    # few units rebuilds the chips of that symbol wrongly and moves most LLRs of the block
+    case.core_reset()
+    case.marker_words()
+    block = channel.simulate(channel.nominal_channel(), 6, seed=11, snr_db=SNR_DB,
+                             transmitter=channel.Transmitter(first_block=122))[0]
+    case.descriptor(block.descriptor_words)
+    case.sample_block(block)
+    result = case.model.outputs[-1].result
+    distance, where = outer_distance(result.pass1, result.descriptor)
+    if distance > EDGE_UNITS:
+        raise ValueError(f"channels: the last block has no rotated symbol within {EDGE_UNITS} of the outer level")
+    case.notes.append(f"release 1.0 workload block 0: {where} lies {distance} units from the outer level")
     return case
+
+
+def outer_distance(despread_result, descriptor):
+    # the rotated symbol part nearest the outer level, and how far |u| lies from the least |u| that
+    # reaches it
+    nearest = None
+    for m, slot in enumerate(descriptor.slots):
+        if not slot.enabled:
+            continue
+        unit = descriptor.dpcch_gain * 64 * despread_result.known_count
+        edge = -(-model.threshold(slot.gain, despread_result) // unit)
+        for k, symbol in enumerate(despread_result.soft[m]):
+            for part, u in zip("IQ", model.derotate(symbol, despread_result)):
+                distance = abs(abs(u) - edge)
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, f"slot {m} symbol {k} {part} ({u} against {edge})")
+    return nearest
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
