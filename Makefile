@@ -25,6 +25,7 @@ SHELL := /usr/bin/env bash
 include tools/tools.mk
 include tools/checks.mk
 include tools/units.mk
+include tools/proofs.mk
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl \
