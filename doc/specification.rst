@@ -1000,6 +1000,9 @@ The synthesis of the release 1.1 RTL has 56,864 cells without the macros
 (1,055 more than release 1.0) and fills the fixed core to 46.89%. The table
 of cells by unit below is that of release 1.0.
 
+The RTL is frozen again at commit 5ca256b, which holds the whole change of
+release 1.1; no later commit of the release touches ``rtl/``.
+
 Cells by unit
 -------------
 
