@@ -8,11 +8,6 @@ source constraints/drivers.sdc
 source constraints/ports.sdc
 source constraints/scan.sdc
 
-# scan outputs
-# the earliest clock-to-output of scan_out in the fast timing view, counted from the mean clock arrival, came out
-# 0.018 ns short of the hold budget although the flow met hold on it, so the flow asks 0.2 ns more than the budget
-set_output_delay {*}[at_mean_arrival clk] -min -0.2 [get_ports {scan_out[*]}]
-
 # scan enable
 # left free for synthesis and layout, so that shift paths get hold repair and the enable gets its buffer tree
 # the sign-off modes hold it by case analysis

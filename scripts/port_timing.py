@@ -225,14 +225,29 @@ def corner_figures(path, point_slew):
             found = arcs(pin, templates, "rising_edge")
             if found:
                 entry["rising_edge"] = found
+                # the view lumps the wire inside the block on the pin, and its tables count the total net
+                # capacitance from there, so the top loads the driver with this capacitance and its own
+                if "capacitance" not in pin["attrs"]:
+                    raise Failure(f"output {name} of {path} has no capacitance")
+                try:
+                    entry["capacitance"] = float(pin["attrs"]["capacitance"])
+                except (TypeError, ValueError):
+                    raise Failure(f"output {name} of {path} has capacitance '{pin['attrs']['capacitance']}'")
         figures[name] = entry
     return figures, templates
 
 
-def clock_to_output(found, load_pf, slew):
-    point = {"input_net_transition": slew, "related_pin_transition": slew, "total_output_net_capacitance": load_pf}
+def clock_to_output(name, found, capacitance_pf, load_pf, slew):
+    total = capacitance_pf + load_pf
+    point = {"input_net_transition": slew, "related_pin_transition": slew, "total_output_net_capacitance": total}
     by_clock = {}
     for related, tables in found:
+        for table in tables:
+            for variable, index in zip(table.variables, table.indexes):
+                # a figure read outside the table would be extrapolated, which the top never does
+                if variable == "total_output_net_capacitance" and not index[0] - 1e-6 <= total <= index[-1] + 1e-6:
+                    raise Failure(f"the load of {name}, {total:.4f} pF with the pin's own "
+                                  f"{capacitance_pf:.4f} pF, lies outside its table ({index[0]} to {index[-1]} pF)")
         values = [table.at(point) for table in tables]
         early, late = by_clock.get(related, (min(values), max(values)))
         by_clock[related] = (min(early, *values), max(late, *values))
@@ -319,7 +334,8 @@ def run(args):
             related = set()
             for pin in inputs:
                 related |= set(figures[pin]["setup_rising"]) | set(figures[pin]["hold_rising"])
-            outputs_timing = {pin: clock_to_output(figures[pin]["rising_edge"], load_pf, args.slew) for pin in outputs}
+            outputs_timing = {pin: clock_to_output(pin, figures[pin]["rising_edge"], figures[pin]["capacitance"], load_pf,
+                                                    args.slew) for pin in outputs}
             for pin in outputs:
                 related |= set(outputs_timing[pin])
             if not related or not related <= set(clocks):
