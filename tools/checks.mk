@@ -59,3 +59,20 @@ bad-port-timing:
 	  --arrivals $(PORT_ARRIVALS) > $(BAD_PORT_DIR)/report.txt 2>&1; then \
 	  echo "port_timing passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  input llr_ready has no setup_rising arc' $(BAD_PORT_DIR)/report.txt
+
+# the port timing script on a copy of the fast timing view in which desc_ready has lost the capacitance of its wire,
+# so that its load falls below its tables, which it must fail
+BAD_LOAD_DIR := $(CHECKS_DIR)/bad_inputs/port_load
+.PHONY: bad-port-load
+bad-inputs: bad-port-load
+bad-port-load:
+	rm -rf $(BAD_LOAD_DIR)
+	mkdir -p $(BAD_LOAD_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); pin = text.index("pin(\"desc_ready\")"); \
+	  cut, count = re.subn(r"\n(\s*)capacitance : [0-9.]+;", r"\n\1capacitance : 0.0;", text[pin:], count=1); \
+	  assert count == 1, "desc_ready has no capacitance"; \
+	  open(sys.argv[2], "w").write(text[:pin] + cut)' $(VIEWS_DIR)/$(DESIGN)_fast.lib $(BAD_LOAD_DIR)/$(DESIGN)_fast.lib
+	if python3 scripts/port_timing.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(BAD_LOAD_DIR)/$(DESIGN)_fast.lib \
+	  --arrivals $(PORT_ARRIVALS) > $(BAD_LOAD_DIR)/report.txt 2>&1; then \
+	  echo "port_timing passes on the bad input"; exit 1; fi
+	grep -m1 '^FAIL  the load of desc_ready, .* lies outside its table' $(BAD_LOAD_DIR)/report.txt
