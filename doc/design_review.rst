@@ -317,3 +317,8 @@ the release run of 1.0, in both modes at both corners, and the netlist
 latency check measured the 7 cycles of D2 on the routed netlist of run 011.
 The model's convergence run measures what D11 cost: without NEXT no case is
 clean before block 10, and with NEXT three of the four are clean from block 4.
+
+Run 012, the release run of 1.1, passed the slack check in both modes at
+every corner, measured the 7 cycles of D2 on its routed netlist and a block
+time of 16,212 cycles with NEXT on every block there (D14), and routed the
+design at 54.1% utilization from a synthesis at 46.89% (D15).

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 011 at eight.
+Runs 001 to 005 ran at four threads and runs 006 to 012 at eight.
 
 Rows that end at placement give timing at the slow corner (1.08 V, 125 C)
 with the flow constraints, 5% derates on cells and nets, 0.2 ns setup
@@ -29,6 +29,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 008    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
 009    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
 011    release      +0.756     0.000     +0.100     2 on 2 gcell edges      0        1,060,246   65,026
+012    release      +0.983     0.000     +0.102     1 on 1 gcell edge       0        1,094,294   66,269
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -85,7 +86,14 @@ Records
     cells; the whole sign-off from a clean clone with its figures, and the
     release check.
 
-``placed.png`` is the final placement of run 011 with the units in colour,
+``012_release_1_1.rst``
+    Release 1.1, which reads the neighbouring chips at the block edges: both
+    verdicts, the block time with NEXT on every block, the latency on the
+    routed netlist, the convergence table, the abstract against release 1.0,
+    the port timing read at the outputs' full load, the mutant proofs, and
+    the figures against run 011.
+
+``placed.png`` is the final placement of run 012 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
-from the final DEF. ``routed.png`` is the routed design of run 011, drawn by
+from the final DEF. ``routed.png`` is the routed design of run 012, drawn by
 ``make routed-picture`` from the same DEF.

@@ -8,9 +8,9 @@ and the second pass produces the LLRs. The block is a flat macro on IHP SG13G2
 at 140 MHz with seven single-port SRAMs, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Final placement of release 1.0](runs/placed.png)
+![Final placement of release 1.1](runs/placed.png)
 
-The final placement of release 1.0 (run 011), 3313.44 x 963.90 um. The
+The final placement of release 1.1 (run 012), 3313.44 x 963.90 um. The
 SRAM macros stand in strips along the north and south edges with their names,
 and the TopMetal1 supply straps cross the block north-south. The signal pins
 lie on the west edge, in the gap of the north strip (samples) and in the
@@ -20,6 +20,31 @@ MAC lanes and tap bank in cyan, reduction tree and accumulator in magenta,
 sequencer in red, solver and reciprocal in dark green, despreader, scrambler,
 symbol stores, slicer and respreader in purple, and the LLR formatter in blue.
 The grey dots in a regular grid are the spare cells.
+
+## Release 1.1
+
+Release 1.1 is commit 57e4657 (tag `v1.1`). It reads the real neighbouring
+chips at the block edges when blocks arrive contiguous: descriptor bit NEXT
+(word 1 bit 12) says that the next block follows, and with it clear the LLRs
+and the timing are those of release 1.0 (Eigg-EQ Specification, section
+Block edges). The outline, the macros and every pin stay where release 1.0
+has them, and the abstract's pin table equals that of release 1.0 (Eigg-EQ
+Integration Notes, section Contiguous blocks). Its figures come from run 012,
+in which `make signoff` rebuilt that commit from a fresh clone and an empty
+build folder (the record of run 012 in `runs/`).
+
+**The design is not signed off.** Run 012 ends in SIGNOFF OPEN: 28 checks
+pass, and only the mutant score stays open at 24 of 30 with 26 needed, the
+six survivors of release 1.0 under new numbers. Raising the sign-off
+command's patience did not raise the CPU limit that cuts its proofs of them,
+and the project's own proofs from reset (`make mutant-proofs`, outside CI)
+gave no answer for seven survivors within 900 s and a difference at a macro's
+pins for the eighth, so no proof stands in. The release check on the same
+build ended in SIGNOFF FAIL, since under the release bars the open mutant
+row counts as a failure; its other 29 checks passed.
+
+To rebuild release 1.0, check out commit 5cbf4e7 (tag `v1.0`) and run
+`make signoff`.
 
 ## Release 1.0
 
@@ -39,27 +64,28 @@ mutant row counts as a failure; its other 29 checks passed.
 
 ## Targets and results
 
-| target | limit | measured (run 011) |
+| target | limit | measured (run 012, release 1.1) |
 |---|---|---|
-| clock | 140 MHz (7.142 ns) | setup slack +0.612 ns (func, slow) |
-| hold, every mode and corner | at least 0 | +0.048 ns (func, fast), +0.085 ns (shift, fast) |
-| block time at S = 4 | under 16,500 cycles | 16,144 cycles on the RTL and on the routed netlist |
+| clock | 140 MHz (7.142 ns) | setup slack +0.722 ns (func, slow) |
+| hold, every mode and corner | at least 0 | +0.055 ns (func, fast), +0.092 ns (shift, fast) |
+| block time at S = 4 | under 16,500 cycles | 16,212 cycles with NEXT on every block, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.35% of branches |
-| mutants caught | 26 of 30 | 24 of 30 (open), 17 of 20 in control logic |
+| coverage | 90% of lines and branches | 99.11% of lines, 98.41% of branches |
+| mutants caught | 26 of 30 | 24 of 30 (open), 18 of 20 in control logic |
 | DRC | no violation | 0 markers |
 | antenna | no violation | 0 nets over the rule |
 | LVS | clean | 0 opens, 0 shorts |
-| static IR drop | 3% per rail | 0.142% VDD, 0.144% VSS |
-| DC current density | technology LEF limits | 34.7% of the Metal1 limit at worst |
-| power | | 74.9 mW, 17.6 mW of it in the clock trees |
-| core clock skew (own bound) | 0.15 ns | 0.136 ns at slow, 0.054 ns at fast |
-| clock insertion delay | | `clk` 1.574 ns slow, 0.658 ns fast; `ctrl_clk` 1.702 ns, 0.723 ns (mean) |
-| port timing against the budgets | at least 0 | smallest margin +0.064 ns (hold of `scan_out`, fast) |
-| scan | 8 balanced chains, all registers | 8 chains of 969 or 970, flush passes |
+| static IR drop | 3% per rail | 0.171% VDD, 0.172% VSS |
+| DC current density | technology LEF limits | 38.5% of the Metal1 limit at worst |
+| power | | 74.2 mW, 16.4 mW of it in the clock trees |
+| core clock skew (own bound) | 0.15 ns | 0.132 ns at slow, 0.059 ns at fast |
+| clock insertion delay | | `clk` 1.616 ns slow, 0.668 ns fast; `ctrl_clk` 1.718 ns, 0.729 ns (mean) |
+| port timing against the budgets | at least 0 | smallest margin +0.079 ns (hold of `llr_data`, fast) |
+| scan | 8 balanced chains, all registers | 8 chains of 1,027 or 1,028, flush passes |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
-| utilization (own bound) | at most 56% | 53.0% |
-| cells | about 32,000 (estimate) | 55,809 synthesized, 65,026 placed |
+| pins | those of release 1.0 | 202 pins, 0 differences in size, layers or positions |
+| utilization (own bound) | at most 56% routed, 48.6% synthesized | 54.1% routed, 46.89% synthesized |
+| cells | about 32,000 (estimate) | 56,864 synthesized, 66,269 placed |
 | spare cells | | 744 gates and 279 tie cells in 93 clusters |
 | input antenna diodes | one at every input pin | 139 |
 
@@ -69,26 +95,35 @@ the cell count by unit (section RTL freeze).
 
 ## What is closed and what is open
 
-Closed in release 1.0: timing in both modes at the three corners, DRC, LVS
-and antennas, static IR drop and current density, the equivalence of the
-placed netlist with the RTL and the register comparison of the routed one,
-the gate-level runs of every test, the fixed outline, the hand-off views with
-the integration notes, the input diodes and the spare cells. Every project
-check passes, and each is shown failing on a broken copy of its input by
-`make bad-inputs`, which `make signoff` runs last.
+Closed in release 1.1, as in release 1.0: timing in both modes at the three
+corners, DRC, LVS and antennas, static IR drop and current density, the
+equivalence of the placed netlist with the RTL and the register comparison of
+the routed one, the gate-level runs of every test, the fixed outline and pins,
+the hand-off views with the integration notes, the input diodes and the spare
+cells. Release 1.1 adds the neighbouring chips at the block edges (review
+finding D11), with the bench runs and the model's convergence run of the
+Eigg-EQ Design Review. Every project check passes, and each is shown failing
+on a broken copy of its input by `make bad-inputs`, which `make signoff` runs
+last.
 
 Open:
 
 - Mutants, 24 of 30 against 26 (see above).
-- The register comparison rests on random runs for 150 of its 25,144
+- The register comparison rests on random runs for 150 of its 26,539
   points, most of them in the LLR formatter's multiplier, which it does not
   prove. The project's own equivalence check proves the placed netlist equal
   to the RTL from reset.
 - The corner parasitics of the views scale the nominal extraction and are
   estimates (Eigg-EQ Integration Notes, section Parasitics).
-- The stricter antenna deck for the merged chip GDS was not run on the block.
-- Chips outside a block read as zero, which the specification lists as an
-  open item of the algorithm.
+- The stricter antenna deck for the merged chip GDS was not run on the block,
+  and the sign-off DRC notes that it did not check density.
+- The bench leaves four gaps in the runs of release 1.1, which `tb/README.rst`
+  lists (framing errors on chip 0 or 2 of a next block, the two registers
+  that each refuse a tail, the hold of pass 1 during a pass-2 wait, and
+  blocks with neighbours at sweep counts 1 and 3).
+- Up to run 011 the port timing script read the outputs at the budget load
+  without the wire inside the block, which put them too early; the figures
+  of run 012 and the integration notes' tables are read at the full load.
 
 ## Repository
 
@@ -121,6 +156,15 @@ Liberty at the slow and fast corners, the netlist with scan and the powered
 netlist that LVS compares, the SPEF of each corner and the SDC of the `func`
 and `shift` modes. `make picture` draws `runs/placed.png` and `make units`
 writes the specification's table of cells by unit.
+
+`make abstract-compare ABSTRACT_REFERENCE=FILE` compares the pins of the
+abstract with those of another release's abstract, such as one written by
+`make views` from commit 5cbf4e7. `make mutant-proofs` proves each surviving
+mutant of `tests/mutants` against the RTL from reset, and
+`make bad-mutant-proofs` requires a difference for the caught mutant of
+`tests/mutants/caught`; the eight proofs of run 012 took about 1.8 hours
+of CPU, so both stay outside CI (`PROOF_WALL_S` bounds each proof, `make -j`
+runs several side by side).
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with
 OpenROAD and KLayout, the IHP SG13G2 kit, Verilator, Python 3, ImageMagick
