@@ -277,6 +277,23 @@ bad-clock:
 	  > $(BAD_CLOCK_DIR)/report.txt 2>&1; then echo "routed_clock passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  clk at slow: skew' $(BAD_CLOCK_DIR)/report.txt
 
+# the testbench on broken copies of the RTL (tests/broken), each of which the run that it names must fail,
+# and once on a copy that only adds a comment, which the script must report as not broken; outside CI
+BROKEN_PATCHES := $(sort $(wildcard tests/broken/*.patch))
+BROKEN_DIR := $(BUILD)/broken
+BROKEN_JOBS ?= 3
+.PHONY: broken-rtl bad-broken-rtl
+broken-rtl:
+	mkdir -p $(BROKEN_DIR)
+	printf '%s\n' $(BROKEN_PATCHES) | xargs -P $(BROKEN_JOBS) -I{} sh -c \
+	  'NUM_CORES=4 scripts/broken_rtl.sh {} $(BROKEN_DIR)/$$(basename {} .patch)' > $(BROKEN_DIR)/verdicts.txt; \
+	  status=$$?; sort $(BROKEN_DIR)/verdicts.txt; \
+	  test $$status -eq 0 && test $$(grep -c '^PASS' $(BROKEN_DIR)/verdicts.txt) -eq $(words $(BROKEN_PATCHES))
+bad-broken-rtl:
+	mkdir -p $(BROKEN_DIR)
+	if scripts/broken_rtl.sh tests/broken/control/comment_only.patch $(BROKEN_DIR)/control; then \
+	  echo "broken_rtl passes a copy that changes no logic"; exit 1; fi
+
 # pins of the abstract against the abstract of another release, from a build of its tag
 .PHONY: abstract-compare
 abstract-compare: views
