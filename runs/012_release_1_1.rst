@@ -318,6 +318,45 @@ inverted) different at ``reg_rdata[1]`` after 75 s, so the target can fail.
 No proof stands in for the command's, and the pending row keeps its figure
 and cause.
 
+Broken copies of the RTL
+------------------------
+
+The new checks of the bench were seen to fail on broken copies of the RTL.
+``make broken-rtl`` applied each patch of ``tests/broken`` to a copy of the
+release RTL, built the bench of the release commit on it and ran the run
+that the patch names. Each failed as expected::
+
+    PASS  01_edges_read_zero: workload fails with: BENCH FAIL LLR mismatch in block 0 beat 0 at cycle 16907: expected 0fc903d5 last 0, got 11c704d4 last 0
+    PASS  02_head_ignores_last: neighbours fails with: BENCH FAIL LLR mismatch in block 0 beat 0 at cycle 16007: expected 022ce7ee last 0, got 032ee7ee last 0
+    PASS  03_head_absent_on_restart: neighbours fails with: BENCH FAIL LLR mismatch in block 1 beat 0 at cycle 31389: expected e5ef204b last 0, got e6ee1e48 last 0
+    PASS  04_tail_kept_on_block_drop: neighbours fails with: BENCH FAIL LLR mismatch in block 5 beat 0 at cycle 93439: expected 1341ebe7 last 0, got 2b57ebe8 last 0
+    PASS  05_tail_lost_on_descriptor_drop: neighbours fails with: BENCH FAIL LLR mismatch in block 6 beat 0 at cycle 108763: expected ece81944 last 0, got fdd5012e last 0
+    PASS  06_tail_only_with_next: neighbours fails with: BENCH FAIL LLR mismatch in block 3 beat 0 at cycle 62088: expected ef1be40f last 0, got ee1ae411 last 0
+    PASS  07_no_hold_for_head: input_stall fails with: BENCH FAIL block 5 offered its first beat at cycle 102672, expected 103910 (start at 87136, 15536 cycles, 1238 held for the head, 0 waiting for u_ss1)
+    PASS  08_sample_ready_late_after_reset: core_reset fails with: BENCH FAIL sample word offered during the core reset not accepted at cycle 23941, edge 4 after the release
+    PASS  09_block_drop_slow: neighbours fails with: BENCH FAIL block 10 offered its first beat at cycle 175239, expected 175238 (start at 159839, 15399 cycles, 0 held for the head, 0 waiting for u_ss1)
+    PASS  10_descriptor_drop_slow: neighbours fails with: BENCH FAIL block 6 offered its first beat at cycle 108832, expected 108831 (start at 93369, 15462 cycles, 0 held for the head, 0 waiting for u_ss1)
+    PASS  11_ss1_free_after_last_beat: llr_stall fails with: BENCH FAIL block 1 offered its first beat at cycle 43512, expected 43384 (start at 15917, 15440 cycles, 0 held for the head, 12027 waiting for u_ss1)
+
+The bench numbers blocks in these verdicts by their LLR output, so the
+blocks that pairing drops are not counted. ``make bad-broken-rtl`` gave the
+script a copy that only adds a comment, and it printed::
+
+    FAIL  comment_only: workload passes on the broken copy (BENCH PASS)
+
+Three more copies were tried and passed their runs. Two take away resets
+that the rule of no tail after a core reset rests on: the sequencer's record
+of NEXT alone (``core_reset`` passes), and that record with the input
+writer's follow flags (``core_reset`` passes). After a reset the writer
+discards words up to a marker, which clears the follow flag before any chip
+0 is kept, so neither copy can take a tail; the bench notes list this. The
+third frees ``u_ss1`` once every read has returned while words still stand in
+the formatter's buffer (``llr_stall`` passes). Those words are already read,
+so by reading the RTL the copy changes no output, but this was not proved.
+A drop that costs one cycle more stops ``neighbours`` at the first start that
+a single drop sets, so the start after two drops in a row (block 14 as sent)
+is not shown failing alone.
+
 The project's own checks
 ------------------------
 
@@ -467,7 +506,7 @@ Open
 ----
 
 Mutants stay at 24 of 30 over all modules (26 needed), so the design is not
-signed off. The bench leaves four gaps of release 1.1, which the bench notes
+signed off. The bench leaves five gaps of release 1.1, which the bench notes
 list. The register comparison rests on random runs for some of its points,
 the corner parasitics of the views are estimates, and the stricter antenna
 deck for the merged chip GDS was not run on the block.

@@ -117,10 +117,13 @@ Open:
   estimates (Eigg-EQ Integration Notes, section Parasitics).
 - The stricter antenna deck for the merged chip GDS was not run on the block,
   and the sign-off DRC notes that it did not check density.
-- The bench leaves four gaps in the runs of release 1.1, which `tb/README.rst`
-  lists (framing errors on chip 0 or 2 of a next block, the two registers
-  that each refuse a tail, the hold of pass 1 during a pass-2 wait, and
-  blocks with neighbours at sweep counts 1 and 3).
+- The bench leaves five gaps in the runs of release 1.1, which `tb/README.rst`
+  lists: framing errors on chip 0 or 2 of a next block, the rule of no tail
+  after a reset, which no single fault breaks, the start after two pairing
+  drops in a row, which no broken copy shows failing alone, the hold of pass
+  1 during a pass-2 wait, and blocks with neighbours at sweep counts 1 and 3.
+  Eleven broken copies of the RTL (`make broken-rtl`) each fail the run that
+  they name.
 - Up to run 011 the port timing script read the outputs at the budget load
   without the wire inside the block, which put them too early; the figures
   of run 012 and the integration notes' tables are read at the full load.
@@ -156,6 +159,10 @@ Liberty at the slow and fast corners, the netlist with scan and the powered
 netlist that LVS compares, the SPEF of each corner and the SDC of the `func`
 and `shift` modes. `make picture` draws `runs/placed.png` and `make units`
 writes the specification's table of cells by unit.
+`make broken-rtl` runs the bench on each broken copy of the RTL in
+`tests/broken` and requires the run that it names to fail, and
+`make bad-broken-rtl` shows the script failing on a copy that changes no
+logic; both stay outside CI.
 
 `make abstract-compare ABSTRACT_REFERENCE=FILE` compares the pins of the
 abstract with those of another release's abstract, such as one written by
