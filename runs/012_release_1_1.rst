@@ -174,6 +174,25 @@ on every block, so the two power figures do not rest on the same stimulus.
 The excepted endpoints rose from 14,274 to 15,198 and the timed endpoints
 from 45,939 to 48,737.
 
+Head and tail in the layout
+---------------------------
+
+Read from the final DEF of this run: the 192 head flops stand at a mean of
+(1825, 760) um, between x = 1696 and 1908 um, inside the input writer's
+registers (x = 1470 to 2018 um, mean y 749 um) and below the 69 sample pins
+on the north edge (x = 1411 to 2519 um). The 256 tail flops stand at a mean
+of (1768, 709) um, at the window's registers (mean (1825, 610) um), whose
+input select they and the head feed. The layout picture shows the input
+writer in light green and the window in yellow at the gap of the north
+strip.
+
+The worst setup paths of the sign-off run (below) do not pass through the
+head, the tail or the window's select. Timed in the layout tool on the
+routed database with the slow parasitics of the views and the func
+constraints, the worst path from the head into the window has +4.426 ns of
+slack, from the tail +4.500 ns, and the worst paths into the head and the
+tail +2.307 ns and +2.462 ns.
+
 Release figures
 ---------------
 
@@ -347,7 +366,8 @@ script a copy that only adds a comment, and it printed::
 Three more copies were tried and passed their runs. Two take away resets
 that the rule of no tail after a core reset rests on: the sequencer's record
 of NEXT alone (``core_reset`` passes), and that record with the input
-writer's follow flags (``core_reset`` passes). After a reset the writer
+writer's follow flags and its flag of a chip 511 just taken (``core_reset``
+passes). After a reset the writer
 discards words up to a marker, which clears the follow flag before any chip
 0 is kept, so neither copy can take a tail; the bench notes list this. The
 third frees ``u_ss1`` once every read has returned while words still stand in
