@@ -196,6 +196,9 @@ tail +2.307 ns and +2.462 ns.
 Release figures
 ---------------
 
+The bench has 11 runs, the ``neighbours`` run among them, and their
+simulations took 25.2 s of wall time together in this run's bench check.
+
 Both figures of the requirements were counted in simulations of the routed
 netlist (``6_final.v``). The gate-level simulation of the sign-off command
 ran the ``workload`` testbench run, with NEXT on every block, on it from four
