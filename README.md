@@ -133,11 +133,11 @@ Open:
 | folder | contents |
 |---|---|
 | `rtl/` | one module per file, top `eigg_eq` |
-| `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases |
+| `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases, the patches of the surviving mutants and the broken copies of the RTL |
 | `model/` | the bit-exact reference model, the channel generator and the convergence run |
 | `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
 | `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts |
-| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing), the table and record generators, and the broken inputs that each check must fail |
+| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing, the abstract against another release), the bench on broken copies of the RTL, the pin, table and record generators, and the broken inputs that each check must fail |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
