@@ -23,7 +23,7 @@ The grey dots in a regular grid are the spare cells.
 
 ## Release 1.1
 
-Release 1.1 is commit 57e4657 (tag `v1.1`). It reads the real neighbouring
+Release 1.1 is commit 57e4657. It reads the real neighbouring
 chips at the block edges when blocks arrive contiguous: descriptor bit NEXT
 (word 1 bit 12) says that the next block follows, and with it clear the LLRs
 and the timing are those of release 1.0 (Eigg-EQ Specification, section
@@ -43,7 +43,7 @@ pins for the eighth, so no proof stands in. The release check on the same
 build ended in SIGNOFF FAIL, since under the release bars the open mutant
 row counts as a failure; its other 29 checks passed.
 
-To rebuild release 1.0, check out commit 5cbf4e7 (tag `v1.0`) and run
+To rebuild release 1.0, check out commit 5cbf4e7 and run
 `make signoff`.
 
 ## Release 1.0
