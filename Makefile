@@ -315,6 +315,59 @@ bad-abstract: views
 	  echo "compare_abstract passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  pin .*: shapes' $(BAD_ABSTRACT_DIR)/report.txt
 
+# release 1.2: STATUS bit 4 as a metal-only change of the routed release 1.1 database
+# the patched copy of the sources is the reference that the changed netlist is proved equal to
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
+ECO_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+.PHONY: eco-source eco-synth eco-digest eco eco-gds eco-views
+
+$(STAMPS)/eco_source.sha: STAGE_INPUTS = $(ECO_PATCHES) scripts/eco_source.sh design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/netlist/*.sv model/*.py model/*.rst tests/*.py tests/cases/*))
+$(STAMPS)/eco_synth.sha: STAGE_INPUTS = $(STAMPS)/eco_source.sha constraints/flow.sdc tools/tools.mk tools/synth.tcl
+$(STAMPS)/eco_synth.sha: $(ECO_SRC)/design.json
+$(STAMPS)/eco.sha: STAGE_INPUTS = $(STAMPS)/final.sha flow/eco.tcl eco/placement_1_1.txt flow/config.mk
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.def
+
+eco-source: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(STAMPS)/eco_source.sha
+	scripts/eco_source.sh $(ECO_SRC)
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/eco_synth.sha
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
+
+# the digest of the release 1.1 placement, written once from the release run's database
+eco-digest:
+	@test -f "$(ECO_DIGEST_DB)" || { echo "ECO_DIGEST_DB names no database: '$(ECO_DIGEST_DB)'"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	LISTING_DB=$(abspath $(ECO_DIGEST_DB)) LISTING_FILE=$(abspath $(ECO_DIR))/placement_listing.txt \
+	  $(ORFS) run RUN_SCRIPT=flow/placement_listing.tcl RUN_LOG_NAME_STEM=6_0_placement_listing
+	echo "digest $$(sha256sum < $(ECO_DIR)/placement_listing.txt | cut -d' ' -f1)"
+
+# the change on a copy of the routed database, which it checks against the digest first
+eco: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha $(RESULTS)/6_final.def
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_DIGEST=$(abspath eco/placement_1_1.txt)
+	tail -1 $(ECO_REPORTS)/eco.txt
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+
 clean:
 	rm -rf $(BUILD)
 
