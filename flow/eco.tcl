@@ -422,6 +422,11 @@ foreach inst [list $transfer_flop $first_flop $second_flop] {
 # so the 1.1 net carries only the wire to that gate and never the long wire behind it
 register_pin reg_ack {u_reg_port.reg_ack} Q
 register_pin pending {u_reg_port.pending} Q
+# pending resets to 1, and the kit's scan flops reset to 0 only, so the layout holds it inverted:
+# its Q is !pending and its D the complement of the next state
+if {![string match sg13g2_sdfrbpq_* [[[register u_reg_port.pending] getMaster] getName]]} {
+  error "u_reg_port.pending is not a flop that resets to 0"
+}
 register_pin stale_synced {u_reg_port.u_stale_sync.second_stage} Q
 register_pin transfer_req {u_reg_port.transfer_req} Q
 register_pin ack_synced {u_reg_port.u_ack_sync.second_stage} Q
@@ -483,6 +488,7 @@ gate nand {u_reg_port.status_next\[4\]} A $previous B {u_reg_port.status_kept_n\
 
 # control side
 # write_status now takes bit 4 in: pending sets on a write of bit 4 alone, and clear_mask[4] loads it
+# the stored !pending is cleared by that write, and pending | stale_synced is !(Q & !stale_synced)
 gate nand u_reg_port.access_addr1_n A reg_req B {reg_addr[1]}
 gate nor u_reg_port.addr3_addr2 A {reg_addr[3]} B {reg_addr[2]}
 gate nor u_reg_port.addr0_ack A {reg_addr[0]} B reg_ack
@@ -491,11 +497,11 @@ gate nor u_reg_port.status_access A u_reg_port.access_addr1_n B u_reg_port.addr_
 gate nand {u_reg_port.write_data_n\[4\]} A reg_we B {reg_wdata[4]}
 gate inv {u_reg_port.write_data\[4\]} A {u_reg_port.write_data_n\[4\]}
 gate nand {u_reg_port.write_status_n\[4\]} A u_reg_port.status_access B {u_reg_port.write_data\[4\]}
-gate inv u_reg_port.pending_next_n A pending_next
-gate nand u_reg_port.pending_next_eco A u_reg_port.pending_next_n B {u_reg_port.write_status_n\[4\]}
+gate nand u_reg_port.pending_next_eco_n A pending_next B {u_reg_port.write_status_n\[4\]}
+gate inv u_reg_port.pending_next_eco A u_reg_port.pending_next_eco_n
 
-gate nor u_reg_port.pending_stale_n A pending B stale_synced
-gate inv u_reg_port.pending_stale A u_reg_port.pending_stale_n
+gate inv u_reg_port.stale_synced_n A stale_synced
+gate nand u_reg_port.pending_stale A pending B u_reg_port.stale_synced_n
 gate nor u_reg_port.transfer_idle A transfer_req B ack_synced
 gate nand u_reg_port.send_n A u_reg_port.pending_stale B u_reg_port.transfer_idle
 gate nand {u_reg_port.clear_kept_n\[4\]} A u_reg_port.send_n B {u_reg_port.clear_mask\[4\]}
