@@ -8,7 +8,9 @@ D1 to D7 come from the review, and D8 to D11 from a second reading of the
 fixed plan. D12 was found with the convergence run of the model, after the
 RTL was written. D13 to D16 come from a review of the plan for release 1.1,
 which reads the neighbouring chips at the block edges, against the released
-specification and RTL.
+specification and RTL. D17 and D18 come from a review of the plan for release
+1.2, the HEAD_MISS status bit made as a metal-only ECO on the layout of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +203,38 @@ specification and RTL.
      - ``input_stall`` (holds of 1,238 and 535 cycles, each start and first
        beat checked to the cycle) and the unchanged start rule of every
        ``workload`` block
+   * - D17
+     - HEAD_MISS was to set when the core first found the head absent. The
+       head state turns absent (an early ``smp_last`` at chip 0 of the next
+       block) while the sequencer still waits for block k's late descriptor.
+       Gated by the NEXT record of the block in pass 1, the bit then never
+       sets when that descriptor brings NEXT, or sets for a block with NEXT
+       clear or one that the pairing drops. Read as a level, the condition
+       holds for all of pass 1, so a clear written during the pass is undone
+       and software counts a second miss.
+     - High
+     - The set is a one-cycle event of the sequencer, the cycle in which pass
+       1 of a block with NEXT issues the shift of chip 512 while the head is
+       absent, decoded from its mode, pass and issue registers and the head
+       state (Eigg-EQ Specification, section Head miss).
+     - ``head_miss`` (release 1.2 bench): the head absent before a late
+       descriptor with NEXT set and with it clear, a descriptor dropped by
+       the pairing after the head resolved absent, and a clear written
+       during pass 1 after the set, each against the model
+   * - D18
+     - A STATUS write of 0x10 is ignored by release 1.1 but counts in 1.2 and
+       sends a request to the core. A NOISE write right after it waits for
+       that handshake (8 to 22 core cycles), so a block that starts in that
+       window latches the old NF in 1.2 and the new one in 1.1, and its LLRs
+       differ. The claim that every other output equals 1.1 in every case
+       was false.
+     - Medium
+     - The claim holds for writes that leave bit 4 at 0. The specification
+       and the model treat a bit-4 write as a counted write with its
+       request, and the bound of 16 control cycles still holds.
+     - ``head_miss`` (release 1.2 bench): 0x10 and then a NOISE write just
+       before a block start, bit-exact against the model, and the eleven
+       release 1.1 runs unchanged on the patched RTL
 
 Convergence after a core reset
 ==============================

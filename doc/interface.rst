@@ -310,6 +310,16 @@ NEXT and then stops holds the block, and the blocks after it, until it sends
 again or the core is reset. The sender must therefore clear NEXT on the last
 block of a stream.
 
+In release 1.2, a block with NEXT whose next block does not follow sets
+HEAD_MISS once, when its pass 1 reaches chip 512. The causes are an early
+``smp_last`` on one of the three words after its chip 511 (a framing error
+of the next block among its chips 0 to 2), a first word with a tag other than
+the block's tag plus 1, or ``smp_last`` right after its chip 511. A framing
+error of the next block after its chip 2, or a drop of the next block by the
+pairing, leaves the chips in use and the bit clear. A block that is dropped
+by the pairing or lost to a core reset before its pass 1 reaches chip 512
+never sets it, and a block with NEXT clear never does.
+
 Descriptor link
 ===============
 
@@ -540,8 +550,9 @@ Registers
      - STATUS
      - R/W1C
      - 0x0000
-     - Sticky status bits. [0] SAT, [1] SMP_FRAME, [2] DESC_FRAME, [3] PAIR.
-       Bits [15:4] read as 0.
+     - Sticky status bits. [0] SAT, [1] SMP_FRAME, [2] DESC_FRAME, [3] PAIR,
+       [4] HEAD_MISS. Bits [15:5] read as 0. Release 1.1 has no HEAD_MISS,
+       and its bits [15:4] read as 0.
    * - 0x3 to 0xF
      -
      - R
@@ -556,8 +567,16 @@ errors of the two input links, and PAIR marks a block or a descriptor dropped
 by the pairing. SAT marks a saturation of an accumulator. Every sum in the core
 has an exact range that fits its accumulator (Eigg-EQ Specification, section
 Data formats), so no input that the ports can carry sets SAT, and a set SAT
-marks a fault. A write of 1 to a bit clears it, and a write of 0 leaves it. A
-write to STATUS with no bit set has no effect.
+marks a fault. HEAD_MISS marks a block whose descriptor has NEXT and whose
+chips 512 to 514 read as zero, because the words after its chip 511 are not
+chips 0 to 2 of a block with the next tag (see `Contiguous blocks`_). A write
+of 1 to a bit clears it, and a write of 0 leaves it.
+
+A write to STATUS counts when bits [4:0] are not all zero, and a counted write
+sends a request to the core, which carries the clear (see `Core copy and
+status timing`_). A write with bits [4:0] all zero has no effect. Release 1.1
+looks at bits [3:0] only, so there a write of 0x10 has no effect, while in
+release 1.2 it clears HEAD_MISS and sends its request like any counted write.
 
 Core copy and status timing
 ---------------------------
@@ -588,7 +607,15 @@ The bounds of 16 cover a write that has to wait for a transfer in flight,
 which finishes its four phases first. A block that starts later than the
 bound uses the new value, and a block that starts sooner uses the old or the
 new value. A read of STATUS between a clear and its bound can return the bit
-as 1.
+as 1. The bounds hold for every STATUS bit, HEAD_MISS included.
+
+In release 1.2 a STATUS write of bit 4 alone starts a transfer of its own, so
+a NOISE or SWEEPS write acknowledged just after it can wait for that transfer
+and reach the core copy later than in release 1.1, still within its bound of
+16. A block that starts in that interval then uses the old value in release
+1.2 and the new one in release 1.1. For every sequence of accesses whose
+STATUS writes leave bit 4 at 0, every output of release 1.2 other than
+HEAD_MISS is exactly that of release 1.1.
 
 Resets
 ======
@@ -608,7 +635,7 @@ low. They fall as ``rst_n`` falls.
   and the receiver must drop the beats after the last ``llr_last``.
 * The taps return to the unit tap, the reference gain to its reset value, the
   core copy of NF and S to the defaults (the reset values of NOISE and
-  SWEEPS), and the core status bits to 0.
+  SWEEPS), and the core status bits to 0, HEAD_MISS included.
 * The head and the tail of the neighbouring chips are lost. The first block
   after the reset reads its chips -4 to -1 as zero, and a block held in pass 1
   for its head is lost with the rest.
@@ -637,8 +664,9 @@ While ``ctrl_rst_n`` is low, ``reg_ack`` is low and no request is taken.
   not reached the core when the reset is asserted can be lost.
 * The core keeps running on its copy. Blocks that start before the defaults
   arrive use the old values, and no stream stops.
-* The core status bits are kept. Their synchronizers are not reset by
-  ``ctrl_rst_n``, so a read after the release returns them at once.
+* The core status bits are kept, HEAD_MISS included. Their synchronizers are
+  not reset by ``ctrl_rst_n``, so a read after the release returns them at
+  once.
 * A request presented within 3 control cycles after ``ctrl_rst_n`` rises
   waits for the reset synchronizer of the port. Its acknowledge can come up to
   6 control cycles after the request was first presented, instead of in the

@@ -1003,6 +1003,26 @@ of cells by unit below is that of release 1.0.
 The RTL is frozen again at commit 5ca256b, which holds the whole change of
 release 1.1; no later commit of the release touches ``rtl/``.
 
+Release 1.2
+-----------
+
+Release 1.1 makes the sender responsible for NEXT. A block with NEXT whose
+head turns out absent reads chips 512 to 514 as zero, and nothing at the ports
+shows it, so software at the baseband top cannot tell a sender that sets NEXT
+wrongly, or a damaged stream, from a clean one. Release 1.2 changes the frozen
+function for that reason alone: it adds the sticky status bit HEAD_MISS
+(section `Head miss`_). Every other output is that of release 1.1 for every
+input sequence whose STATUS writes leave bit 4 at 0 (review finding D18).
+
+The change is made as a metal-only ECO on the routed database of release 1.1,
+the way a block whose layout already stands in a chip's database is changed
+(section `Release 1.2 ECO`_). ``rtl/``, ``constraints/`` and the flow stay as
+release 1.1 has them, and the RTL stays frozen at commit 5ca256b. The RTL of
+release 1.2 is release 1.1 with ``eco/rtl.patch`` applied, and the bench,
+model and cases that test it are patches in ``eco/`` too. The patched RTL is
+synthesized only as the reference that the changed netlist is proved equal
+to.
+
 Cells by unit
 -------------
 
@@ -1373,6 +1393,104 @@ J x 98.4 um x 0.0043 ohm/um x (259 um)^2 / 2, which is 1.4 mV. Most of the 3%
 is therefore left to the via stacks and to the local peaks of current. DC
 electromigration is held within the limits of the technology LEF.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 is made on the routed database of release 1.1 with spare cells
+and new wires only. No cell is added, removed, moved or resized, the base
+layers are identical, and the pins, the outline and the ports are unchanged.
+The ECO stage, ``flow/eco.tcl``, runs on the ``6_final.odb`` that make
+rebuilds from the frozen sources and writes its own database, GDS and views
+as the flow variant ``eco``.
+
+Start
+-----
+
+The stage writes a listing of every instance of the start database with its
+master, place, orientation and status, and stops unless its SHA-256 digest
+equals the one in ``eco/placement_1_1.txt``. That digest was written from the
+database of the release 1.1 run (run 012), so the ECO is proved against the
+layout that was released, not only against a rebuild of it. The sign-off
+check of the frozen layers compares the result with the rebuild.
+
+Nets and spares
+---------------
+
+The stage finds every 1.1 net that it reads by the name of its register and
+pin (``u_reg_port.pending`` pin D, for example) or by its input port, never by
+the name of a repair buffer or a net that a rebuild can rename. A query that
+matches no register or more than one stops it. Spares are free while every
+input sits on its cluster's tie net. Each gate takes the nearest free spare of
+its cell to the mean place of its inputs, and a spare taken twice stops the
+stage. New nets are named after the RTL signals that they carry
+(``u_reg_port.clear_mask\[4\]``, ``status_head_miss_n``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Spares
+   * - Head miss event
+     - 13 gates in the clusters between the sequencer's issue registers and
+       the input writer's head state, from ``mode``, ``eq_pass``,
+       ``issue_shift``, ``issue_shift_source``, ``issue_shift_index`` and
+       ``head_state``
+   * - Set net
+     - 4 inverters as repeaters over the 1.5 mm to the register port, one
+       about every 0.3 mm
+   * - Core status bit
+     - 1 flop on ``clk`` and 5 gates: set, clear on capture, hold
+   * - Control side
+     - 4 flops on ``ctrl_clk`` (clear mask, transfer, two synchronizer
+       stages), 20 gates and 1 mux: the bit-4 write, the pending set, the
+       send, the mask and transfer loads, the read of bit 4
+   * - Scan
+     - 5 muxes, one in front of each new flop
+   * - Resets held high
+     - 3 inverters on their cluster's tie net, for the three flops without
+       a reset
+
+Each 1.1 net that the change reads goes into one input of its first spare
+gate, which is taken as near to the net's driver as the spares allow. The
+1.1 net therefore carries only the wire to that gate, and the long wires are
+on the new nets behind it. ``pending`` resets to 1 and the kit's scan flops
+reset to 0 only, so the layout holds it inverted, and the change reads and
+drives it so.
+
+Clocks, resets and scan
+-----------------------
+
+The five flops are one on ``clk`` and four on ``ctrl_clk``. Each takes the
+nearest free spare flop to the 1.1 register of the same kind (bit 3 of the
+same register, or the PAIR synchronizer), where a flop of the other clock
+counts 0.15 mm further off, and the two synchronizer stages are taken
+together with the second as near to the first as the spares allow. A spare
+flop whose clock is the other one has its clock pin moved to the nearest leaf
+net of the right tree with room for one more load under the kit's fanout
+limit of 8. That is a metal change, and the moved loads are timed in both
+modes at every corner and counted by the clock check. The status flop takes
+a leaf of the core reset tree and the mask flop one of the control reset
+tree. The transfer flop and the synchronizer have no reset, so their reset
+pins are held high by a spare inverter on the cluster's tie net.
+
+Each new flop joins a scan chain through a spare mux in front of its D input,
+selected by ``scan_en`` from a leaf of its tree, between two adjacent
+registers of the nearest chain of its clock. The two synchronizer stages go
+in together, so that the first stage drives only the second. The control
+flops can only join chain 3, the one chain that passes the register port
+with control-clock registers, so chain 3 grows from 1,028 to 1,033 registers
+while the others keep 1,027 or 1,028. A metal-only change cannot balance the
+chains again, and the longer chain adds 5 shift cycles to every pattern.
+
+Routing
+-------
+
+The stage destroys the wires of every touched net, among them the 1.1 nets
+that gained or lost a load, and routes them again incrementally. Nothing
+else moves. The spare clusters hold no antenna diodes, so an antenna on a
+new net could only be mended by the router's layer changes.
+
 Block edges
 ===========
 
@@ -1503,6 +1621,53 @@ A core reset empties the head, clears ``tail_valid`` and both follow flags,
 and loses the block in processing as in release 1.0. The writer discards up to
 the next ``smp_last`` after the reset, so no block after a reset can take the
 tail or the head of a block before it.
+
+Head miss
+---------
+
+Release 1.2 sets STATUS bit 4, HEAD_MISS, once for each processed block whose
+descriptor has NEXT and whose chips 512 to 514 read as zero under the rule
+above. The set is a one-cycle event of the sequencer: the cycle in which pass 1
+of a block with NEXT shifts chip 512 into the window while the head is absent.
+In the RTL that cycle is decoded from registers alone:
+
+.. code-block:: text
+
+   status_head_miss = mode == IM_PASS && !eq_pass && issue_shift
+                      && issue_shift_source == FROM_HEAD && issue_shift_index == 0
+                      && head_state == HEAD_ABSENT
+
+The shift source is FROM_HEAD only in a block with NEXT, and the issue stage
+holds the shift until the head is valid or absent (`Hold for the head`_). With
+the head absent the shift proceeds in the first cycle that it is issued, so
+the condition is true for exactly one cycle of the block. The rounds shift
+from the head as well, but with the mode at IM_ROUND, and pass 2 has
+``eq_pass`` set, so neither sets the bit again.
+
+The event is not the level of the head state. The state can turn absent
+before the block's descriptor arrives (an early ``smp_last`` at chip 0 of the
+next block, with pass 1 waiting for a late descriptor) and stays absent for
+the whole pass. A set on the first absent state would miss a block whose
+late descriptor brings NEXT, or set for one whose descriptor has NEXT clear or
+is dropped by the pairing, and a level would undo a clear written during the
+pass (review finding D17). A block dropped by the pairing or lost to a core
+reset never reaches the cycle, so it never sets the bit.
+
+The bit is a sixth sticky status flop in the core, set by the event and
+cleared through the register crossing like bits 0 to 3, the set winning over
+a clear in the same core cycle. A core reset clears it and a control reset
+leaves it. It returns to the control side through a ``sync_bit`` of its own
+(``u_head_miss_sync``).
+
+A write to STATUS counts when bits [4:0] are not all zero, where release 1.1
+looked at bits [3:0]. A write of 0x10 alone, which release 1.1 ignores, now
+sets the pending flag and sends a request to the core like any counted write.
+A NOISE or SWEEPS write right after it then waits for that transfer, which
+takes 8 to 22 core cycles, and reaches the core copy later than in release
+1.1, so a block that starts in that window latches the old value in release
+1.2 where release 1.1 latched the new one (review finding D18). The bound of
+16 control cycles of the Eigg-EQ Interface, section Core copy and status
+timing, still holds, and the model carries the extra request.
 
 Open items
 ==========
