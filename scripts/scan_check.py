@@ -18,6 +18,8 @@ TIMEOUT_S = 900
 
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
+SCAN_MUX = re.compile(r"sg13g2_mux2_\d+$")
 LATCH = re.compile(r"sg13g2_dl[hl]\w*$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$|assign$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -102,6 +104,14 @@ def next_stages(net, cells, loads):
             master, pins = cells[name]
             if SCAN_FLOP.match(master) and pin == "SCD":
                 found.append(("register", name, inverted))
+            elif SCAN_MUX.match(master) and pin == "A1" and pins.get("X"):
+                # a plain flop behind a mux, as a metal-only change joins one to a chain
+                flops = [load for load, load_pin in loads.get(pins["X"], [])
+                         if load_pin == "D" and PLAIN_FLOP.match(cells[load][0])]
+                if len(flops) > 1:
+                    raise NetlistError("scan mux %s drives %d flops" % (name, len(flops)))
+                if flops:
+                    found.append(("register", flops[0], inverted))
             elif LATCH.match(master) and pin == "D":
                 found.append(("latch", name, inverted))
             elif BUFFER.match(master) and pin == "A" and pins.get("X"):
@@ -200,11 +210,13 @@ def run(arguments):
 
     # every scan register and latch sits on a chain
     stitched = {name for _, stages, _, _ in chains for _, name in stages}
-    registers = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    muxed = {load for name, (master, pins) in cells.items() if SCAN_MUX.match(master) and pins.get("X")
+             for load, pin in loads.get(pins["X"], []) if pin == "D" and PLAIN_FLOP.match(cells[load][0])}
+    registers = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)} | muxed
     latches = {name for name, (master, _) in cells.items() if LATCH.match(master)}
     loose = sorted((registers | latches) - stitched)
-    check(not loose, "%d scan registers and %d latches, all on a chain%s" % (
-        len(registers), len(latches), "" if not loose else ": %d not, such as %s" % (len(loose), loose[0])))
+    check(not loose, "%d scan registers (%d behind a scan mux) and %d latches, all on a chain%s" % (
+        len(registers), len(muxed), len(latches), "" if not loose else ": %d not, such as %s" % (len(loose), loose[0])))
 
     # balanced chains, so that no chain sets the shift time alone
     counts = [count for _, _, count, _ in chains]
