@@ -141,38 +141,43 @@ SPEF_SCALE_fast := 0.88
 SPEF_TOTALS = awk '/^\*D_NET/ {c += $$3} /^\*(CAP|CONN|END)/ {r = 0} /^\*RES/ {r = 1; next} r && NF == 4 {s += $$4} END {print c, s}'
 MACRO_CELLS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
+# $(call write_views,RESULTS,VIEWS,FLOW) writes the views of one routed database
+define write_views
+rm -rf $(2)
+mkdir -p $(2)/func $(2)/shift
+$(3) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow \
+  VIEWS_DIR=$(abspath $(2)) VIEWS_SDC=constraints/views.sdc SPEF_SCALE=$(SPEF_SCALE_slow)
+$(3) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast \
+  VIEWS_DIR=$(abspath $(2)) VIEWS_SDC=constraints/views.sdc SPEF_SCALE=$(SPEF_SCALE_fast)
+$(3) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_sdc CORNERS=slow \
+  VIEWS_DIR=$(abspath $(2))/func VIEWS_SDC=constraints/func.sdc VIEWS_WRITE_SDC=1
+$(3) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_sdc CORNERS=slow \
+  VIEWS_DIR=$(abspath $(2))/shift VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=1
+for corner in slow fast; do \
+  echo $$corner $$($(SPEF_TOTALS) $(2)/spread/nominal_$$corner.spef) $$($(SPEF_TOTALS) $(2)/spread/$${corner}_$$corner.spef) \
+    $$($(SPEF_TOTALS) $(2)/$(DESIGN)_$$corner.spef); \
+done | awk -v slow=$(SPEF_SCALE_slow) -v fast=$(SPEF_SCALE_fast) '{ \
+  c = $$4 / $$2; r = $$5 / $$3; scale = ($$1 == "slow") ? slow : fast; \
+  printf "%s: the kit rule set reads C x%.3f and R x%.3f of its nominal set; the SPEF scales both by %s\n", $$1, c, r, scale; \
+  printf "%s: the kit nominal set reads %.1f pF and %.0f ohm in all, the calibrated rules %.1f pF and %.0f ohm\n", $$1, $$2, $$3, $$6, $$7; \
+  if (!(c > 0 && r > 0 && $$6 > 0) || ($$1 == "slow" && (c > scale || r > scale)) || ($$1 == "fast" && (c < scale || r < scale))) bad = 1 } \
+  END { if (bad || NR != 2) { print "the corner scaling does not cover the kit rule sets"; exit 1 } }' | tee $(2)/spread.txt
+rm -rf $(2)/spread
+cp $(1)/6_final.gds $(2)/$(DESIGN).gds
+python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  missing = [n for n in sys.argv[2:] if not layout.has_cell(n) or layout.cell(n).bbox().empty() or not layout.cell(n).child_instances()]; \
+  print("GDS without the layout of", *missing) if missing else print("GDS holds the layout of", *sys.argv[2:]); sys.exit(1 if missing else 0)' \
+  $(2)/$(DESIGN).gds $(MACRO_CELLS)
+cp $(1)/6_final.v $(2)/$(DESIGN).v
+mv $(2)/shift/$(DESIGN).tmp.sdc $(2)/$(DESIGN)_shift.sdc
+mv $(2)/func/$(DESIGN).tmp.sdc $@
+rmdir $(2)/func $(2)/shift
+ls $(2)
+endef
+
 views: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 $(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMPS)/views.sha $(RESULTS)/6_final.gds
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/func $(VIEWS_DIR)/shift
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/views.sdc SPEF_SCALE=$(SPEF_SCALE_slow)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=constraints/views.sdc SPEF_SCALE=$(SPEF_SCALE_fast)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_sdc CORNERS=slow \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/func VIEWS_SDC=constraints/func.sdc VIEWS_WRITE_SDC=1
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_sdc CORNERS=slow \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR))/shift VIEWS_SDC=constraints/shift.sdc VIEWS_WRITE_SDC=1
-	for corner in slow fast; do \
-	  echo $$corner $$($(SPEF_TOTALS) $(VIEWS_DIR)/spread/nominal_$$corner.spef) $$($(SPEF_TOTALS) $(VIEWS_DIR)/spread/$${corner}_$$corner.spef) \
-	    $$($(SPEF_TOTALS) $(VIEWS_DIR)/$(DESIGN)_$$corner.spef); \
-	done | awk -v slow=$(SPEF_SCALE_slow) -v fast=$(SPEF_SCALE_fast) '{ \
-	  c = $$4 / $$2; r = $$5 / $$3; scale = ($$1 == "slow") ? slow : fast; \
-	  printf "%s: the kit rule set reads C x%.3f and R x%.3f of its nominal set; the SPEF scales both by %s\n", $$1, c, r, scale; \
-	  printf "%s: the kit nominal set reads %.1f pF and %.0f ohm in all, the calibrated rules %.1f pF and %.0f ohm\n", $$1, $$2, $$3, $$6, $$7; \
-	  if (!(c > 0 && r > 0 && $$6 > 0) || ($$1 == "slow" && (c > scale || r > scale)) || ($$1 == "fast" && (c < scale || r < scale))) bad = 1 } \
-	  END { if (bad || NR != 2) { print "the corner scaling does not cover the kit rule sets"; exit 1 } }' | tee $(VIEWS_DIR)/spread.txt
-	rm -rf $(VIEWS_DIR)/spread
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  missing = [n for n in sys.argv[2:] if not layout.has_cell(n) or layout.cell(n).bbox().empty() or not layout.cell(n).child_instances()]; \
-	  print("GDS without the layout of", *missing) if missing else print("GDS holds the layout of", *sys.argv[2:]); sys.exit(1 if missing else 0)' \
-	  $(VIEWS_DIR)/$(DESIGN).gds $(MACRO_CELLS)
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	mv $(VIEWS_DIR)/shift/$(DESIGN).tmp.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	mv $(VIEWS_DIR)/func/$(DESIGN).tmp.sdc $@
-	rmdir $(VIEWS_DIR)/func $(VIEWS_DIR)/shift
-	ls $(VIEWS_DIR)
+	$(call write_views,$(RESULTS),$(VIEWS_DIR),$(ORFS))
 
 # checks of the placed design
 equivalence: $(EQUIV_DIR)/proved
@@ -187,7 +192,7 @@ check-layout: $(PLACE_DIR)/placed.def
 	python3 scripts/check_layout.py $(PLACE_DIR)/placed.def $(NETLIST)
 
 # every check that CI runs on a landing
-ci: model-check function ci-flow
+ci: model-check function eco-function ci-flow
 	$(MAKE) --no-print-directory netlist-checks XCHECK_NETLISTS=$(PLACE_DIR)/placed.v LATENCY_NETLISTS=$(PLACE_DIR)/placed.v
 
 model-check:
@@ -196,6 +201,12 @@ model-check:
 # bench, coverage and mutants on the RTL, with the lock compared
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# release 1.2 on the patched copy: its model's self-test, the lock and its bench
+.PHONY: eco-function
+eco-function: eco-source
+	cd $(ECO_SRC) && python3 model/selftest.py
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 # the flow that CI runs, from synthesis through global placement, then its three checks side by side
 ci-flow: place
@@ -223,11 +234,12 @@ signoff/$(DESIGN)_power.toml: $(PLACE_DIR)/placed.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@.tmp
 	mv $@.tmp $@
 
-# full sign-off of the routed design, then the project's own checks of the same layout and of broken copies of it
+# full sign-off of the routed design, then the project's own checks of the same layout and of broken copies of it,
+# then the same for release 1.2, the ECO on that layout
 FINAL_NETLIST := $(RESULTS)/6_final.v
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-signoff: gds views signoff/$(DESIGN)_power.toml
+signoff: gds views signoff/$(DESIGN)_power.toml eco-synth eco-gds eco-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-checks CHECKS_DIR=$(BUILD)/checks SCAN_NETLISTS=$(FINAL_NETLIST) \
@@ -236,6 +248,8 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	$(MAKE) --no-print-directory port-timing CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # utilization and clock tree of the routed database at each corner, and current density on the sign-off run's supply wires
@@ -276,6 +290,24 @@ bad-clock:
 	  ROUTED_DB=$(abspath $(BAD_CLOCK_DIR))/weak.odb ROUTED_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_slow.spef \
 	  > $(BAD_CLOCK_DIR)/report.txt 2>&1; then echo "routed_clock passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  clk at slow: skew' $(BAD_CLOCK_DIR)/report.txt
+
+# the ECO stage once on a start database with one filler moved by a site, where the digest must stop it
+BAD_ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco_bad_start
+.PHONY: bad-eco-start
+bad-inputs: bad-eco-start
+bad-eco-start:
+	rm -rf $(BAD_ECO_RESULTS) $(CHECKS_DIR)/bad_inputs/eco_start
+	mkdir -p $(BAD_ECO_RESULTS) $(CHECKS_DIR)/bad_inputs/eco_start
+	$(ORFS) run RUN_SCRIPT=scripts/move_cell.tcl RUN_LOG_NAME_STEM=8_bad_eco_start_input \
+	  ROUTED_DB=$(abspath $(RESULTS))/6_final.odb MOVED_DB=$(abspath $(BAD_ECO_RESULTS))/6_eco_start.odb \
+	  > $(CHECKS_DIR)/bad_inputs/eco_start/move.log 2>&1
+	grep -m1 'moved from' $(CHECKS_DIR)/bad_inputs/eco_start/move.log
+	cp $(RESULTS)/6_final.sdc $(BAD_ECO_RESULTS)/6_eco_start.sdc
+	if $(ORFS) FLOW_VARIANT=eco_bad_start run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=8_bad_eco_start \
+	  ECO_DIGEST=$(abspath eco/placement_1_1.txt) > $(CHECKS_DIR)/bad_inputs/eco_start/report.txt 2>&1; then \
+	  echo "the ECO stage runs on a moved placement"; exit 1; fi
+	grep -m1 -o 'the start database is not the placement of release 1.1' $(CHECKS_DIR)/bad_inputs/eco_start/report.txt
+	rm -rf $(BAD_ECO_RESULTS)
 
 # the testbench on broken copies of the RTL (tests/broken), each of which the run that it names must fail,
 # and once on a copy that only adds a comment, which the script must report as not broken; outside CI
@@ -344,6 +376,10 @@ $(ECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/eco_synth.sha
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
 
+# the changed netlist against the patched RTL from reset, as the placed netlist of release 1.1 is proved
+eco-equivalence: $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RESULTS)/6_final.gds
+	$(call equivalence_check,$(ECO_DIR)/equivalence,$(ECO_RTL),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages)
+
 # the digest of the release 1.1 placement, written once from the release run's database
 eco-digest:
 	@test -f "$(ECO_DIGEST_DB)" || { echo "ECO_DIGEST_DB names no database: '$(ECO_DIGEST_DB)'"; exit 1; }
@@ -367,6 +403,62 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+
+# hand-off views of release 1.2, written as those of release 1.1
+ECO_VIEWS := $(ECO_DIR)/views
+$(STAMPS)/eco_views.sha: STAGE_INPUTS = $(STAMPS)/eco.sha $(VIEWS_INPUTS) $(filter-out constraints/views.sdc,$(CONSTRAINTS))
+$(STAMPS)/eco_views.sha: $(ECO_RESULTS)/6_final.gds
+eco-views: $(ECO_VIEWS)/$(DESIGN)_func.sdc
+$(ECO_VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/eco_views.sha $(ECO_RESULTS)/6_final.gds
+	$(call write_views,$(ECO_RESULTS),$(ECO_VIEWS),$(ORFS_ECO))
+
+# the project's checks of release 1.2: scan shift through the changed chains, reset to known outputs,
+# latency, routed clock trees, current density, port timing beside release 1.1's and the abstract against 1.1's
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
+ECO_NETLIST := $(ECO_RESULTS)/6_final.v
+.PHONY: eco-checks eco-equivalence
+eco-checks: eco-views views
+	status=0; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory -k netlist-checks CHECKS_DIR=$(ECO_CHECKS) SCAN_NETLISTS=$(ECO_NETLIST) \
+	  XCHECK_NETLISTS=$(ECO_NETLIST) LATENCY_NETLISTS=$(ECO_NETLIST) || status=1; \
+	$(foreach corner,slow fast,$(ORFS_ECO) run RUN_SCRIPT=scripts/routed_clock.tcl RUN_LOG_NAME_STEM=7_routed_clock_$(corner) \
+	  CORNERS=$(corner) ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb ROUTED_SPEF=$(abspath $(ECO_VIEWS))/$(DESIGN)_$(corner).spef || status=1;) \
+	mkdir -p $(ECO_CHECKS); \
+	python3 scripts/electromigration.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ECO_RESULTS)/6_final.def \
+	  $(ECO_SIGNOFF)/ir > $(ECO_CHECKS)/electromigration.txt || status=1; \
+	cat $(ECO_CHECKS)/electromigration.txt; \
+	python3 scripts/port_timing.py $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib \
+	  --arrivals $(ECO_SIGNOFF)/report.json --rst > $(ECO_CHECKS)/port_timing.rst || status=1; \
+	python3 scripts/port_timing.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  --arrivals build/signoff/$(DESIGN)/report.json --rst > $(ECO_CHECKS)/port_timing_1_1.rst || status=1; \
+	diff $(ECO_CHECKS)/port_timing_1_1.rst $(ECO_CHECKS)/port_timing.rst > $(ECO_CHECKS)/port_timing.diff; \
+	echo "port timing rows that differ from release 1.1: $$(grep -c '^>' $(ECO_CHECKS)/port_timing.diff)"; \
+	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef | tee $(ECO_CHECKS)/abstract_compare.txt || status=1; \
+	python3 scripts/run_record.py $(ECO_SIGNOFF) $(ECO_LOGS)/7_routed_clock_slow.log $(ECO_LOGS)/7_routed_clock_fast.log \
+	  $(ECO_CHECKS)/electromigration.txt > $(ECO_CHECKS)/record.rst || status=1; \
+	exit $$status
+
+# the kit's antenna deck made stricter for a chip's GDS: a gate counts as protected only by a diode of its own
+# net, never by a driver that only a higher metal joins; outside CI, about 15 minutes at 4 threads
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: strict-antenna
+strict-antenna:
+	@test -f "$(ANTENNA_GDS)" || { echo "ANTENNA_GDS names no GDS: '$(ANTENNA_GDS)'"; exit 1; }
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 || { echo "the kit's antenna deck no longer takes the four edits"; exit 1; }
+	cd $(ANTENNA_DIR) && klayout -b -r strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=4 > run.log 2>&1
+	python3 -c 'import sys, collections, xml.etree.ElementTree as tree; root = tree.parse(sys.argv[1]).getroot(); \
+	  items = collections.Counter(item.findtext("category") for item in root.iter("item")); \
+	  print("strict antenna deck on", sys.argv[2] + ":", sum(items.values()), "items", dict(items)); sys.exit(1 if items else 0)' \
+	  $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_GDS) | tee $(ANTENNA_DIR)/summary.txt
 
 clean:
 	rm -rf $(BUILD)
