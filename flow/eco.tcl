@@ -150,6 +150,7 @@ proc detach {iterm} {
 
 # new nets carry the names of the RTL signals that they implement
 set sources {}
+set new_nets {}
 proc new_net {name driver pin} {
   if {[$::block findNet $name] ne "NULL"} {
     error "net $name exists already"
@@ -158,6 +159,7 @@ proc new_net {name driver pin} {
   attach [$driver findITerm $pin] $net
   touch $net
   dict set ::sources $name [list $net [center $driver]]
+  lappend ::new_nets $net
   return $net
 }
 
@@ -614,8 +616,21 @@ if {[llength [$block getInsts]] != $start_instances} {
   error "the ECO changed the instance count from $start_instances to [llength [$block getInsts]]"
 }
 
+# new nets by routed length
+set lengths {}
+foreach net $new_nets {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  lappend lengths [list [$net getName] [microns $length] [expr {[llength [$net getITerms]] - 1}]]
+}
+set listing [open $::env(REPORTS_DIR)/eco_nets.txt w]
+foreach line [lsort -real -decreasing -index 1 $lengths] {
+  puts $listing [format "%-48s %8s um %3d loads" {*}$line]
+}
+close $listing
+
 # report
-lappend report_lines "" "[dict size $taken] spare cells taken, [dict size $touched] nets touched"
+lappend report_lines "" "[dict size $taken] spare cells taken, [dict size $touched] nets touched, [llength $new_nets] new nets"
 set report [open $::env(REPORTS_DIR)/eco.txt w]
 puts $report [join $report_lines \n]
 close $report
