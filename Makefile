@@ -436,6 +436,10 @@ eco-checks: eco-views views
 	diff $(ECO_CHECKS)/port_timing_1_1.rst $(ECO_CHECKS)/port_timing.rst > $(ECO_CHECKS)/port_timing.diff; \
 	echo "port timing rows that differ from release 1.1: $$(grep -c '^>' $(ECO_CHECKS)/port_timing.diff)"; \
 	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef | tee $(ECO_CHECKS)/abstract_compare.txt || status=1; \
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(ORFS_ECO) run RUN_SCRIPT=scripts/eco_paths.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_paths_$(corner)_$(mode) CORNERS=$(corner) ECO_MODE=$(mode) ECO_NETS=$(abspath $(ECO_REPORTS))/eco_nets.txt \
+	  ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb ROUTED_SPEF=$(abspath $(ECO_VIEWS))/$(DESIGN)_$(corner).spef \
+	  > $(ECO_CHECKS)/eco_paths_$(corner)_$(mode).txt 2>&1 || status=1; grep '^worst' $(ECO_CHECKS)/eco_paths_$(corner)_$(mode).txt;)) \
 	python3 scripts/run_record.py $(ECO_SIGNOFF) $(ECO_LOGS)/7_routed_clock_slow.log $(ECO_LOGS)/7_routed_clock_fast.log \
 	  $(ECO_CHECKS)/electromigration.txt > $(ECO_CHECKS)/record.rst || status=1; \
 	exit $$status

@@ -591,6 +591,20 @@ foreach {inst next name} [list \
   attach [$inst findITerm D] $net
 }
 
+# a flop's inverted output that nothing reads keeps no net
+set kept {}
+foreach net $new_nets {
+  set driver [lindex [$net getITerms] 0]
+  if {[llength [$net getITerms]] == 1 && [[$driver getMTerm] getName] eq "Q_N"} {
+    $driver disconnect
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $net
+  }
+}
+set new_nets $kept
+
 # tie nets whose every load was taken keep their tie cell and no load
 foreach {name net} $touched {
   if {[string match spare_*_low_* $name] && [llength [$net getITerms]] <= 1} {
