@@ -218,6 +218,17 @@ def run(arguments):
     check(not loose, "%d scan registers (%d behind a scan mux) and %d latches, all on a chain%s" % (
         len(registers), len(muxed), len(latches), "" if not loose else ": %d not, such as %s" % (len(loose), loose[0])))
 
+    # where the registers behind a scan mux sit, counted from scan_in as shift position 1
+    for index, stages, _, _ in chains:
+        position = 0
+        for kind, name in stages:
+            if kind != "register":
+                continue
+            position += 1
+            if name in muxed:
+                print("note  chain %d, position %d of %d: %s behind a scan mux" % (
+                    index, position, sum(1 for k, _ in stages if k == "register"), name))
+
     # balanced chains, so that no chain sets the shift time alone
     counts = [count for _, _, count, _ in chains]
     check(max(counts) - min(counts) <= 1, "chains balanced: %d to %d scan registers" % (min(counts), max(counts)))
