@@ -326,6 +326,16 @@ bad-broken-rtl:
 	if scripts/broken_rtl.sh tests/broken/control/comment_only.patch $(BROKEN_DIR)/control; then \
 	  echo "broken_rtl passes a copy that changes no logic"; exit 1; fi
 
+# the release 1.2 bench on broken copies of the patched RTL (eco/broken), each of which must fail the run that it names
+ECO_BROKEN_PATCHES := $(sort $(wildcard eco/broken/*.patch))
+.PHONY: eco-broken-rtl
+eco-broken-rtl: eco-source
+	mkdir -p $(ECO_DIR)/broken
+	printf '%s\n' $(ECO_BROKEN_PATCHES) | xargs -P $(BROKEN_JOBS) -I{} sh -c \
+	  'SOURCE=$(ECO_SRC) NUM_CORES=4 scripts/broken_rtl.sh {} $(ECO_DIR)/broken/$$(basename {} .patch)' > $(ECO_DIR)/broken/verdicts.txt; \
+	  status=$$?; sort $(ECO_DIR)/broken/verdicts.txt; \
+	  test $$status -eq 0 && test $$(grep -c '^PASS' $(ECO_DIR)/broken/verdicts.txt) -eq $(words $(ECO_BROKEN_PATCHES))
+
 # pins of the abstract against the abstract of another release, from a build of its tag
 .PHONY: abstract-compare
 abstract-compare: views
