@@ -443,8 +443,8 @@ eco-checks: eco-views views
 	  --arrivals $(ECO_SIGNOFF)/report.json --rst > $(ECO_CHECKS)/port_timing.rst || status=1; \
 	python3 scripts/port_timing.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
 	  --arrivals build/signoff/$(DESIGN)/report.json --rst > $(ECO_CHECKS)/port_timing_1_1.rst || status=1; \
-	diff $(ECO_CHECKS)/port_timing_1_1.rst $(ECO_CHECKS)/port_timing.rst > $(ECO_CHECKS)/port_timing.diff; \
-	echo "port timing rows that differ from release 1.1: $$(grep -c '^>' $(ECO_CHECKS)/port_timing.diff)"; \
+	python3 scripts/compare_port_timing.py $(ECO_CHECKS)/port_timing_1_1.rst $(ECO_CHECKS)/port_timing.rst \
+	  | tee $(ECO_CHECKS)/port_timing_against_1_1.txt || status=1; \
 	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef | tee $(ECO_CHECKS)/abstract_compare.txt || status=1; \
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(ORFS_ECO) run RUN_SCRIPT=scripts/eco_paths.tcl \
 	  RUN_LOG_NAME_STEM=7_eco_paths_$(corner)_$(mode) CORNERS=$(corner) ECO_MODE=$(mode) ECO_NETS=$(abspath $(ECO_REPORTS))/eco_nets.txt \
