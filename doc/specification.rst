@@ -1437,8 +1437,9 @@ stage. New nets are named after the RTL signals that they carry
        ``issue_shift``, ``issue_shift_source``, ``issue_shift_index`` and
        ``head_state``
    * - Set net
-     - 4 inverters as repeaters over the 1.5 mm to the register port, one
-       about every 0.3 mm
+     - 4 inverters as repeaters over the 1.5 mm to the register port,
+       taken nearest to points spaced evenly along the way, so the five
+       segments are 165 to 567 um long
    * - Core status bit
      - 1 flop on ``clk`` and 5 gates: set, clear on capture, hold
    * - Control side
