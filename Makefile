@@ -414,6 +414,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
+# the nets of the change in red and the spare cells that it took in blue, over the release 1.2 placement
+.PHONY: eco-picture
+$(STAMPS)/eco_picture.sha: STAGE_INPUTS = $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_nets.txt flow/eco_picture.tcl
+$(STAMPS)/eco_picture.sha: $(ECO_RESULTS)/6_final.gds
+eco-picture: runs/eco.png
+runs/eco.png: $(STAMPS)/eco_picture.sha
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_RESULTS)/eco.png ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -gui flow/eco_picture.tcl > $(ECO_RESULTS)/eco_picture.log 2>&1
+	grep '^highlighted' $(ECO_RESULTS)/eco_picture.log
+	convert $(ECO_RESULTS)/eco.png +dither -colors 32 $@
+
 # hand-off views of release 1.2, written as those of release 1.1
 ECO_VIEWS := $(ECO_DIR)/views
 $(STAMPS)/eco_views.sha: STAGE_INPUTS = $(STAMPS)/eco.sha $(VIEWS_INPUTS) $(filter-out constraints/views.sdc,$(CONSTRAINTS))
