@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 012 at eight.
+Runs 001 to 005 ran at four threads and runs 006 to 013 at eight. The row of
+run 013 gives its rebuild of release 1.1, which the ECO changes in wires only;
+the ECO's sign-off figures stand in its record.
 
 Rows that end at placement give timing at the slow corner (1.08 V, 125 C)
 with the flow constraints, 5% derates on cells and nets, 0.2 ns setup
@@ -30,6 +32,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 009    sign-off     +0.729     0.000     +0.101     2 on 2 gcell edges      0        1,040,240   63,872
 011    release      +0.756     0.000     +0.100     2 on 2 gcell edges      0        1,060,246   65,026
 012    release      +0.983     0.000     +0.102     1 on 1 gcell edge       0        1,094,294   66,269
+013    release ECO  +0.983     0.000     +0.102     1 on 1 gcell edge       0        1,094,294   66,269
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -93,6 +96,14 @@ Records
     the port timing read at the outputs' full load, the mutant proofs, and
     the figures against run 011.
 
+``013_release_1_2.rst``
+    Release 1.2, STATUS bit 4 by a metal-only ECO on the rebuilt release 1.1:
+    the verdicts of both configurations, the frozen check, the spares taken,
+    the timing through the new nets, the changed scan chains, the stricter
+    antenna deck, and the figures against run 012.
+
+``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
+it took in blue over the placement, drawn by ``make eco-picture``.
 ``placed.png`` is the final placement of run 012 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
 from the final DEF. ``routed.png`` is the routed design of run 012, drawn by

@@ -13,3 +13,17 @@ eigg_eq,setup_slack_ns,0.722322
 eigg_eq,synth_cells,56864
 eigg_eq,timed_endpoints,48737
 eigg_eq,wire_length_um,3.89196e+06
+eigg_eq-eco,bench_block_cycles,16212
+eigg_eq-eco,cell_area_um2,1.09429e+06
+eigg_eq-eco,core_area_um2,3.1006e+06
+eigg_eq-eco,die_area_um2,3.19382e+06
+eigg_eq-eco,excepted_endpoints,15206
+eigg_eq-eco,exceptions,10
+eigg_eq-eco,hold_slack_ns,0.055202
+eigg_eq-eco,max_delays_ns,7
+eigg_eq-eco,period_ns,7.142
+eigg_eq-eco,power_mw,74.2234
+eigg_eq-eco,setup_slack_ns,0.722659
+eigg_eq-eco,synth_cells,56950
+eigg_eq-eco,timed_endpoints,48751
+eigg_eq-eco,wire_length_um,3.9019e+06
