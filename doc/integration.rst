@@ -12,7 +12,9 @@ Every figure below is taken from the layout of run 011 (release 1.0) by the scri
 target named with it, so the notes follow the layout when those are run
 again. Release 1.1 keeps the outline, the macros and every pin of release
 1.0. What it changes for the top is given in `Contiguous blocks`_, and its
-figures are in the record of its release run (run 012).
+figures are in the record of its release run (run 012). Release 1.2 changes
+only wires of the release 1.1 layout, and what it changes for the top is
+given in `Release 1.2`_, with figures of run 013.
 
 Hand-off views
 ==============
@@ -340,6 +342,7 @@ without a port budget at slow: ctrl_rst_n, rst_n
 clock clk at fast: insertion 0.636 to 0.695 ns, sign-off mean arrival 0.754 ns
 clock ctrl_clk at fast: insertion 0.754 to 0.778 ns, sign-off mean arrival 0.734 ns
 without a port budget at fast: ctrl_rst_n, rst_n
+
 .. list-table:: Slow corner
    :header-rows: 1
 
@@ -783,6 +786,90 @@ this changes the following, and nothing else.
   pins with 266 port shapes and 0 differences in size, pins, layers or
   positions against the abstract written from commit 5cbf4e7. The antenna figures of the pins and the timing
   views differ, so the top is timed and checked again with the new views.
+
+Release 1.2
+===========
+
+Release 1.2 adds STATUS bit 4, HEAD_MISS, as a metal-only change of the
+release 1.1 layout (Eigg-EQ Specification, section Release 1.2 ECO). The
+figures below come from run 013. For the baseband top it changes the
+following, and nothing else.
+
+* Software reads HEAD_MISS in STATUS and clears it by writing 1 to bit 4
+  (Eigg-EQ Interface, section Registers). It sets once for each block whose
+  descriptor has NEXT and whose next block does not follow. A write of bit 4
+  alone counts as a write and sends a request to the core, so a NOISE or
+  SWEEPS write right after it can reach the core copy later than in release
+  1.1, within the same bound of 16 control cycles. Software that writes
+  0x0010 only to clear HEAD_MISS, or writes bits [3:0] as before, is served
+  by the interface's bounds unchanged.
+* The layout keeps every cell of release 1.1 in its place with its master
+  and orientation, and the base layers, the pins, the pin order and the
+  outline are those of release 1.1; the sign-off check of the frozen layers
+  found no change. Only wires and vias on Metal1 to Metal5 differ, so the
+  chip's database takes the GDS of release 1.2 in place of that of release
+  1.1. ``make eco-checks`` of run 013 compared the abstract of release 1.2
+  with that of release 1.1 from the same build and found 202 pins with 266
+  port shapes and 0 differences in size, pins, layers or positions, and the
+  antenna figures of the pins differ on none of them.
+* The timing views are written again from the changed layout. Read by
+  ``scripts/port_timing.py`` against the port budgets and compared with the
+  views of release 1.1 by ``scripts/compare_port_timing.py`` (run 013), 21
+  of the 44 margins moved. The latest inputs of the register port lose
+  0.705 ns of their 8.461 ns margin at the slow corner and 0.217 ns at the
+  fast corner, because ``reg_req``, ``reg_we``, ``reg_addr`` and
+  ``reg_wdata[4]`` now also reach the pending flag, the clear mask and
+  ``reg_rdata[4]`` through the new gates. The register outputs lose 0.078 ns
+  of 10.160 ns at slow, and every other margin moved by 0.009 ns or less. The
+  smallest margin stays +0.079 ns, the hold of ``llr_data`` at the fast
+  corner, so the top is timed again with the new views but no budget
+  changes.
+* Scan: the five new flops join chain 3, which grows from 1,028 to 1,033
+  registers, so the test patterns of that chain are generated again. The
+  other chains keep their lengths and order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 36 38
+
+   * - Chain
+     - Shift position
+     - New register
+     - Between
+   * - 3
+     - 2
+     - ``u_reg_port.clear_mask[4]`` (``spare_ctrl_reset_flop_0``)
+     - ``u_reg_port.sweeps[0]`` and ``u_reg_port.sweeps[1]``
+   * - 3
+     - 11
+     - ``u_reg_port.transfer_clear[4]`` (``spare_reg_port_flop_0``)
+     - ``u_reg_port.transfer_noise[10]`` and ``[11]``
+   * - 3
+     - 30, 31
+     - ``u_reg_port.u_head_miss_sync``, first and second stage
+       (``spare_desc_store_flop_0``, ``spare_scrambler_flop_0``)
+     - ``u_reg_port.transfer_sweeps[2]`` and
+       ``u_reg_port.u_ack_sync.first_stage``
+   * - 3
+     - 390
+     - ``u_reg_port.status_core[4]`` (``spare_band_2_0_flop_0``)
+     - ``u_reg_port.status_core[0]`` and ``[1]``
+
+The positions count the registers from ``scan_in[3]`` as 1, and were read by
+``make eco-checks`` (``scripts/scan_check.py``) on the final netlist of
+run 013, which shifted a pattern through every chain. Each new flop is a plain
+``sg13g2_dfrbp_1`` behind a spare ``sg13g2_mux2_1`` that ``scan_en`` selects,
+so it shifts and captures like the scan flops around it.
+
+* Clocks: the two synchronizer flops took spares on the core clock tree and
+  their clock pins moved to the leaf net ``clknet_leaf_11_ctrl_clk`` of the
+  control clock. The control clock now reaches 83 registers and the core
+  clock 8,232. The routed clock check of run 013 gives the control clock a
+  skew of 0.008 ns at slow and 0.004 ns at fast over its 83 registers
+  (0.002 ns and 0.001 ns over 81 in release 1.1) and a mean insertion of
+  1.722 ns and 0.730 ns (1.718 ns and 0.729 ns), and the core clock 0.131 ns
+  and 0.059 ns of skew (0.132 ns and 0.059 ns), with its insertion
+  unchanged.
 
 Block time
 ==========
