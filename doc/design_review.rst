@@ -356,3 +356,8 @@ Run 012, the release run of 1.1, passed the slack check in both modes at
 every corner, measured the 7 cycles of D2 on its routed netlist and a block
 time of 16,212 cycles with NEXT on every block there (D14), and routed the
 design at 54.1% utilization from a synthesis at 46.89% (D15).
+
+Run 013, the release run of 1.2, ran the twelve runs of the patched bench,
+``head_miss`` among them, bit-exact against the patched model on the patched
+RTL and at gate level on the changed netlist, which covers D17 and D18, and
+the eleven runs of release 1.1 passed on it with their case files unchanged.
