@@ -10,7 +10,8 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Final placement of release 1.1](runs/placed.png)
 
-The final placement of release 1.1 (run 012), 3313.44 x 963.90 um. The
+The final placement of release 1.1 (run 012), 3313.44 x 963.90 um, which
+release 1.2 keeps cell for cell. The
 SRAM macros stand in strips along the north and south edges with their names,
 and the TopMetal1 supply straps cross the block north-south. The signal pins
 lie on the west edge, in the gap of the north strip (samples) and in the
@@ -19,7 +20,48 @@ chip buffers and register port in light green, window and shuffle in yellow,
 MAC lanes and tap bank in cyan, reduction tree and accumulator in magenta,
 sequencer in red, solver and reciprocal in dark green, despreader, scrambler,
 symbol stores, slicer and respreader in purple, and the LLR formatter in blue.
-The grey dots in a regular grid are the spare cells.
+The grey dots in a regular grid are the spare cells. `runs/eco.png` shows the
+nets of the release 1.2 ECO in red and the spare cells that it took in blue.
+
+## Release 1.2
+
+Release 1.2 is the ECO on release 1.1, made by commit 4c7505a. It adds
+STATUS bit 4, HEAD_MISS, which sets once for each block whose descriptor has
+NEXT and whose next block does not follow, so that software can tell a
+sender that sets NEXT wrongly, or a damaged stream, from a clean one
+(Eigg-EQ Interface, section Registers). A STATUS write of bit 4 alone now
+counts as a write, and with bit 4 of every STATUS write at 0 every other
+output is exactly that of release 1.1. The change is metal-only: the ECO
+stage (`flow/eco.tcl`) takes 56 spare cells on the routed database of
+release 1.1 and routes 131 nets again, and no cell is added, removed, moved
+or resized (Eigg-EQ Specification, section Release 1.2 ECO). The RTL, bench,
+model and cases of release 1.2 are patches in `eco/`, which make applies to a
+copy under `build/`. Its figures come from run 013, in which `make signoff`
+rebuilt release 1.1 from a fresh clone of that commit, applied the ECO and
+signed off both (the record of run 013 in `runs/`).
+
+**The design is not signed off.** In run 013 the ECO's configuration
+(`signoff/eigg_eq_eco.toml`) ends in SIGNOFF OPEN: 29 checks pass, the
+frozen check among them with no cell added, removed, moved or resized and
+no change of base layers, pins, pin order, outline or ports, and only the
+mutant score stays open at 23 of 30 with 26 needed. The seven survivors are
+the six of release 1.0 and one that drops a pending clear of SAT, which no
+legal input sets, so none lies in the HEAD_MISS logic. The release check of
+the ECO on the same build ends in SIGNOFF FAIL with 30 checks passed and
+mutants its only failed check. Release 1.1, rebuilt by the same run, ends as in run 012: SIGNOFF
+OPEN with 28 passed, and SIGNOFF FAIL under the release bars, again on
+mutants alone. Of the project's own checks, only the scan balance fails on
+release 1.2: the five new flops all join chain 3, which grows to 1,033
+registers against 1,027 or 1,028 for the others, and a metal-only change
+cannot move registers between chains. Both misses stand in
+`signoff/pending`.
+
+`make signoff` on commit 4c7505a rebuilds release 1.1 from `rtl/`,
+`constraints/` and `flow/`, which the ECO leaves as they are, and signs it
+off on `signoff/eigg_eq.toml` before the ECO is applied, so that commit
+rebuilds release 1.1 as well. Release 1.1 alone is also rebuilt by checking
+out commit 57e4657 and running `make signoff`, and release 1.0 by commit
+5cbf4e7.
 
 ## Release 1.1
 
@@ -64,36 +106,51 @@ mutant row counts as a failure; its other 29 checks passed.
 
 ## Targets and results
 
-| target | limit | measured (run 012, release 1.1) |
+| target | limit | measured (run 013, release 1.2) |
 |---|---|---|
-| clock | 140 MHz (7.142 ns) | setup slack +0.722 ns (func, slow) |
+| clock | 140 MHz (7.142 ns) | setup slack +0.723 ns (func, slow) |
 | hold, every mode and corner | at least 0 | +0.055 ns (func, fast), +0.092 ns (shift, fast) |
 | block time at S = 4 | under 16,500 cycles | 16,212 cycles with NEXT on every block, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
 | coverage | 90% of lines and branches | 99.11% of lines, 98.41% of branches |
-| mutants caught | 26 of 30 | 24 of 30 (open), 18 of 20 in control logic |
+| mutants caught | 26 of 30 | 23 of 30 (open), 18 of 20 in control logic |
+| metal-only change | no cell added, removed, moved or resized | 0 of each, base layers, pins and outline unchanged, 133 nets rerouted |
 | DRC | no violation | 0 markers |
-| antenna | no violation | 0 nets over the rule |
+| antenna | no violation | 0 nets over the rule; the stricter deck for a chip's GDS finds 0 |
 | LVS | clean | 0 opens, 0 shorts |
 | static IR drop | 3% per rail | 0.171% VDD, 0.172% VSS |
 | DC current density | technology LEF limits | 38.5% of the Metal1 limit at worst |
 | power | | 74.2 mW, 16.4 mW of it in the clock trees |
-| core clock skew (own bound) | 0.15 ns | 0.132 ns at slow, 0.059 ns at fast |
-| clock insertion delay | | `clk` 1.616 ns slow, 0.668 ns fast; `ctrl_clk` 1.718 ns, 0.729 ns (mean) |
+| core clock skew (own bound) | 0.15 ns | 0.131 ns at slow, 0.059 ns at fast |
+| clock insertion delay | | `clk` 1.616 ns slow, 0.668 ns fast; `ctrl_clk` 1.722 ns, 0.730 ns (mean) |
 | port timing against the budgets | at least 0 | smallest margin +0.079 ns (hold of `llr_data`, fast) |
-| scan | 8 balanced chains, all registers | 8 chains of 1,027 or 1,028, flush passes |
+| scan | 8 balanced chains, all registers | 8 chains of 1,027 to 1,033 (balance open), flush passes, all registers |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
-| pins | those of release 1.0 | 202 pins, 0 differences in size, layers or positions |
-| utilization (own bound) | at most 56% routed, 48.6% synthesized | 54.1% routed, 46.89% synthesized |
-| cells | about 32,000 (estimate) | 56,864 synthesized, 66,269 placed |
-| spare cells | | 744 gates and 279 tie cells in 93 clusters |
+| pins | those of release 1.1 | 202 pins, 0 differences in size, layers or positions |
+| utilization (own bound) | at most 56% routed | 54.1% routed, as release 1.1 |
+| cells | about 32,000 (estimate) | 66,269 placed, as release 1.1; the reference synthesis of the patched RTL has 56,950 |
+| spare cells | | 744 gates and 279 tie cells in 93 clusters, 56 of them taken by the ECO |
 | input antenna diodes | one at every input pin | 139 |
 
+Release 1.1, rebuilt in run 013, gave the figures of run 012 again: setup
++0.722 ns, hold +0.055 ns and +0.092 ns, the same power, drop, area and pins,
+and chains of 1,027 or 1,028.
 The run record gives the five worst setup paths, the worst hold path of each
 mode and corner, and the clock trees in detail. The specification explains
 the cell count by unit (section RTL freeze).
 
 ## What is closed and what is open
+
+Closed in release 1.2: the metal-only form of the change (the frozen check
+against the rebuilt release 1.1 and the digest of the 1.1 placement), the
+equivalence of the changed netlist with the patched RTL in sign-off and in the
+project's own check, the bench of 12 runs on the patched RTL and at gate level
+on the changed netlist, the eighteen broken copies of the patched RTL that
+each fail their check (`make eco-broken-rtl`), timing through every new net
+at both corners in both modes (worst +3.240 ns of setup, on the longest new
+net of 567 um, and +0.158 ns of hold), the moved clock pins in the clock
+check, and the stricter antenna deck on the merged GDS. Every check listed
+below as closed for release 1.1 holds for release 1.2 as well.
 
 Closed in release 1.1, as in release 1.0: timing in both modes at the three
 corners, DRC, LVS and antennas, static IR drop and current density, the
@@ -108,15 +165,28 @@ last.
 
 Open:
 
-- Mutants, 24 of 30 against 26 (see above).
+- Mutants, 23 of 30 against 26 in release 1.2 and 24 of 30 in release 1.1
+  (see above). The project's proofs of the survivors were run on release 1.1
+  only.
+- The scan chains of release 1.2 are not balanced (chain 3 holds 1,033
+  registers), and the test patterns of chain 3 must be generated again
+  (Eigg-EQ Integration Notes, section Release 1.2).
+- The release 1.2 bench leaves out, for HEAD_MISS, a clear lost to a control
+  reset, a write of bits [15:5] alone, `smp_last` on chip 1 of the next
+  block, a block lost to a core reset before its chip 512, and SWEEPS or other
+  block starts after a write of 0x10; its set and clear in one cycle rests on
+  the request synchronizer being two flops deep (`tb/README.rst` of the
+  patched copy).
 - The register comparison rests on random runs for 150 of its 26,539
   points, most of them in the LLR formatter's multiplier, which it does not
   prove. The project's own equivalence check proves the placed netlist equal
   to the RTL from reset.
 - The corner parasitics of the views scale the nominal extraction and are
   estimates (Eigg-EQ Integration Notes, section Parasitics).
-- The stricter antenna deck for the merged chip GDS was not run on the block,
-  and the sign-off DRC notes that it did not check density.
+- The sign-off DRC notes that it did not check density. The stricter antenna
+  deck (`make strict-antenna`) found nothing on the GDS of release 1.2 in run
+  013 and on that of release 1.1, and its count has not been shown failing
+  on a bad input.
 - The bench leaves five gaps in the runs of release 1.1, which `tb/README.rst`
   lists: framing errors on chip 0 or 2 of a next block, the rule of no tail
   after a reset, which no single fault breaks, the start after two pairing
@@ -132,13 +202,14 @@ Open:
 
 | folder | contents |
 |---|---|
-| `rtl/` | one module per file, top `eigg_eq` |
+| `rtl/` | one module per file, top `eigg_eq`, release 1.1 |
+| `eco/` | release 1.2 as patches of the RTL, model, bench and cases, the broken copies of the patched RTL and the digest of the release 1.1 placement |
 | `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases, the patches of the surviving mutants and the broken copies of the RTL |
 | `model/` | the bit-exact reference model, the channel generator and the convergence run |
 | `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
-| `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts |
+| `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts, and the ECO stage of release 1.2 |
 | `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing, the abstract against another release), the bench on broken copies of the RTL, the pin, table and record generators, and the broken inputs that each check must fail |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 and of its ECO, release 1.2, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
@@ -146,14 +217,24 @@ Open:
 ## Running
 
 The test command is `make ci`. It runs the model's self-test, the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
+command's lock, design, bench, coverage and mutant checks, the patched
+model's self-test with the lock, design and bench of release 1.2, the flow through
 placement with equivalence of the placed netlist, the early sign-off on the
 placed DEF, the layout target check and the netlist checks.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 views, runs the whole sign-off, the project's routed checks, the port timing
 script and `make bad-inputs`, and writes the figures of the run record with
-`make record`. `make views` writes the hand-off views under
+`make record`. It then applies the ECO of release 1.2 (`make eco`, which
+stops unless the start database has the placement of release 1.1), writes its
+GDS and views, runs its sign-off and `make eco-checks`: the equivalence of the
+changed netlist with the patched RTL, scan shift, the four-state and latency
+checks, the routed clock trees, current density, port timing beside release
+1.1's, the abstract against release 1.1's and the timing through every new
+net. `make eco-broken-rtl` runs the release 1.2 bench on the broken copies of
+`eco/broken`, `make strict-antenna` runs the stricter antenna deck on the
+release 1.2 GDS (about 15 minutes) and `make eco-picture` draws
+`runs/eco.png`; these stay outside CI. `make views` writes the hand-off views under
 `build/eigg_eq/views`: the GDS with the macros merged, the abstract LEF,
 Liberty at the slow and fast corners, the netlist with scan and the powered
 netlist that LVS compares, the SPEF of each corner and the SDC of the `func`
