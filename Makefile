@@ -192,7 +192,7 @@ check-layout: $(PLACE_DIR)/placed.def
 	python3 scripts/check_layout.py $(PLACE_DIR)/placed.def $(NETLIST)
 
 # every check that CI runs on a landing
-ci: model-check function eco-function ci-flow
+ci: model-check function ci-flow
 	$(MAKE) --no-print-directory netlist-checks XCHECK_NETLISTS=$(PLACE_DIR)/placed.v LATENCY_NETLISTS=$(PLACE_DIR)/placed.v
 
 model-check:
@@ -201,12 +201,6 @@ model-check:
 # bench, coverage and mutants on the RTL, with the lock compared
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-
-# release 1.2 on the patched copy: its model's self-test, the lock and its bench
-.PHONY: eco-function
-eco-function: eco-source
-	cd $(ECO_SRC) && python3 model/selftest.py
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 # the flow that CI runs, from synthesis through global placement, then its three checks side by side
 ci-flow: place
@@ -234,12 +228,11 @@ signoff/$(DESIGN)_power.toml: $(PLACE_DIR)/placed.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@.tmp
 	mv $@.tmp $@
 
-# full sign-off of the routed design, then the project's own checks of the same layout and of broken copies of it,
-# then the same for release 1.2, the ECO on that layout
+# full sign-off of the routed design, then the project's own checks of the same layout and of broken copies of it
 FINAL_NETLIST := $(RESULTS)/6_final.v
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-signoff: gds views signoff/$(DESIGN)_power.toml eco-synth eco-gds eco-views
+signoff: gds views signoff/$(DESIGN)_power.toml
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory netlist-checks CHECKS_DIR=$(BUILD)/checks SCAN_NETLISTS=$(FINAL_NETLIST) \
@@ -248,8 +241,6 @@ signoff: gds views signoff/$(DESIGN)_power.toml eco-synth eco-gds eco-views
 	$(MAKE) --no-print-directory port-timing CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # utilization and clock tree of the routed database at each corner, and current density on the sign-off run's supply wires
@@ -291,24 +282,6 @@ bad-clock:
 	  > $(BAD_CLOCK_DIR)/report.txt 2>&1; then echo "routed_clock passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  clk at slow: skew' $(BAD_CLOCK_DIR)/report.txt
 
-# the ECO stage once on a start database with one filler moved by a site, where the digest must stop it
-BAD_ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco_bad_start
-.PHONY: bad-eco-start
-bad-inputs: bad-eco-start
-bad-eco-start:
-	rm -rf $(BAD_ECO_RESULTS) $(CHECKS_DIR)/bad_inputs/eco_start
-	mkdir -p $(BAD_ECO_RESULTS) $(CHECKS_DIR)/bad_inputs/eco_start
-	$(ORFS) run RUN_SCRIPT=scripts/move_cell.tcl RUN_LOG_NAME_STEM=8_bad_eco_start_input \
-	  ROUTED_DB=$(abspath $(RESULTS))/6_final.odb MOVED_DB=$(abspath $(BAD_ECO_RESULTS))/6_eco_start.odb \
-	  > $(CHECKS_DIR)/bad_inputs/eco_start/move.log 2>&1
-	grep -m1 'moved from' $(CHECKS_DIR)/bad_inputs/eco_start/move.log
-	cp $(RESULTS)/6_final.sdc $(BAD_ECO_RESULTS)/6_eco_start.sdc
-	if $(ORFS) FLOW_VARIANT=eco_bad_start run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=8_bad_eco_start \
-	  ECO_DIGEST=$(abspath eco/placement_1_1.txt) > $(CHECKS_DIR)/bad_inputs/eco_start/report.txt 2>&1; then \
-	  echo "the ECO stage runs on a moved placement"; exit 1; fi
-	grep -m1 -o 'the start database is not the placement of release 1.1' $(CHECKS_DIR)/bad_inputs/eco_start/report.txt
-	rm -rf $(BAD_ECO_RESULTS)
-
 # the testbench on broken copies of the RTL (tests/broken), each of which the run that it names must fail,
 # and once on a copy that only adds a comment, which the script must report as not broken; outside CI
 BROKEN_PATCHES := $(sort $(wildcard tests/broken/*.patch))
@@ -325,16 +298,6 @@ bad-broken-rtl:
 	mkdir -p $(BROKEN_DIR)
 	if scripts/broken_rtl.sh tests/broken/control/comment_only.patch $(BROKEN_DIR)/control; then \
 	  echo "broken_rtl passes a copy that changes no logic"; exit 1; fi
-
-# the release 1.2 bench on broken copies of the patched RTL (eco/broken), each of which must fail the run that it names
-ECO_BROKEN_PATCHES := $(sort $(wildcard eco/broken/*.patch))
-.PHONY: eco-broken-rtl
-eco-broken-rtl: eco-source
-	mkdir -p $(ECO_DIR)/broken
-	printf '%s\n' $(ECO_BROKEN_PATCHES) | xargs -P $(BROKEN_JOBS) -I{} sh -c \
-	  'SOURCE=$(ECO_SRC) NUM_CORES=4 scripts/broken_rtl.sh {} $(ECO_DIR)/broken/$$(basename {} .patch)' > $(ECO_DIR)/broken/verdicts.txt; \
-	  status=$$?; sort $(ECO_DIR)/broken/verdicts.txt; \
-	  test $$status -eq 0 && test $$(grep -c '^PASS' $(ECO_DIR)/broken/verdicts.txt) -eq $(words $(ECO_BROKEN_PATCHES))
 
 # pins of the abstract against the abstract of another release, from a build of its tag
 .PHONY: abstract-compare
@@ -357,117 +320,9 @@ bad-abstract: views
 	  echo "compare_abstract passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  pin .*: shapes' $(BAD_ABSTRACT_DIR)/report.txt
 
-# release 1.2: STATUS bit 4 as a metal-only change of the routed release 1.1 database
-# the patched copy of the sources is the reference that the changed netlist is proved equal to
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
-ECO_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN)/eco
-ECO_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/$(DESIGN)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-.PHONY: eco-source eco-synth eco-digest eco eco-gds eco-views
-
-$(STAMPS)/eco_source.sha: STAGE_INPUTS = $(ECO_PATCHES) scripts/eco_source.sh design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/netlist/*.sv model/*.py model/*.rst tests/*.py tests/cases/*))
-$(STAMPS)/eco_synth.sha: STAGE_INPUTS = $(STAMPS)/eco_source.sha constraints/flow.sdc tools/tools.mk tools/synth.tcl
-$(STAMPS)/eco_synth.sha: $(ECO_SRC)/design.json
-$(STAMPS)/eco.sha: STAGE_INPUTS = $(STAMPS)/final.sha flow/eco.tcl eco/placement_1_1.txt flow/config.mk
-$(STAMPS)/eco.sha: $(RESULTS)/6_final.def
-
-eco-source: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: $(STAMPS)/eco_source.sha
-	scripts/eco_source.sh $(ECO_SRC)
-
-eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
-$(ECO_SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/eco_synth.sha
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL))
-
-# the changed netlist against the patched RTL from reset, as the placed netlist of release 1.1 is proved
-eco-equivalence: $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RESULTS)/6_final.gds
-	$(call equivalence_check,$(ECO_DIR)/equivalence,$(ECO_RTL),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages)
-
-# the digest of the release 1.1 placement, written once from the release run's database
-eco-digest:
-	@test -f "$(ECO_DIGEST_DB)" || { echo "ECO_DIGEST_DB names no database: '$(ECO_DIGEST_DB)'"; exit 1; }
-	mkdir -p $(ECO_DIR)
-	LISTING_DB=$(abspath $(ECO_DIGEST_DB)) LISTING_FILE=$(abspath $(ECO_DIR))/placement_listing.txt \
-	  $(ORFS) run RUN_SCRIPT=flow/placement_listing.tcl RUN_LOG_NAME_STEM=6_0_placement_listing
-	echo "digest $$(sha256sum < $(ECO_DIR)/placement_listing.txt | cut -d' ' -f1)"
-
-# the change on a copy of the routed database, which it checks against the digest first
-eco: $(ECO_RESULTS)/6_1_fill.odb
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha $(RESULTS)/6_final.def
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_DIGEST=$(abspath eco/placement_1_1.txt)
-	tail -1 $(ECO_REPORTS)/eco.txt
-
-eco-gds: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
-	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
-
-# the nets of the change in red and the spare cells that it took in blue, over the release 1.2 placement
-.PHONY: eco-picture
-$(STAMPS)/eco_picture.sha: STAGE_INPUTS = $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_nets.txt flow/eco_picture.tcl
-$(STAMPS)/eco_picture.sha: $(ECO_RESULTS)/6_final.gds
-eco-picture: runs/eco.png
-runs/eco.png: $(STAMPS)/eco_picture.sha
-	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_RESULTS)/eco.png ECO_NETS=$(ECO_REPORTS)/eco_nets.txt \
-	  QT_QPA_PLATFORM=offscreen openroad -gui flow/eco_picture.tcl > $(ECO_RESULTS)/eco_picture.log 2>&1
-	grep '^highlighted' $(ECO_RESULTS)/eco_picture.log
-	convert $(ECO_RESULTS)/eco.png +dither -colors 32 $@
-
-# hand-off views of release 1.2, written as those of release 1.1
-ECO_VIEWS := $(ECO_DIR)/views
-$(STAMPS)/eco_views.sha: STAGE_INPUTS = $(STAMPS)/eco.sha $(VIEWS_INPUTS) $(filter-out constraints/views.sdc,$(CONSTRAINTS))
-$(STAMPS)/eco_views.sha: $(ECO_RESULTS)/6_final.gds
-eco-views: $(ECO_VIEWS)/$(DESIGN)_func.sdc
-$(ECO_VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/eco_views.sha $(ECO_RESULTS)/6_final.gds
-	$(call write_views,$(ECO_RESULTS),$(ECO_VIEWS),$(ORFS_ECO))
-
-# the project's checks of release 1.2: scan shift through the changed chains, reset to known outputs,
-# latency, routed clock trees, current density, port timing beside release 1.1's and the abstract against 1.1's
-ECO_CHECKS := $(ECO_DIR)/checks
-ECO_SIGNOFF := build/signoff/$(DESIGN)-eco
-ECO_NETLIST := $(ECO_RESULTS)/6_final.v
-.PHONY: eco-checks eco-equivalence
-eco-checks: eco-views views
-	status=0; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory -k netlist-checks CHECKS_DIR=$(ECO_CHECKS) SCAN_NETLISTS=$(ECO_NETLIST) \
-	  XCHECK_NETLISTS=$(ECO_NETLIST) LATENCY_NETLISTS=$(ECO_NETLIST) || status=1; \
-	$(foreach corner,slow fast,$(ORFS_ECO) run RUN_SCRIPT=scripts/routed_clock.tcl RUN_LOG_NAME_STEM=7_routed_clock_$(corner) \
-	  CORNERS=$(corner) ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb ROUTED_SPEF=$(abspath $(ECO_VIEWS))/$(DESIGN)_$(corner).spef || status=1;) \
-	mkdir -p $(ECO_CHECKS); \
-	python3 scripts/electromigration.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(ECO_RESULTS)/6_final.def \
-	  $(ECO_SIGNOFF)/ir > $(ECO_CHECKS)/electromigration.txt || status=1; \
-	cat $(ECO_CHECKS)/electromigration.txt; \
-	python3 scripts/port_timing.py $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib \
-	  --arrivals $(ECO_SIGNOFF)/report.json --rst > $(ECO_CHECKS)/port_timing.rst || status=1; \
-	python3 scripts/port_timing.py $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
-	  --arrivals build/signoff/$(DESIGN)/report.json --rst > $(ECO_CHECKS)/port_timing_1_1.rst || status=1; \
-	python3 scripts/compare_port_timing.py $(ECO_CHECKS)/port_timing_1_1.rst $(ECO_CHECKS)/port_timing.rst \
-	  | tee $(ECO_CHECKS)/port_timing_against_1_1.txt || status=1; \
-	python3 scripts/compare_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef | tee $(ECO_CHECKS)/abstract_compare.txt || status=1; \
-	$(foreach corner,slow fast,$(foreach mode,func shift,$(ORFS_ECO) run RUN_SCRIPT=scripts/eco_paths.tcl \
-	  RUN_LOG_NAME_STEM=7_eco_paths_$(corner)_$(mode) CORNERS=$(corner) ECO_MODE=$(mode) ECO_NETS=$(abspath $(ECO_REPORTS))/eco_nets.txt \
-	  ROUTED_DB=$(abspath $(ECO_RESULTS))/6_final.odb ROUTED_SPEF=$(abspath $(ECO_VIEWS))/$(DESIGN)_$(corner).spef \
-	  > $(ECO_CHECKS)/eco_paths_$(corner)_$(mode).txt 2>&1 || status=1; grep '^worst' $(ECO_CHECKS)/eco_paths_$(corner)_$(mode).txt;)) \
-	python3 scripts/run_record.py $(ECO_SIGNOFF) $(ECO_LOGS)/7_routed_clock_slow.log $(ECO_LOGS)/7_routed_clock_fast.log \
-	  $(ECO_CHECKS)/electromigration.txt > $(ECO_CHECKS)/record.rst || status=1; \
-	exit $$status
-
 # the kit's antenna deck made stricter for a chip's GDS: a gate counts as protected only by a diode of its own
 # net, never by a driver that only a higher metal joins; outside CI, about 15 minutes at 4 threads
-ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: strict-antenna

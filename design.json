@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=full_scale",
       "+test=channels",
-      "+test=neighbours"
+      "+test=neighbours",
+      "+test=head_miss"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,8 @@ STATUS_SAT = 0x1
 STATUS_SMP_FRAME = 0x2
 STATUS_DESC_FRAME = 0x4
 STATUS_PAIR = 0x8
+STATUS_HEAD_MISS = 0x10
+STATUS_BITS = 0x1F
 
 NEXT_BIT = 12
 
@@ -823,6 +825,7 @@ class OutputBlock:
     next_block: bool = False
     tail: list = None
     lost: bool = False
+    head_miss: bool = False
 
     @property
     def waiting(self):
@@ -889,6 +892,7 @@ class StreamModel:
         self.control = {"noise": NOISE_DEFAULT, "sweeps": SWEEPS_DEFAULT}
         self.core_copy = dict(self.control)
         self.core_status = 0
+        self.requests = 0
 
     # sample and descriptor links
 
@@ -984,9 +988,14 @@ class StreamModel:
                                             output.noise_floor, output.sweeps,
                                             tail=output.tail, head=output.head)
 
-            # SAT is set during processing, well after the pairing, and PAIR at the real start
+            # SAT is set during processing, well after the pairing, and PAIR at the real start.
+            # HEAD_MISS is set in pass 1, once the head is known, so a block lost before then
+            # never sets it
             if result.saturated:
                 self.core_status |= STATUS_SAT
+            if output.next_block and output.head is None:
+                output.head_miss = True
+                self.core_status |= STATUS_HEAD_MISS
             output.result = result
             self.waiting.pop(0)
 
@@ -1005,8 +1014,8 @@ class StreamModel:
                 self.control["sweeps"] = data & 7
                 self._transfer()
         elif address == REG_STATUS:
-            if data & 0xF:
-                self.core_status &= ~(data & 0xF)
+            if data & STATUS_BITS:
+                self.core_status &= ~(data & STATUS_BITS)
                 self._transfer()
         return True
 
@@ -1028,8 +1037,10 @@ class StreamModel:
         return self.core_status
 
     def _transfer(self):
-        # the crossing is taken as settled before the next event
+        # the crossing is taken as settled before the next event. Each call is one request to the
+        # core, which a write made right after it waits behind in the design
         if not self.control_in_reset:
+            self.requests += 1
             self.core_copy = dict(self.control)
 
     # resets

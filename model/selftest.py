@@ -727,7 +727,8 @@ def test_next_framing_error_in_head():
                             (blocks[2].samples, words_with(blocks[2], 1, True), None, blocks[3].samples[:3]),
                             (blocks[3].samples, words_with(blocks[3], 2, False), blocks[2].samples[508:], None)],
                    "framing error among chips 0..2")
-    expect_equal(stream.status, model.STATUS_SMP_FRAME, "SMP_FRAME")
+    expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_HEAD_MISS, "SMP_FRAME and HEAD_MISS")
+    expect_equal([output.head_miss for output in stream.outputs], [True, False, False], "block 0 misses its head")
 
 
 def test_next_framing_error_after_head():
@@ -764,7 +765,8 @@ def test_next_block_dropped_by_pairing():
     for index, block in enumerate(blocks):
         send_samples(stream, block, index)
     stream.sample_word(0, True, 0)
-    expect_equal(stream.status, model.STATUS_PAIR | model.STATUS_SMP_FRAME, "PAIR and the closing word")
+    expect_equal(stream.status, model.STATUS_PAIR | model.STATUS_SMP_FRAME | model.STATUS_HEAD_MISS,
+                 "PAIR, the closing word and the head that it leaves absent")
     expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
                             (blocks[2].samples, words_with(blocks[2], 2, True), None, None)],
                    "block 1 dropped")
@@ -779,7 +781,8 @@ def test_next_descriptor_dropped_by_pairing():
     for index, block in enumerate(blocks):
         send_samples(stream, block, index)
     stream.sample_word(0, True, 0)
-    expect_equal(stream.status, model.STATUS_PAIR | model.STATUS_SMP_FRAME, "PAIR and the closing word")
+    expect_equal(stream.status, model.STATUS_PAIR | model.STATUS_SMP_FRAME | model.STATUS_HEAD_MISS,
+                 "PAIR, the closing word and the head that it leaves absent")
     expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
                             (blocks[1].samples, words_with(blocks[1], 1, True), blocks[0].samples[508:], None)],
                    "stale descriptor dropped")
@@ -833,6 +836,123 @@ def test_next_clear_on_last_block():
                             (blocks[1].samples, words_with(blocks[1], 1, False), blocks[0].samples[508:], None),
                             (blocks[2].samples, words_with(blocks[2], 2, False), None, None)],
                    "NEXT clear on block 1")
+
+
+# head miss
+
+def head_miss_status(next_block, follow):
+    # block 0 with or without NEXT, then the words after its chip 511 as follow sends them
+    blocks = contiguous_blocks(2, 40)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, next_block))
+    expect(stream.status & model.STATUS_HEAD_MISS == 0, "HEAD_MISS before the head is known")
+    follow(stream, [model.pack_sample_word(chip) for chip in blocks[1].samples[:3]])
+    expect(stream.outputs[0].result is not None, "block 0 processed")
+    return stream
+
+
+def test_head_miss_ways():
+    ways = {
+        "smp_last right after chip 511": lambda stream, words: stream.sample_word(words[0], True, 1),
+        "smp_last on chip 1": lambda stream, words: [stream.sample_word(words[n], n == 1, 1 if n == 0 else 3)
+                                                     for n in range(2)],
+        "smp_last on chip 2": lambda stream, words: [stream.sample_word(words[n], n == 2, 1 if n == 0 else 3)
+                                                     for n in range(3)],
+        "tag 2 after tag 0": lambda stream, words: stream.sample_word(words[0], False, 2),
+    }
+    for way, follow in ways.items():
+        stream = head_miss_status(True, follow)
+        expect(stream.outputs[0].head_miss, f"{way}: block 0 misses its head")
+        expect_equal(stream.status & model.STATUS_HEAD_MISS, model.STATUS_HEAD_MISS, f"{way}: HEAD_MISS")
+        stream = head_miss_status(False, follow)
+        expect(not stream.outputs[0].head_miss, f"{way}, NEXT clear: no head miss")
+        expect_equal(stream.status & model.STATUS_HEAD_MISS, 0, f"{way}, NEXT clear: HEAD_MISS")
+    stream = head_miss_status(True, lambda stream, words: [stream.sample_word(word, False, 1 if n == 0 else 3)
+                                                           for n, word in enumerate(words)])
+    expect_equal(stream.status, 0, "head of three good words")
+
+
+def test_head_miss_kept_clear():
+    # a framing error after chip 2 and a drop of the next block leave the head valid
+    blocks = contiguous_blocks(3, 41)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    send_samples(stream, blocks[1], 1, count=100)
+    expect_equal(stream.status, model.STATUS_SMP_FRAME, "framing error after chip 2")
+    send_samples(stream, blocks[1], 1)
+    send_samples(stream, blocks[2], 2)
+    send_descriptor(stream, words_with(blocks[2], 2, False))
+    expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_PAIR, "next block dropped by the pairing")
+    expect_equal([output.head_miss for output in stream.outputs], [False, False], "no head miss")
+
+    # a sample block dropped by the pairing after its head was shown absent
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    stream.sample_word(0, True, 1)
+    send_samples(stream, blocks[1], 1)
+    send_descriptor(stream, words_with(blocks[1], 1, False))
+    expect_equal(len(stream.outputs), 1, "block 0 dropped")
+    expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_PAIR, "dropped block")
+
+    # a block held for its head and lost to a core reset
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    send_descriptor(stream, words_with(blocks[0], 0, True))
+    stream.core_reset()
+    stream.sample_word(0, True, 1)
+    expect(stream.outputs[0].lost and not stream.outputs[0].head_miss, "lost block")
+    expect_equal(stream.status, 0, "status after the reset")
+
+
+def test_head_miss_late_descriptor():
+    # the head is shown absent before the descriptor comes, so HEAD_MISS follows NEXT of that descriptor
+    blocks = contiguous_blocks(3, 42)
+    for next_block in (False, True):
+        stream = started_stream()
+        send_samples(stream, blocks[0], 0)
+        stream.sample_word(model.pack_sample_word(blocks[1].samples[0]), False, 3)
+        expect(stream.block_queue[0].head_known, "head known before the descriptor")
+        send_descriptor(stream, words_with(blocks[0], 0, next_block))
+        expect_equal(stream.status, model.STATUS_HEAD_MISS if next_block else 0, f"NEXT {next_block}")
+
+    # a stale descriptor with NEXT is dropped after the head was shown absent
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    stream.sample_word(model.pack_sample_word(blocks[1].samples[0]), False, 3)
+    send_descriptor(stream, words_with(blocks[2], 3, True))
+    send_descriptor(stream, words_with(blocks[0], 0, False))
+    expect_equal(len(stream.outputs), 1, "block 0 paired")
+    expect_equal(stream.status, model.STATUS_PAIR, "stale descriptor with NEXT")
+
+
+def test_head_miss_register():
+    stream = head_miss_status(True, lambda stream, words: stream.sample_word(words[0], False, 2))
+    expect_equal(stream.register_read(model.REG_STATUS), 0x10, "HEAD_MISS set")
+    requests = stream.requests
+    stream.register_write(model.REG_STATUS, 0xFFE0)
+    expect_equal((stream.register_read(model.REG_STATUS), stream.requests), (0x10, requests),
+                 "bits 15:5 alone are no write")
+    stream.register_write(model.REG_STATUS, 0x000F)
+    expect_equal((stream.register_read(model.REG_STATUS), stream.requests), (0x10, requests + 1),
+                 "bits 3:0 leave HEAD_MISS")
+    stream.register_write(model.REG_STATUS, 0x0010)
+    expect_equal((stream.register_read(model.REG_STATUS), stream.requests), (0, requests + 2),
+                 "bit 4 alone clears HEAD_MISS with a request of its own")
+    stream.register_write(model.REG_STATUS, 0x0010)
+    expect_equal(stream.requests, requests + 3, "a clear of a clear bit still sends a request")
+
+    # a control reset keeps the bit and a core reset clears it
+    stream = head_miss_status(True, lambda stream, words: stream.sample_word(words[0], True, 1))
+    expect_equal(stream.status, model.STATUS_HEAD_MISS | model.STATUS_SMP_FRAME, "early smp_last")
+    stream.control_reset_assert()
+    expect_equal(stream.register_read(model.REG_STATUS), None, "no read in control reset")
+    expect_equal(stream.register_write(model.REG_STATUS, 0x1F), False, "no write in control reset")
+    stream.control_reset_release()
+    expect_equal(stream.register_read(model.REG_STATUS), 0x12, "kept by the control reset")
+    stream.core_reset()
+    expect_equal(stream.register_read(model.REG_STATUS), 0, "cleared by the core reset")
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

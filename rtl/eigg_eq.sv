@@ -96,6 +96,8 @@ module eigg_eq #(
   logic         status_smp_frame;
   logic         status_desc_frame;
   logic         status_pair;
+  logic         status_head_miss;
+  logic         head_absent;
 
   // engine to symbol path
   logic         blk_start;
@@ -211,6 +213,7 @@ module eigg_eq #(
     .chip_pair        (chip_pair),
     .block_follows    (block_follows),
     .head_ready       (head_ready),
+    .head_absent      (head_absent),
     .head_index       (shift_index),
     .head_chip        (head_chip),
     .cb0_enable       (cb0_enable),
@@ -261,6 +264,7 @@ module eigg_eq #(
     .status_smp_frame  (status_smp_frame),
     .status_desc_frame (status_desc_frame),
     .status_pair       (status_pair),
+    .status_head_miss  (status_head_miss),
     .cfg_noise         (cfg_noise),
     .cfg_sweeps        (cfg_sweeps)
   );
@@ -333,6 +337,7 @@ module eigg_eq #(
     .block_tag      (block_tag),
     .block_follows  (block_follows),
     .head_ready     (head_ready),
+    .head_absent    (head_absent),
     .block_release  (block_release),
     .chip_read      (chip_read),
     .chip_pair      (chip_pair),
@@ -342,6 +347,7 @@ module eigg_eq #(
     .cfg_noise      (cfg_noise),
     .cfg_sweeps     (cfg_sweeps),
     .status_pair    (status_pair),
+    .status_head_miss (status_head_miss),
     .blk_start      (blk_start),
     .blk_desc       (blk_desc),
     .scrambler_ready(scrambler_ready),

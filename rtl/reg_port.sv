@@ -15,6 +15,7 @@ module reg_port (
   input  logic        status_smp_frame,
   input  logic        status_desc_frame,
   input  logic        status_pair,
+  input  logic        status_head_miss,
 
   output logic [15:0] cfg_noise,
   output logic [2:0]  cfg_sweeps
@@ -33,40 +34,40 @@ module reg_port (
 
   logic [15:0] noise;
   logic [2:0]  sweeps;
-  logic [3:0]  clear_mask;
+  logic [4:0]  clear_mask;
   logic        pending;
   logic        send;
 
   logic        transfer_req;
   logic [15:0] transfer_noise;
   logic [2:0]  transfer_sweeps;
-  logic [3:0]  transfer_clear;
+  logic [4:0]  transfer_clear;
 
   logic        ack_synced;
   logic        stale_synced;
-  logic [3:0]  status_synced;
+  logic [4:0]  status_synced;
 
   // core side
   logic        req_synced;
   logic        transfer_ack;
   logic        capture;
   logic        core_stale;
-  logic [3:0]  status_core;
-  logic [3:0]  status_events;
-  logic [3:0]  status_clear;
+  logic [4:0]  status_core;
+  logic [4:0]  status_events;
+  logic [4:0]  status_clear;
 
   // register access
   assign access = reg_req & ~reg_ack;
   assign write_noise = access & reg_we & (reg_addr == 4'h0);
   assign write_sweeps = access & reg_we & (reg_addr == 4'h1);
-  assign write_status = access & reg_we & (reg_addr == 4'h2) & (reg_wdata[3:0] != 4'd0);
+  assign write_status = access & reg_we & (reg_addr == 4'h2) & (reg_wdata[4:0] != 5'd0);
   assign sweeps_legal = (reg_wdata[2:0] != 3'd0) & (reg_wdata[2:0] <= 3'd4);
 
   always_comb begin
     case (reg_addr)
       4'h0: read_value = noise;
       4'h1: read_value = {13'd0, sweeps};
-      4'h2: read_value = {12'd0, status_synced};
+      4'h2: read_value = {11'd0, status_synced};
       default: read_value = 16'd0;
     endcase
   end
@@ -100,7 +101,7 @@ module reg_port (
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
       pending <= 1'b1;
-      clear_mask <= 4'd0;
+      clear_mask <= 5'd0;
       transfer_req <= 1'b0;
     end else begin
       if (write_noise | write_sweeps | write_status) begin
@@ -110,9 +111,9 @@ module reg_port (
       end
 
       if (write_status) begin
-        clear_mask <= reg_wdata[3:0] | (send ? 4'd0 : clear_mask);
+        clear_mask <= reg_wdata[4:0] | (send ? 5'd0 : clear_mask);
       end else if (send) begin
-        clear_mask <= 4'd0;
+        clear_mask <= 5'd0;
       end
 
       if (send) begin
@@ -176,6 +177,13 @@ module reg_port (
     .q     (status_synced[3])
   );
 
+  sync_bit u_head_miss_sync (
+    .clk   (ctrl_clk),
+    .rst_n (1'b1),
+    .d     (status_core[4]),
+    .q     (status_synced[4])
+  );
+
   // core copy
   sync_bit u_req_sync (
     .clk   (clk),
@@ -185,8 +193,8 @@ module reg_port (
   );
 
   assign capture = req_synced & ~transfer_ack;
-  assign status_events = {status_pair, status_desc_frame, status_smp_frame, status_sat};
-  assign status_clear = capture ? transfer_clear : 4'd0;
+  assign status_events = {status_head_miss, status_pair, status_desc_frame, status_smp_frame, status_sat};
+  assign status_clear = capture ? transfer_clear : 5'd0;
 
   // core_stale starts high so the control side resends its values after a core reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,7 +203,7 @@ module reg_port (
       core_stale <= 1'b1;
       cfg_noise <= NOISE_DEFAULT;
       cfg_sweeps <= SWEEPS_DEFAULT;
-      status_core <= 4'd0;
+      status_core <= 5'd0;
     end else begin
       transfer_ack <= req_synced;
       status_core <= (status_core & ~status_clear) | status_events;

@@ -18,6 +18,7 @@ module sample_writer (
   output logic        block_follows,
 
   output logic        head_ready,
+  output logic        head_absent,
   input  logic [1:0]  head_index,
   output logic [63:0] head_chip,
 
@@ -239,6 +240,7 @@ module sample_writer (
   end
 
   assign head_ready = head_state == HEAD_VALID || head_state == HEAD_ABSENT;
+  assign head_absent = head_state == HEAD_ABSENT;
 
   always_comb begin
     head_chip = 64'd0;

@@ -10,6 +10,7 @@ module sequencer #(
   input  logic [1:0]          block_tag,
   input  logic                block_follows,
   input  logic                head_ready,
+  input  logic                head_absent,
   output logic                block_release,
   output logic                chip_read,
   output logic [7:0]          chip_pair,
@@ -21,6 +22,7 @@ module sequencer #(
   input  logic [15:0]         cfg_noise,
   input  logic [2:0]          cfg_sweeps,
   output logic                status_pair,
+  output logic                status_head_miss,
 
   output logic                blk_start,
   output logic [127:0]        blk_desc,
@@ -635,6 +637,12 @@ module sequencer #(
                    && !(issue_shift && issue_shift_source == FROM_HEAD && !head_ready)
                    && !(issue_needs_rebuilt && rb_count == 4'd0);
   assign rb_pop = issue_active && issue_needs_rebuilt && proceed;
+
+  // head miss
+  // pass 1 of a block with NEXT shifts chip 512 in from an absent head; with the head absent the issue
+  // stage holds that shift for one cycle only, so the bit sets once for the block
+  assign status_head_miss = mode == IM_PASS && !eq_pass && issue_shift && issue_shift_source == FROM_HEAD
+                            && issue_shift_index == 2'd0 && head_absent;
   assign issue_valid = issue_lanes & {LANES{proceed}};
 
   logic [1:0] row_branch;

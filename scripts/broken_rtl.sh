@@ -4,7 +4,7 @@
 # run ends with the verdict line that the patch expects. A patch that does not apply, a build that fails, a run
 # that passes or times out, or another verdict fails. Run from the repository root: scripts/broken_rtl.sh PATCH DIR
 # SOURCE names the source root whose rtl/, tb/ and tests/cases are used (default .), such as a patched copy
-# of the sources that scripts/eco_source.sh wrote
+# of the sources
 set -uo pipefail
 patch_file=$1
 work=$2

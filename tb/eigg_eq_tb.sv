@@ -151,6 +151,10 @@ module eigg_eq_tb;
   int          drop_block[$];
   int          drop_samples[$];
   int          drop_descriptors[$];
+  int          align_words[$];
+  int          align_accesses[$];
+  int          align_cycles[$];
+  int          held_block[$];
   longint      cycle_budget = 400000;
   int          tail_cycles = 2000;
   int          llr_duty = 100;
@@ -187,6 +191,7 @@ module eigg_eq_tb;
   longint      beat_offered = 0;
   longint      smp_cycle[$];
   longint      desc_cycle[$];
+  longint      ack_cycle[$];
 
   // thread state
   int          tail_left = -1;
@@ -229,6 +234,8 @@ module eigg_eq_tb;
   logic [15:0] reg_expect = 16'd0;
   logic [15:0] reg_mask = 16'd0;
   bit          reg_ack_before = 1'b0;
+  int          reg_read_count = 0;
+  int          reg_read_number = 0;
   int          reg_mark_count = 0;
   int          regs_done_count = 0;
   int          ctrl_asserted_count = 0;
@@ -410,6 +417,18 @@ module eigg_eq_tb;
           drop_samples.push_back(b);
           drop_descriptors.push_back(c);
         end
+      end else if (thread == "align") begin
+        fields = $sscanf(line, "%s %d %d %d", thread, a, b, c);
+        if (fields != 4 || a < 1 || b < 1) known = 1'b0;
+        else begin
+          align_words.push_back(a);
+          align_accesses.push_back(b);
+          align_cycles.push_back(c);
+        end
+      end else if (thread == "held") begin
+        fields = $sscanf(line, "%s %d", thread, a);
+        if (fields != 2 || a < 0) known = 1'b0;
+        else held_block.push_back(a);
       end else if (operation == "wait") begin
         fields = $sscanf(line, "%s %s %s %d", thread, operation, name, b);
         a = event_code(name);
@@ -500,11 +519,27 @@ module eigg_eq_tb;
     end
   end
 
+  // the cases lie in tests/cases beside the folder of this file, so a patched copy of the sources
+  // runs its own cases from the project's root
+  function automatic string source_root();
+    string source;
+    int    slashes;
+    source = `__FILE__;
+    slashes = 0;
+    for (int i = source.len() - 1; i >= 0; i--) begin
+      if (source.getc(i) == "/") begin
+        slashes++;
+        if (slashes == 2) return source.substr(0, i);
+      end
+    end
+    return slashes == 1 ? "" : "../";
+  endfunction
+
   initial begin
     string test;
     string path;
     if (!$value$plusargs("case=%s", path)) begin
-      if ($value$plusargs("test=%s", test)) path = {"tests/cases/", test, ".txt"};
+      if ($value$plusargs("test=%s", test)) path = {source_root(), "tests/cases/", test, ".txt"};
       else fail("no +test=NAME or +case=FILE given");
     end
     if (!failed) load_case(path);
@@ -610,6 +645,15 @@ module eigg_eq_tb;
         hold = smp_cycle[timing_head[i] - 1] + HEAD_TO_ISSUE - start - timing_head_cycles[i];
       end
 
+      for (int h = 0; h < held_block.size(); h++) begin
+        if (held_block[h] == timing_block[i] && hold == 0) begin
+          fail($sformatf("block %0d was not held for its head: its head was settled by sample word %0d at cycle %0d, %s",
+                         timing_block[i], timing_head[i], timing_head[i] > 0 ? smp_cycle[timing_head[i] - 1] : -1,
+                         $sformatf("and chip 512 was due at cycle %0d", start + timing_head_cycles[i])));
+          return;
+        end
+      end
+
       // pass 2 waits for u_ss1 while the block before still formats its beats
       pass2 = start + hold + timing_cycles[i] - PASS2_TO_NEXT_START;
       delay = 0;
@@ -649,6 +693,32 @@ module eigg_eq_tb;
       previous_release = timing_beats[i] > 0 ? offer_cycle[timing_first[i] + timing_beats[i] - 1] : -1;
     end
     if (drop_index != drop_block.size()) fail($sformatf("drop %0d names no block with timing", drop_index));
+    for (int h = 0; h < held_block.size(); h++) begin
+      bit timed;
+      timed = 1'b0;
+      for (int i = 0; i < timing_block.size(); i++) if (timing_block[i] == held_block[h]) timed = 1'b1;
+      if (!timed) fail($sformatf("held block %0d has no timing", held_block[h]));
+    end
+  endtask
+
+  // sample words placed against the control edge that saw a register access acknowledged
+  task automatic check_alignment();
+    longint distance;
+    for (int i = 0; i < align_words.size(); i++) begin
+      if (align_words[i] > smp_cycle.size() || align_accesses[i] > ack_cycle.size()) begin
+        fail($sformatf("alignment %0d: only %0d sample words and %0d register accesses", i, smp_cycle.size(),
+                       ack_cycle.size()));
+        return;
+      end
+      distance = smp_cycle[align_words[i] - 1] - ack_cycle[align_accesses[i] - 1];
+      if (distance != align_cycles[i]) begin
+        fail($sformatf("sample word %0d was accepted %0d core cycles after register access %0d was acknowledged, %s %0d",
+                       align_words[i], distance, align_accesses[i], "expected", align_cycles[i]));
+        return;
+      end
+      $display("alignment: sample word %0d accepted %0d core cycles after register access %0d", align_words[i],
+               distance, align_accesses[i]);
+    end
   endtask
 
   task automatic finish_run();
@@ -661,6 +731,8 @@ module eigg_eq_tb;
                last_beat_cycle[i] - last_beat_cycle[i - 1], i - 1);
     end
     check_timing();
+    if (failed) return;
+    check_alignment();
     if (failed) return;
     for (int i = 0; i < check_index.size(); i++) begin
       if (check_index[i] >= last_beat_cycle.size() || check_reference[i] >= last_beat_cycle.size()) begin
@@ -1056,12 +1128,13 @@ module eigg_eq_tb;
         end else if (reg_write && reg_rdata !== 16'd0) begin
           fail($sformatf("write to register %0h acknowledged with reg_rdata %h, expected 0", reg_address, reg_rdata));
         end else if (!reg_write && (reg_rdata & reg_mask) !== (reg_expect & reg_mask)) begin
-          fail($sformatf("register %0h read %h, expected %h (mask %h) at control cycle %0d", reg_address, reg_rdata,
-                         reg_expect, reg_mask, ctrl_cycle));
+          fail($sformatf("read %0d: register %0h read %h, expected %h (mask %h) at control cycle %0d", reg_read_number,
+                         reg_address, reg_rdata, reg_expect, reg_mask, ctrl_cycle));
         end
         if (!reg_write) $display("register %0h read %h at control cycle %0d", reg_address, reg_rdata, ctrl_cycle);
         regs_done_count++;
         regs_done <= regs_done_count;
+        ack_cycle.push_back(cycle);
         reg_busy = 1'b0;
         drive_reg_req <= 1'b0;
       end else if (reg_strict && reg_age >= 2) begin
@@ -1084,6 +1157,10 @@ module eigg_eq_tb;
           case (command.op)
             OP_WRITE, OP_READ: begin
               reg_write = command.op == OP_WRITE;
+              if (!reg_write) begin
+                reg_read_count++;
+                reg_read_number = reg_read_count;
+              end
               reg_address = command.a[3:0];
               reg_expect = command.b[15:0];
               reg_mask = command.c[15:0];

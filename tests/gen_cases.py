@@ -37,6 +37,11 @@ HEAD_RESET_DELAY = 5000
 LATE_HEAD_SLEEP = 2600
 # cycles from the last word of a block to the first word of its late next block
 LATE_BLOCK_SLEEP = 3000
+# control cycles from the last beat of a block to the word that settles the withheld head of the block
+# after it, against at most about 2,200 core cycles from that beat to the hold of its pass 1
+HEAD_HOLD_SLEEP = 1000
+# noise floor written right behind a write of STATUS bit 4 alone
+LATE_NOISE = 0x0180
 # cycles from the edge that takes a block's last sample word to the core reset command, so that
 # rst_n falls half a cycle before the block start, while the sequencer asks for its descriptor to be
 # popped and before the edge that pops it
@@ -263,6 +268,10 @@ class Case:
         self.desc_words = 0
         self.core_resets = 0
         self.reg_marks = 0
+        self.reg_accesses = 0
+        self.reg_reads = 0
+        self.aligned = []
+        self.held = []
         self.lost = 0
         self.extra_cycles = 0
         self.marker_words()
@@ -310,13 +319,20 @@ class Case:
 
     # registers
 
-    def reg_write(self, address, data):
+    def reg_write(self, address, data, landed=True):
+        # landed=False leaves the model alone, for a write that reaches the core copy only after
+        # events that the caller gives the model first
         self.emit("reg", f"write {address:x} {data:04x}")
-        self.model.register_write(address, data)
+        self.reg_accesses += 1
+        if landed:
+            self.model.register_write(address, data)
 
     def reg_read(self, address, mask=0xFFFF):
         value = self.model.register_read(address)
         self.emit("reg", f"read {address:x} {value:04x} {mask:04x}")
+        self.reg_accesses += 1
+        self.reg_reads += 1
+        return self.reg_reads
 
     def reg_mark(self):
         self.sleep("reg", SYNC_SLEEP)
@@ -389,6 +405,15 @@ class Case:
         self.model.outputs = []
         self.model.settled = 0
 
+    def align(self, cycles):
+        # the last sample word so far must be accepted this many core cycles after the control
+        # edge that saw the last register access so far acknowledged
+        self.aligned.append((self.smp_words, self.reg_accesses, cycles))
+
+    def hold_for_head(self):
+        # the newest block must hold pass 1 for its head
+        self.held.append(len(self.expected) + len(self.model.outputs) - 1)
+
     def marker_words(self):
         # after a core reset both links discard up to their next marker
         self.sample_word(0, True)
@@ -428,6 +453,8 @@ class Case:
         for thread in ("reg", "reset", "ready", "desc", "smp"):
             lines += self.threads[thread]
         lines += [f"interval {index} {reference} {tolerance}" for index, reference, tolerance in self.intervals]
+        lines += [f"align {words} {accesses} {cycles}" for words, accesses, cycles in self.aligned]
+        lines += [f"held {number}" for number in self.held]
         lines += self.timing_lines()
         for number, output in enumerate(self.expected):
             descriptor = output.result.descriptor
@@ -739,6 +766,202 @@ def neighbours():
     return case
 
 
+def head_miss():
+    case = Case("head_miss", "STATUS HEAD_MISS: each way of missing the head and the heads that are kept, late and "
+                             "dropped descriptors, write 1 to clear, a set against its clear, both resets, and a "
+                             "write of bit 4 alone ahead of a NOISE write")
+    blocks = channel.simulate(channel.nominal_channel(), 16, seed=121, snr_db=SNR_DB,
+                              transmitter=channel.Transmitter(first_block=12))
+    words = [[model.pack_sample_word(chip) for chip in block.samples] for block in blocks]
+    case.extra_cycles = 6 * HEAD_HOLD_SLEEP
+
+    def descriptor(index, tag, next_block=False):
+        block = retag(blocks[index], tag)
+        case.descriptor((with_next(block) if next_block else block).descriptor_words)
+
+    def newest():
+        return len(case.model.outputs) - 1
+
+    def first_beat(thread, output):
+        case.wait(thread, "beats", case.beats_before(output) + 1)
+
+    def status(what):
+        number = case.reg_read(model.REG_STATUS)
+        case.notes.append(f"read {number}: {what}, {case.model.status:#06x}")
+
+    def clear(bits, what):
+        case.reg_write(model.REG_STATUS, bits)
+        case.sleep("reg", SYNC_SLEEP)
+        status(what)
+
+    def read_after(output, what):
+        first_beat("reg", output)
+        case.sleep("reg", SYNC_SLEEP)
+        status(what)
+
+    # block 0 and a write of bit 4 alone with a NOISE write right behind it. The NOISE write waits for
+    # the transfer of the clear, so block 0, whose last word is taken one core cycle after the control
+    # edge that sees the NOISE write acknowledged, latches the old noise floor, where release 1.1
+    # latches the new one
+    descriptor(0, 0)
+    case.sample_words(words[0], 0, count=511)
+    case.wait("reg", "smp", case.smp_words)
+    case.wait("reg", "desc", case.desc_words)
+    requests = case.model.requests
+    case.reg_write(model.REG_STATUS, model.STATUS_HEAD_MISS)
+    if case.model.requests != requests + 1:
+        raise ValueError("head_miss: a write of STATUS bit 4 alone sends no request to the core")
+    case.reg_write(model.REG_NOISE, LATE_NOISE, landed=False)
+    case.wait("smp", "regs", case.reg_accesses)
+    case.sample_words(words[0], 0, first=511)
+    case.align(1)
+    case.model.register_write(model.REG_NOISE, LATE_NOISE)
+
+    # block 1 with NEXT and smp_last on the first word after its chip 511, which comes in pass 1.
+    # A write of bits 3:0 leaves HEAD_MISS, and a write of bit 4 alone clears it. From here on the word
+    # that settles a head, a framing error or a late descriptor waits for the reads of the block before
+    descriptor(1, 1, True)
+    case.sample_words(words[1], 1)
+    output = newest()
+    first_beat("smp", output - 1)
+    case.sample_word(words[2][0], True, 2)
+    read_after(output, "smp_last right after chip 511 sets HEAD_MISS")
+    clear(0x000F, "a write of 0x0F leaves HEAD_MISS")
+    clear(model.STATUS_HEAD_MISS, "a write of 0x10 alone clears HEAD_MISS")
+    mark = case.reg_mark()
+
+    # block 2 with NEXT, and the block after it tagged 0 instead of 3
+    descriptor(2, 2, True)
+    case.sample_words(words[2], 2)
+    output = newest()
+    case.wait("smp", *mark)
+    case.sample_words(words[3], 0)
+    descriptor(3, 0, True)
+    after = newest()
+    read_after(output, "a first word with the wrong tag sets HEAD_MISS")
+    clear(model.STATUS_HEAD_MISS, "cleared")
+    mark = case.reg_mark()
+
+    # block 3 with NEXT, and smp_last on the third word after its chip 511
+    case.wait("smp", *mark)
+    for n in range(HEAD_WORDS):
+        case.sample_word(words[4][n], n == HEAD_WORDS - 1, 1 if n == 0 else 0)
+    read_after(after, "smp_last on chip 2 of the next block sets HEAD_MISS")
+    clear(model.STATUS_HEAD_MISS | model.STATUS_SMP_FRAME, "cleared")
+    mark = case.reg_mark()
+
+    # block 4 with NEXT keeps its head from a block cut after chip 99
+    case.sample_words(words[4], 1)
+    descriptor(4, 1, True)
+    output = newest()
+    case.wait("smp", *mark)
+    case.sample_words(words[5], 2, last_at=99, count=100)
+    read_after(output, "a framing error after chip 2 of the next block leaves HEAD_MISS clear")
+    clear(model.STATUS_SMP_FRAME, "cleared")
+
+    # block 5 with NEXT keeps its head from block 6, which the pairing drops for lack of a descriptor
+    case.sample_words(words[5], 2)
+    descriptor(5, 2, True)
+    output = newest()
+    case.sample_words(words[6], 3)
+    case.sample_words(words[7], 0)
+    descriptor(7, 0)
+    read_after(output, "a pairing drop of the next block leaves HEAD_MISS clear")
+    clear(model.STATUS_PAIR, "cleared")
+
+    # block 8, NEXT clear, whose head is shown absent before its descriptor comes
+    case.quiesce("smp")
+    case.sample_words(words[8], 1)
+    case.sample_word(words[9][0], False, 3)
+    case.wait("desc", "smp", case.smp_words)
+    descriptor(8, 1)
+    output = newest()
+    read_after(output, "the head absent before the descriptor, NEXT clear: HEAD_MISS stays clear")
+    mark = case.reg_mark()
+
+    # block 9 with NEXT, whose head is shown absent by smp_last right after its chip 511 before its
+    # descriptor comes
+    case.sample_words(words[9], 3, first=1)
+    case.wait("smp", *mark)
+    case.sample_word(words[10][0], True, 0)
+    case.wait("desc", "smp", case.smp_words)
+    descriptor(9, 3, True)
+    output = newest()
+    read_after(output, "the head absent before the descriptor, NEXT set: HEAD_MISS")
+    clear(model.STATUS_HEAD_MISS | model.STATUS_SMP_FRAME, "cleared")
+    mark = case.reg_mark()
+
+    # block 10, NEXT clear, whose head is shown absent before a stale descriptor with NEXT, which the
+    # pairing drops, and then its own descriptor
+    case.sample_words(words[10], 2)
+    case.sample_word(words[11][0], False, 0)
+    case.wait("desc", "smp", case.smp_words)
+    case.wait("desc", *mark)
+    stale = list(with_next(retag(blocks[11], 1)).descriptor_words)
+    case.descriptor(stale)
+    descriptor(10, 2)
+    output = newest()
+    read_after(output, "a stale descriptor with NEXT dropped after the head was shown absent leaves HEAD_MISS clear")
+    clear(model.STATUS_PAIR, "cleared")
+
+    # block 11 with NEXT holds pass 1 for its head. A read and a clear go back to back, and the word
+    # that shows the head absent is taken in the core cycle after the read is acknowledged, so the
+    # clear lands 5 or 6 core cycles after the set, while pass 1 still issues chips 513 and 514
+    case.sample_words(words[11], 0, first=1)
+    descriptor(11, 0, True)
+    output = newest()
+    case.wait("reg", "beats", case.beats_before(output))
+    case.sleep("reg", HEAD_HOLD_SLEEP)
+    case.reg_read(model.REG_NOISE)
+    case.wait("smp", "regs", case.reg_accesses)
+    case.sample_word(words[12][0], False, 2)
+    case.align(1)
+    case.hold_for_head()
+    case.reg_write(model.REG_STATUS, model.STATUS_HEAD_MISS)
+    case.wait("reg", "beats", case.beats_before(output + 1))
+    case.sleep("reg", SYNC_SLEEP)
+    status("a clear in pass 1 after the set keeps HEAD_MISS clear for the rest of the block")
+
+    # block 12 with NEXT holds pass 1 for its head. A clear is written and the word that shows the head
+    # absent is taken in the core cycle after the clear is acknowledged. The set and the clear then come
+    # in the same core cycle, the third after the control edge that sees the acknowledge, which is the
+    # edge that raises the request, and the set wins. The model takes the clear first
+    case.sample_words(words[12], 2, first=1)
+    descriptor(12, 2, True)
+    output = newest()
+    case.sleep("reg", HEAD_HOLD_SLEEP)
+    case.reg_write(model.REG_STATUS, model.STATUS_HEAD_MISS)
+    case.wait("smp", "regs", case.reg_accesses)
+    case.sample_word(words[13][0], False, 0)
+    case.align(1)
+    case.hold_for_head()
+    read_after(output, "a set in the core cycle of its clear wins")
+
+    # a core reset clears HEAD_MISS
+    case.wait("reset", "regs", case.reg_accesses)
+    case.core_reset()
+    case.wait("reg", "core_released", case.core_resets)
+    status("a core reset clears HEAD_MISS, read in the first control cycle after the release")
+    case.marker_words()
+
+    # block 14 with NEXT, followed by a word with the wrong tag; a control reset keeps HEAD_MISS
+    descriptor(14, 1, True)
+    case.sample_words(words[14], 1)
+    output = newest()
+    case.sample_word(words[15][0], False, 3)
+    read_after(output, "set before the control reset")
+    case.emit("reg", "assert")
+    case.model.control_reset_assert()
+    case.sleep("reg", RESET_HOLD)
+    case.emit("reg", "release")
+    case.model.control_reset_release()
+    status("a control reset keeps HEAD_MISS, read in the first control cycle after the release")
+    case.sleep("reg", SYNC_SLEEP)
+    status("still set once the defaults have reached the core")
+    clear(model.STATUS_HEAD_MISS, "cleared")
+    return case
+
+
 def ctrl_reset():
     case = Case("ctrl_reset", "control reset alone held across two block starts; block time, beats and the "
                               "defaults read in the first control cycle after release")
@@ -1036,7 +1259,7 @@ def outer_distance(despread_result, descriptor):
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
-                                      registers, full_scale, channels, neighbours)}
+                                      registers, full_scale, channels, neighbours, head_miss)}
 
 
 def main():
