@@ -66,6 +66,8 @@ module despreader (
   logic               pass_active;
   logic               path_enable;
   logic               path_clk;
+  logic               write_enable;
+  logic               write_clk;
 
   logic               chip_valid;
   logic [19:0]        chip_data;
@@ -312,7 +314,16 @@ module despreader (
   assign write_store = pending_store[write_slot];
   assign write_address = {write_slot, pending_word[write_slot]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign write_enable = (|symbol_done) | write_any;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending       <= '0;
       pending_store <= '0;
@@ -340,7 +351,6 @@ module despreader (
       ss1_enable  <= 1'b0;
       ss1_write   <= 1'b0;
       ss1_address <= '0;
-      write_data  <= '0;
     end else begin
       ss0_enable  <= (write_any && !write_store) || ss0_read_request;
       ss0_write   <= write_any && !write_store;
@@ -348,9 +358,14 @@ module despreader (
       ss1_enable  <= (write_any && write_store) || ss1_read_request;
       ss1_write   <= write_any && write_store;
       ss1_address <= (write_any && write_store) ? write_address : ss1_read_address;
-      if (write_any) begin
-        write_data <= {odd_symbol[write_slot], even_symbol[write_slot]};
-      end
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else if (write_any) begin
+      write_data <= {odd_symbol[write_slot], even_symbol[write_slot]};
     end
   end
 
