@@ -66,6 +66,8 @@ module despreader (
   logic               pass_active;
   logic               path_enable;
   logic               path_clk;
+  logic               control_enable;
+  logic               control_clk;
   logic               write_enable;
   logic               write_clk;
 
@@ -149,8 +151,20 @@ module despreader (
   logic [20:0]        load_b2;
   logic [4:0]         load_count;
 
+  // setup and end-of-pass gate
+  // gain_done and threshold_load keep the gate open for the cycle that clears them.
+  assign control_enable = pass_begin | pass_last | (finish_state != FINISH_IDLE) | mac_armed | gain_done
+                        | (|threshold_load);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // pass setup
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_store  <= 1'b0;
       slot_enable <= '0;
@@ -533,7 +547,7 @@ module despreader (
   assign fallback = finish_known != 2'b00 && dpcch_gain != 5'd0 && mac_next < 0;
 
   // end of pass: dpcch bits, gain, power and thresholds
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_state    <= FINISH_IDLE;
       finish_known    <= '0;
@@ -740,5 +754,8 @@ module despreader (
   assert property (@(posedge clk) disable iff (!rst_n) !(pass_last && finish_state != FINISH_IDLE));
   assert property (@(posedge clk) disable iff (!rst_n) !(write_any && !write_store && ss0_read_request));
   assert property (@(posedge clk) disable iff (!rst_n) !(write_any && write_store && ss1_read_request));
+
+  // gate enables cover their state
+  assert property (@(posedge clk) disable iff (!rst_n) (mac_left != 5'd0) |-> mac_armed);
 
 endmodule
