@@ -186,7 +186,9 @@ module despreader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pass_active sits behind its own gate, which pass_begin opens for the set and pass_active
+  // holds open for the clear on pass_last.
+  always_ff @(posedge path_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
     end else if (pass_begin) begin
@@ -756,6 +758,7 @@ module despreader (
   assert property (@(posedge clk) disable iff (!rst_n) !(write_any && write_store && ss1_read_request));
 
   // gate enables cover their state
+  assert property (@(posedge clk) disable iff (!rst_n) !path_enable |-> !pass_last);
   assert property (@(posedge clk) disable iff (!rst_n) (mac_left != 5'd0) |-> mac_armed);
 
 endmodule
