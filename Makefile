@@ -299,6 +299,29 @@ bad-broken-rtl:
 	if scripts/broken_rtl.sh tests/broken/control/comment_only.patch $(BROKEN_DIR)/control; then \
 	  echo "broken_rtl passes a copy that changes no logic"; exit 1; fi
 
+# every output of the top in every cycle of every bench run, against release 1.2 taken from its commit and patch,
+# then the SRAM accesses of the traced workload run; outside CI
+TRACE_DIR := $(BUILD)/trace
+TRACE_RTL ?= rtl
+TRACE_BAD_PATCH := tests/trace/llr_last_held.patch
+.PHONY: trace-compare bad-trace-compare sram-access
+trace-compare:
+	mkdir -p $(TRACE_DIR)
+	python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --work $(TRACE_DIR)/compare | tee $(TRACE_DIR)/compare.txt
+	python3 scripts/sram_access.py $(TRACE_DIR)/compare/candidate/workload.sram $(TRACE_DIR)/compare/candidate/workload.log \
+	  --rtl $(TRACE_DIR)/compare/candidate/rtl --tsv $(TRACE_DIR)/sram_access.tsv
+
+sram-access:
+	python3 scripts/sram_access.py $(TRACE_DIR)/compare/candidate/workload.sram $(TRACE_DIR)/compare/candidate/workload.log \
+	  --rtl $(TRACE_DIR)/compare/candidate/rtl --tsv $(TRACE_DIR)/sram_access.tsv --rst > $(TRACE_DIR)/sram_access.rst
+	@echo "SRAM access tables in $(TRACE_DIR)/sram_access.rst"
+
+bad-trace-compare:
+	mkdir -p $(TRACE_DIR)
+	if python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --patch $(TRACE_BAD_PATCH) --work $(TRACE_DIR)/bad \
+	  > $(TRACE_DIR)/bad.txt 2>&1; then echo "trace_compare passes on the bad input"; exit 1; fi
+	grep -m1 '^FAIL  workload: first difference at [a-z_]* cycle [0-9]*: llr_last reference 0 candidate 1$$' $(TRACE_DIR)/bad.txt
+
 # pins of the abstract against the abstract of another release, from a build of its tag
 .PHONY: abstract-compare
 abstract-compare: views

@@ -204,11 +204,11 @@ Open:
 |---|---|
 | `rtl/` | one module per file, top `eigg_eq`, release 1.1 |
 | `eco/` | release 1.2 as patches of the RTL, model, bench and cases, the broken copies of the patched RTL and the digest of the release 1.1 placement |
-| `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases, the patches of the surviving mutants and the broken copies of the RTL |
+| `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases, the patches of the surviving mutants, the broken copies of the RTL, and the output and SRAM recorders bound into the bench for the trace comparison |
 | `model/` | the bit-exact reference model, the channel generator and the convergence run |
 | `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
 | `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts, and the ECO stage of release 1.2 |
-| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing, the abstract against another release), the bench on broken copies of the RTL, the pin, table and record generators, and the broken inputs that each check must fail |
+| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing, the abstract against another release), the bench on broken copies of the RTL, the output trace comparison between releases and the SRAM accesses, the pin, table and record generators, and the broken inputs that each check must fail |
 | `signoff/` | the sign-off configurations of release 1.1 and of its ECO, release 1.2, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
@@ -244,6 +244,16 @@ writes the specification's table of cells by unit.
 `tests/broken` and requires the run that it names to fail, and
 `make bad-broken-rtl` shows the script failing on a copy that changes no
 logic; both stay outside CI.
+
+`make trace-compare` runs the twelve bench runs on the RTL of release 1.2,
+taken from commit 4c7505a and its patch, and on `rtl/` (or the folder that
+`TRACE_RTL` names), and fails unless every output of the top is equal at
+every edge of both clocks. The same traced `workload` run counts the accesses
+of each SRAM macro, which `make sram-access` gives as RST tables with their
+energy and power from the kit's Liberty. `make bad-trace-compare` requires
+the comparison to fail on a copy that changes `llr_last` between blocks.
+These stay outside CI and take about 3 minutes at 4 threads, and
+`tests/trace/README.rst` describes them and what they leave out.
 
 `make abstract-compare ABSTRACT_REFERENCE=FILE` compares the pins of the
 abstract with those of another release's abstract, such as one written by
