@@ -3,6 +3,7 @@ module accumulator #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [47:0]      tree_sum,
   input  logic             acc_add,
   input  logic             acc_first,
@@ -49,8 +50,20 @@ module accumulator #(
   assign imag_next = add_component(acc_value[47:24], tree_sum[47:24], load_value[43:22], acc_first, acc_load, acc_subtract);
 
   logic closed;
+  logic engine_enable;
+  logic engine_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // closed, eq_valid and status_sat keep the gate open for the cycle that clears them.
+  assign engine_enable = acc_add | closed | eq_valid | status_sat | (|lane_saturated);
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_value <= 48'd0;
       closed <= 1'b0;
@@ -75,7 +88,7 @@ module accumulator #(
     end
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_valid <= 1'b0;
       eq_chip <= 20'd0;

@@ -492,6 +492,7 @@ module eigg_eq #(
   ) u_accumulator (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .tree_sum      (tree_sum),
     .acc_add       (acc_add),
     .acc_first     (acc_first),
@@ -540,6 +541,7 @@ module eigg_eq #(
   reciprocal u_reciprocal (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .start    (recip_start),
     .value    (recip_value),
     .tag      (recip_tag),

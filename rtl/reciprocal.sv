@@ -1,6 +1,7 @@
 module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] value,
   input  logic [2:0]  tag,
@@ -68,11 +69,25 @@ module reciprocal (
   logic signed [36:0] partial;
   logic signed [14:0] refined;
 
+  logic               recip_enable;
+  logic               recip_clk;
+
   assign busy = state != RS_IDLE;
+
+  // done keeps the gate open for the cycle that clears it.
+  assign recip_enable = start | busy | done;
+
+  clock_gate u_recip_gate (
+    .clk         (clk),
+    .enable      (recip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (recip_clk)
+  );
+
   assign partial = multiplier[0] ? sum + multiplicand : sum;
   assign refined = 15'(y0) + 15'(sum >>> 25);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge recip_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RS_IDLE;
       step <= 4'd0;
