@@ -53,6 +53,8 @@ module llr_formatter (
   logic [2:0]         read_track_slot;
   logic [2:0]         read_track_last;
   logic [1:0]         in_flight;
+  logic               block_busy;
+  logic               block_clk;
 
   logic [47:0]        buffer_data [BUFFER_DEPTH];
   logic [1:0]         buffer_slot_last [BUFFER_DEPTH];
@@ -146,8 +148,18 @@ module llr_formatter (
     end
   end
 
+  // block clock, open while the formatter is busy and at the two loads that come while it is idle
+  assign block_busy = format_state != FORMAT_IDLE || pass_begin || gain_done;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_busy),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
   // block parameters, held while the block drains
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       format_state   <= FORMAT_IDLE;
       block_enable   <= '0;
@@ -215,7 +227,7 @@ module llr_formatter (
   assign ss1_read_request = read_issue;
   assign ss1_read_address = {read_slot, read_word};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot       <= 1'b0;
       read_word       <= '0;
@@ -244,7 +256,7 @@ module llr_formatter (
   end
 
   // word buffer behind the store's read latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write <= 1'b0;
       buffer_read  <= 1'b0;
@@ -428,5 +440,13 @@ module llr_formatter (
 
   // the engine starts a pass 2 only once ss1_free is high
   assert property (@(posedge clk) disable iff (!rst_n) !(gain_done && gain_pass && format_state != FORMAT_IDLE));
+
+  // a closed block gate finds no read in flight, an empty buffer and settled read tracks
+  assert property (@(posedge clk) disable iff (!rst_n) !block_busy |-> !read_issue && read_track == '0
+    && buffer_count == '0 && read_track_slot == {3{read_slot}} && read_track_last == '0);
+
+  // an idle formatter has read_word at 0 or 64, which is never a last word, so the new block_sf4
+  // of a pass_begin changes no read_track_last while the gate is closed
+  assert property (@(posedge clk) disable iff (!rst_n) format_state == FORMAT_IDLE |-> read_word[5:0] == '0);
 
 endmodule
