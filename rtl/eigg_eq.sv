@@ -641,6 +641,7 @@ module eigg_eq #(
   );
 
   slicer u_slicer (
+    .scan_en          (scan_en),
     .clk             (clk),
     .rst_n           (core_rst_n),
     .blk_start       (blk_start),

@@ -1,6 +1,7 @@
 module slicer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        blk_start,
   input  logic        rebuild_begin,
   input  logic        gain_done,
@@ -62,13 +63,31 @@ module slicer (
   logic               outer_i;
   logic               outer_q;
 
+  logic               setup_busy;
+  logic               setup_clk;
+  logic               setup_moved;
+  logic [2:0]         restart_count;
+  logic               pipe_busy;
+  logic               pipe_clk;
+
   assign partial[0] = {remainder[0][5:0], quotient[0][29]};
   assign partial[1] = {remainder[1][5:0], quotient[1][29]};
+
+  // setup clock, open for the threshold loads, the gain start, the divide and the limit, and the
+  // block start that clears gain_valid
+  assign setup_busy = setup_state != SETUP_IDLE || threshold_load != 2'b00 || gain_done || blk_start;
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_busy),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
 
   // per-block setup: limit = ceil(t / (64 gc k)), so that |u| >= limit exactly when |u| gc 64 k >= t
   // each t is taken from the despreader as it is found, t / 64 is divided and its six dropped bits
   // only round the quotient up. The quotient register then keeps limit - 1 as the slot's bound.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_state    <= SETUP_IDLE;
       divide_count   <= '0;
@@ -139,8 +158,37 @@ module slicer (
     end
   end
 
-  // u = s * conj(gn) with three products; a restart drops the symbols in flight
+  // pipeline clock
+  // symbol_data moves only when the respreader raises symbol_valid or when rebuild_begin drops that
+  // symbol, and every stage copies the one before it whether or not it is valid. The gate therefore
+  // stays open for four edges after a restart and for the edge after any setup edge, which can change
+  // a quotient or a coefficient. The divide that follows a coefficient load covers the later stages.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_moved   <= 1'b0;
+      restart_count <= '0;
+    end else begin
+      setup_moved <= setup_busy;
+      if (rebuild_begin) begin
+        restart_count <= 3'd4;
+      end else if (restart_count != '0) begin
+        restart_count <= restart_count - 3'd1;
+      end
+    end
+  end
+
+  assign pipe_busy = symbol_valid || sum_valid || product_valid || rotated_valid || decision_valid
+    || restart_count != '0 || setup_moved;
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_busy),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  // u = s * conj(gn) with three products; a restart drops the symbols in flight
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_slot  <= 1'b0;
@@ -156,7 +204,7 @@ module slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_slot  <= 1'b0;
@@ -172,7 +220,7 @@ module slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       rotated_valid <= 1'b0;
       rotated_slot  <= 1'b0;
@@ -195,7 +243,7 @@ module slicer (
   assign outer_i = !margin_i[24];
   assign outer_q = !margin_q[24];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
       decision_slot  <= 1'b0;
@@ -208,5 +256,15 @@ module slicer (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(threshold_load != 2'b00 && setup_state != SETUP_IDLE));
+
+  // a closed pipeline gate finds every stage equal to what it would take
+  assert property (@(posedge clk) disable iff (!rst_n) !pipe_busy |-> sum_slot == symbol_slot
+    && sum_i == symbol_data[11:0] && sum_q == symbol_data[23:12]
+    && sum_iq == 13'(signed'(symbol_data[11:0])) + 13'(signed'(symbol_data[23:12]))
+    && product_slot == sum_slot && product_k1 == 23'(sum_iq) * 23'(coef_c)
+    && product_k2 == 23'(sum_i) * 23'(coef_k2) && product_k3 == 23'(sum_q) * 23'(coef_k3)
+    && rotated_slot == product_slot && rotated_i == 24'(product_k1) - 24'(product_k3)
+    && rotated_q == 24'(product_k1) + 24'(product_k2) && decision_slot == rotated_slot
+    && decision == {outer_q, rotated_q[23], outer_i, rotated_i[23]});
 
 endmodule
