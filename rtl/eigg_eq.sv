@@ -663,6 +663,7 @@ module eigg_eq #(
   );
 
   respreader u_respreader (
+    .scan_en          (scan_en),
     .clk              (clk),
     .rst_n            (core_rst_n),
     .rebuild_begin    (rebuild_begin),

@@ -1,6 +1,7 @@
 module respreader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rebuild_begin,
   output logic        rb_valid,
   output logic [19:0] rb_chip,
@@ -71,6 +72,22 @@ module respreader (
   logic signed [9:0] rotated_i;
   logic signed [9:0] rotated_q;
 
+  logic              rebuild_busy;
+  logic              rebuild_clk;
+
+  // rebuild clock
+  // the term, sum and chip data registers stay on clk, because they follow the scrambler's code
+  // bits, the gain bits and the descriptor outside the rebuild as well
+  assign rebuild_busy = rebuild_begin || rebuilding || issue_hold || read_track != '0 || read_slot != '0
+    || upper_pending || symbol_valid || decision_valid || term_valid || sum_valid || rb_valid;
+
+  clock_gate u_rebuild_gate (
+    .clk         (clk),
+    .enable      (rebuild_busy),
+    .test_enable (scan_en),
+    .gated_clk   (rebuild_clk)
+  );
+
   // word fetch, one word every other cycle, slots alternating
   always_comb begin
     for (int m = 0; m < 2; m++) begin
@@ -83,7 +100,7 @@ module respreader (
   assign ss0_read_request = issue;
   assign ss0_read_address = {issue_slot, word_next[issue_slot][6:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_next[0] <= '0;
       word_next[1] <= '0;
@@ -111,7 +128,7 @@ module respreader (
   end
 
   // read data three cycles after the request, low symbol first
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_track    <= '0;
       read_slot     <= '0;
@@ -136,7 +153,7 @@ module respreader (
   end
 
   // decisions waiting per slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 2; m++) begin
         queue_write[m] <= '0;
@@ -181,7 +198,7 @@ module respreader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       rebuilding <= 1'b0;
       chip_index <= '0;
@@ -203,7 +220,7 @@ module respreader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
     end else if (rebuild_begin) begin
@@ -255,7 +272,7 @@ module respreader (
   assign rebuilt_i = value_i[0] + value_i[1];
   assign rebuilt_q = value_q[0] + value_q[1] + ((term_dpcch ^ term_sign) ? -10'(dpcch_level) : 10'(dpcch_level));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else if (rebuild_begin) begin
@@ -281,7 +298,7 @@ module respreader (
   assign rotated_i = sum_quad ? sum_i + sum_q : sum_i - sum_q;
   assign rotated_q = sum_quad ? sum_q - sum_i : sum_q + sum_i;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rebuild_clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_valid <= 1'b0;
     end else if (rebuild_begin) begin
@@ -298,5 +315,9 @@ module respreader (
       rb_chip <= {rotated_q, rotated_i};
     end
   end
+
+  // a closed rebuild gate finds no fetch wanted, slot 0 on the read address and no chip step
+  assert property (@(posedge clk) disable iff (!rst_n) !rebuild_busy |-> fetch_wanted == 2'b00
+    && !issue_slot && !emit && pop == 2'b00);
 
 endmodule
