@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# tools/release_equivalence.sh TOP GOLDEN_RTL CANDIDATE_RTL FOLDER [NETLIST STAGES]
+# exit 0 proved equal from reset, 1 a difference, 2 anything else
+set -o pipefail
+top=$1
+golden_rtl=$(realpath "$2")
+candidate_rtl=$(realpath "$3")
+out=$4
+netlist=${5:+$(realpath "$5")}
+stages=${6:+$(realpath "$6")}
+threads=${NUM_CORES:-4}
+wall=${RELEASE_WALL_S:-1200}
+clock_gates=${RELEASE_CLOCK_GATES:-as_cells}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+here=$(pwd)
+start=$(date +%s)
+
+# one line of the results table: unit, verdict, seconds, detail
+verdict() {
+  printf '%-16s %-10s %6s  %s\n' "$top" "$1" "$(( $(date +%s) - start ))" "$2" | tee "$out/verdict.txt"
+}
+
+rm -rf "$out"
+mkdir -p "$out/proof/in"
+out=$(realpath "$out")
+
+# libraries, as copies beside the job
+cp -L "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$out/proof/in/cells.lib"
+cp -L "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" "$out/proof/in/sram_256x64.lib"
+cp -L "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib" "$out/proof/in/sram_256x48.lib"
+libraries=(--lib proof/in/cells.lib --lib proof/in/sram_256x64.lib --lib proof/in/sram_256x48.lib)
+
+# reference of the golden RTL
+cd "$out"
+if ! gatesyn ref --top "$top" "${libraries[@]}" --ignore-assertions \
+    -o proof/in/golden.v --findings proof/in/golden.found "$golden_rtl"/*.sv > reference.log 2>&1; then
+  tail -5 reference.log
+  verdict failed "no reference of the golden RTL"
+  exit 2
+fi
+
+# netlist of the candidate
+# the block takes the flow's netlist, and a unit is synthesized here with the settings of the synthesis script
+if [ -n "$netlist" ]; then
+  cp "$netlist" proof/in/candidate.v
+  cp -r "$stages" proof/in/stages
+elif ! gatesyn --top "$top" "${libraries[@]}" \
+    --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dl*' --dont-use sg13g2_lgcp_1 --dont-use sg13g2_slgcp_1 \
+    --dont-use sg13g2_sighold --dont-use sg13g2_dfrbp_2 --dont-use sg13g2_antennanp \
+    --dont-use 'sg13g2_ebufn_*' --dont-use 'sg13g2_einvn_*' \
+    --registers keep --same-polarity --ignore-assertions --threads "$threads" \
+    --stages proof/in/stages -o proof/in/candidate.v "$candidate_rtl"/*.sv > synthesis.log 2>&1; then
+  tail -5 synthesis.log
+  verdict failed "the candidate does not synthesize"
+  exit 2
+fi
+
+# clocks, resets and held inputs from the ports of the unit
+has_input() { grep -Eq "^ *input $1;" proof/in/golden.v; }
+clocks=() resets=() constants=()
+for port in clk ctrl_clk; do has_input $port && clocks+=("$port"); done
+for port in rst_n ctrl_rst_n; do has_input $port && resets+=("$port: 0"); done
+for port in scan_en test_mode; do has_input $port && constants+=("$port: 0"); done
+if [ ${#clocks[@]} = 0 ] || [ ${#resets[@]} = 0 ]; then
+  verdict failed "no clock or reset among the inputs"
+  exit 2
+fi
+join() { local IFS=,; echo "$*" | sed 's/,/, /g'; }
+
+sed -e "s/@TOP@/$top/" -e "s/@CLOCKS@/[$(join "${clocks[@]}")]/" -e "s/@RESET@/{$(join "${resets[@]}")}/" \
+  -e "s/@CONSTANTS@/{$(join "${constants[@]}")}/" -e "s/@CLOCK_GATES@/$clock_gates/" \
+  -e "s/@WALL@/$wall/" -e "s/@THREADS@/$threads/" "$here/tools/release_equivalence.yaml" > proof/job.yaml
+
+cd proof
+eqcheck --config job.yaml > check.log 2>&1
+code=$?
+claim=$(grep -m1 -o 'Verdict: .*' check.log | sed 's/^Verdict: //')
+
+case $code in
+  0)
+    verdict proved "clock gates $clock_gates, $claim"
+    exit 0 ;;
+  1)
+    point=$(grep -m1 -o 'Found difference for PO: [^ ]*' check.log | sed 's/.*: //')
+    verdict DIFFERENT "first at ${point:-an unnamed point}, waves in proof/difference.vcd"
+    exit 1 ;;
+  2)
+    verdict undecided "no answer within ${wall} s (exit 2)"
+    exit 2 ;;
+  *)
+    verdict failed "the checker stopped with exit $code, see proof/check.log"
+    exit 2 ;;
+esac
