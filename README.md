@@ -264,6 +264,16 @@ mutant of `tests/mutants` against the RTL from reset, and
 of CPU, so both stay outside CI (`PROOF_WALL_S` bounds each proof, `make -j`
 runs several side by side).
 
+`make release-equivalence` proves the working RTL equal from reset to the
+RTL of release 1.2 with the equivalence checker, first the whole block and
+then each module whose file differs, alone, and writes a table of verdicts
+and seconds to `build/eigg_eq/release_equivalence/candidate/results.txt`.
+`RELEASE_CANDIDATE` names another folder of RTL, `RELEASE_UNITS` another
+list of modules and `RELEASE_WALL_S` the budget of each proof (1,200 s).
+`make bad-release-equivalence` requires a difference on a copy with the
+clear of STATUS bit 4 removed. Both stay outside CI, and `tools/README.rst`
+gives the settings of the proofs and the rule of their verdict.
+
 The project needs the `signoff` command, OpenROAD-flow-scripts with
 OpenROAD and KLayout, the IHP SG13G2 kit, Verilator, Python 3, ImageMagick
 and the four programs listed in `tools/README.rst`. `build/` may be a link to
