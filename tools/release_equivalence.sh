@@ -85,7 +85,7 @@ case $code in
     verdict DIFFERENT "first at ${point:-an unnamed point}, waves in proof/difference.vcd"
     exit 1 ;;
   2)
-    verdict undecided "no answer within ${wall} s (exit 2)"
+    verdict undecided "budget ${wall} s, ${claim:-no verdict line in proof/check.log}"
     exit 2 ;;
   *)
     verdict failed "the checker stopped with exit $code, see proof/check.log"
