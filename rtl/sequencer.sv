@@ -315,7 +315,7 @@ module sequencer #(
   assign tag_difference = block_tag - stored_words[31:30];
   assign block_accept = state == ST_IDLE && wait_count == 4'd0 && block_ready && stored_valid && tag_difference == 2'd0;
 
-  // the block's descriptor, held until the next block starts
+  // the block's descriptor and settings, held until the next block starts
   clock_gate u_desc_gate (
     .clk        (clk),
     .enable     (block_accept),
@@ -326,8 +326,20 @@ module sequencer #(
   always_ff @(posedge desc_clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_desc <= 128'd0;
+      noise_floor <= 16'd0;
+      sweeps <= 3'd1;
+      use_tail <= 1'b0;
     end else begin
       blk_desc <= stored_words;
+      noise_floor <= cfg_noise;
+      use_tail <= tail_valid && block_follows;
+      if (cfg_sweeps == 3'd0) begin
+        sweeps <= 3'd1;
+      end else if (cfg_sweeps > 3'd4) begin
+        sweeps <= 3'd4;
+      end else begin
+        sweeps <= cfg_sweeps;
+      end
     end
   end
 
@@ -335,8 +347,6 @@ module sequencer #(
     if (!rst_n) begin
       state <= ST_IDLE;
       wait_count <= 4'd0;
-      noise_floor <= 16'd0;
-      sweeps <= 3'd1;
       blk_start <= 1'b0;
       stored_pop <= 1'b0;
       block_release <= 1'b0;
@@ -346,7 +356,6 @@ module sequencer #(
       noise_mantissa <= 10'd0;
       noise_shift <= 5'd0;
       tail_valid <= 1'b0;
-      use_tail <= 1'b0;
     end else begin
       blk_start <= 1'b0;
       stored_pop <= 1'b0;
@@ -365,15 +374,6 @@ module sequencer #(
               wait_count <= 4'd3;
               blk_start <= 1'b1;
               stored_pop <= 1'b1;
-              use_tail <= tail_valid && block_follows;
-              noise_floor <= cfg_noise;
-              if (cfg_sweeps == 3'd0) begin
-                sweeps <= 3'd1;
-              end else if (cfg_sweeps > 3'd4) begin
-                sweeps <= 3'd4;
-              end else begin
-                sweeps <= cfg_sweeps;
-              end
             end else if (tag_difference == 2'd3) begin
               block_release <= 1'b1;
               status_pair <= 1'b1;
