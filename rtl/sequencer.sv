@@ -298,6 +298,7 @@ module sequencer #(
   logic         start_pass;
   logic         start_rounds;
   logic         start_solve;
+  logic         start_pass2;
   logic [1:0]   tag_difference;
 
   logic         block_accept;
@@ -353,8 +354,6 @@ module sequencer #(
       status_pair <= 1'b0;
       pass_begin <= 1'b0;
       eq_pass <= 1'b0;
-      noise_mantissa <= 10'd0;
-      noise_shift <= 5'd0;
       tail_valid <= 1'b0;
     end else begin
       blk_start <= 1'b0;
@@ -423,12 +422,10 @@ module sequencer #(
         end
 
         ST_PASS2_WAIT: begin
-          if (ss1_free && noise_ready) begin
+          if (start_pass2) begin
             state <= ST_PASS2;
             pass_begin <= 1'b1;
             eq_pass <= 1'b1;
-            noise_mantissa <= noise_mantissa_next;
-            noise_shift <= noise_shift_next;
           end
         end
 
@@ -458,6 +455,7 @@ module sequencer #(
   assign start_pass = pass_begin;
   assign start_rounds = (state == ST_PASS1) && pass_done;
   assign start_solve = (state == ST_ROUNDS) && rounds_done && !drain_busy;
+  assign start_pass2 = (state == ST_PASS2_WAIT) && ss1_free && noise_ready;
 
   // chip reads, USES passes over the block, four chips ahead at most
 
@@ -1273,9 +1271,6 @@ module sequencer #(
       recip_start <= 1'b0;
       recip_value <= 16'd0;
       recip_tag <= 3'd0;
-      noise_ready <= 1'b0;
-      noise_mantissa_next <= 10'd0;
-      noise_shift_next <= 5'd0;
     end else begin
       recip_start <= 1'b0;
       if (drain_state == DR_TASKS && drain_phase == 4'd4 && drain_is_diagonal && !recip_wait) begin
@@ -1287,12 +1282,40 @@ module sequencer #(
         recip_value <= noise_floor;
         recip_tag <= 3'd4;
       end
+    end
+  end
+
+  // noise reciprocal
+  logic noise_enable;
+  logic noise_clk;
+
+  assign noise_enable = blk_start || recip_done || state == ST_PASS2_WAIT;
+
+  clock_gate u_noise_gate (
+    .clk        (clk),
+    .enable     (noise_enable),
+    .test_enable(scan_en),
+    .gated_clk  (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_ready <= 1'b0;
+      noise_mantissa_next <= 10'd0;
+      noise_shift_next <= 5'd0;
+      noise_mantissa <= 10'd0;
+      noise_shift <= 5'd0;
+    end else begin
       if (blk_start) begin
         noise_ready <= 1'b0;
       end else if (recip_done && recip_done_tag == 3'd4) begin
         noise_ready <= 1'b1;
         noise_mantissa_next <= recip_mantissa;
         noise_shift_next <= recip_exponent;
+      end
+      if (start_pass2) begin
+        noise_mantissa <= noise_mantissa_next;
+        noise_shift <= noise_shift_next;
       end
     end
   end
