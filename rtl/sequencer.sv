@@ -1068,6 +1068,20 @@ module sequencer #(
   logic [3:0]   drain_slot;
 
   assign drain_busy = drain_state != DR_IDLE;
+
+  // the drain clock also serves the reciprocal starts, the last of them at the solve start
+  logic drain_enable;
+  logic drain_clk;
+
+  assign drain_enable = drain_busy || issue_round_end || (state == ST_ROUNDS && mode == IM_IDLE) || recip_start;
+
+  clock_gate u_drain_gate (
+    .clk        (clk),
+    .enable     (drain_enable),
+    .test_enable(scan_en),
+    .gated_clk  (drain_clk)
+  );
+
   assign drain_select_active = (drain_state == DR_SCAN || drain_state == DR_TASKS) && drain_phase == 4'd0;
 
   // the scan visits the lanes of the four diagonals
@@ -1172,7 +1186,7 @@ module sequencer #(
   logic        entry_half [2];
   logic [19:0] entry_value [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_state <= DR_IDLE;
       drain_phase <= 4'd0;
@@ -1185,7 +1199,6 @@ module sequencer #(
       entry_lag <= 1'b0;
       for (int e = 0; e < 2; e++) begin
         entry_address[e] <= 8'd0;
-        entry_half[e] <= 1'b0;
         entry_value[e] <= 20'd0;
       end
     end else begin
@@ -1243,10 +1256,8 @@ module sequencer #(
             entry_lag <= drain_info.kind == KIND_LAG;
             entry_second <= drain_info.kind == KIND_LAG && !drain_is_diagonal;
             entry_address[0] <= drain_address;
-            entry_half[0] <= drain_info.first[0];
             entry_value[0] <= drain_is_diagonal ? {10'd0, drain_diagonal_scaled} : drain_entry;
             entry_address[1] <= drain_address_conj;
-            entry_half[1] <= drain_info.second[0];
             entry_value[1] <= drain_entry_conj;
           end
           if (drain_phase == 4'd9) begin
@@ -1265,8 +1276,21 @@ module sequencer #(
     end
   end
 
-  // reciprocals: the four loaded diagonals during the first drain, the noise floor at the solve
+  // entry halves
+  // these two stay on the free-running clock, because synthesis retimes them
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 2; e++) begin
+        entry_half[e] <= 1'b0;
+      end
+    end else if (drain_state == DR_TASKS && drain_phase == 4'd4) begin
+      entry_half[0] <= drain_info.first[0];
+      entry_half[1] <= drain_info.second[0];
+    end
+  end
+
+  // reciprocals: the four loaded diagonals during the first drain, the noise floor at the solve
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       recip_start <= 1'b0;
       recip_value <= 16'd0;
