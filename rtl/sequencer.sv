@@ -605,6 +605,7 @@ module sequencer #(
   logic                 issue_pass_end;
   logic                 issue_round_end;
   acc_control_t         issue_acc;
+  acc_control_t         acc_pipe [6];
   logic                 proceed;
 
   logic                 next_active;
@@ -842,8 +843,6 @@ module sequencer #(
     if (!rst_n) begin
       mode <= IM_IDLE;
       fill_count <= 3'd0;
-      pass_offset <= 5'd0;
-      pass_output <= 9'd0;
       round <= 5'd0;
       step <= 9'd0;
       prologue_count <= 2'd0;
@@ -864,7 +863,6 @@ module sequencer #(
       issue_needs_rebuilt <= 1'b0;
       issue_pass_end <= 1'b0;
       issue_round_end <= 1'b0;
-      issue_acc <= '0;
     end else begin
       if (proceed) begin
         issue_active <= next_active;
@@ -881,27 +879,18 @@ module sequencer #(
         issue_needs_rebuilt <= next_needs_rebuilt;
         issue_pass_end <= next_pass_end;
         issue_round_end <= next_round_end;
-        issue_acc <= next_acc;
 
         case (mode)
           IM_PASS_FILL: begin
             fill_count <= fill_count + 3'd1;
             if (fill_count == 3'd7) begin
               mode <= IM_PASS;
-              pass_offset <= 5'd0;
-              pass_output <= 9'd0;
             end
           end
 
           IM_PASS: begin
-            if (next_shift) begin
-              pass_offset <= 5'(6'(pass_offset) + 6'(LANES) - 6'd32);
-              pass_output <= pass_output + 9'd1;
-              if (pass_output == 9'd511) begin
-                mode <= IM_IDLE;
-              end
-            end else begin
-              pass_offset <= pass_offset + 5'(LANES);
+            if (next_shift && pass_output == 9'd511) begin
+              mode <= IM_IDLE;
             end
           end
 
@@ -963,6 +952,47 @@ module sequencer #(
         end else if (start_solve) begin
           mode <= IM_SOLVE_PROLOGUE;
           prologue_count <= 2'd3;
+        end
+      end
+    end
+  end
+
+  // pass gate
+  // outside the passes and the solve every accumulator control is zero, and a non-zero control
+  // always has add set, so the add bits tell when the pipe still holds one
+  logic acc_enable;
+  logic acc_clk;
+
+  assign acc_enable = mode == IM_PASS_FILL || mode == IM_PASS || mode == IM_SOLVE || issue_acc.add
+                      || acc_pipe[0].add || acc_pipe[1].add || acc_pipe[2].add
+                      || acc_pipe[3].add || acc_pipe[4].add || acc_pipe[5].add;
+
+  clock_gate u_acc_gate (
+    .clk        (clk),
+    .enable     (acc_enable),
+    .test_enable(scan_en),
+    .gated_clk  (acc_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) issue_acc == '0 || issue_acc.add);
+
+  // pass position and accumulator control
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_offset <= 5'd0;
+      pass_output <= 9'd0;
+      issue_acc <= '0;
+    end else if (proceed) begin
+      issue_acc <= next_acc;
+      if (mode == IM_PASS_FILL && fill_count == 3'd7) begin
+        pass_offset <= 5'd0;
+        pass_output <= 9'd0;
+      end else if (mode == IM_PASS) begin
+        if (next_shift) begin
+          pass_offset <= 5'(6'(pass_offset) + 6'(LANES) - 6'd32);
+          pass_output <= pass_output + 9'd1;
+        end else begin
+          pass_offset <= pass_offset + 5'(LANES);
         end
       end
     end
@@ -1032,9 +1062,7 @@ module sequencer #(
 
   // accumulator control, six cycles behind the issue
 
-  acc_control_t acc_pipe [6];
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 6; i++) begin
         acc_pipe[i] <= '0;
