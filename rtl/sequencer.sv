@@ -846,9 +846,6 @@ module sequencer #(
       round <= 5'd0;
       step <= 9'd0;
       prologue_count <= 2'd0;
-      frame_cycle <= 5'd0;
-      row <= 5'd0;
-      sweep <= 3'd0;
       issue_active <= 1'b0;
       issue_lanes <= '0;
       sample_select <= '0;
@@ -915,24 +912,12 @@ module sequencer #(
             prologue_count <= prologue_count - 2'd1;
             if (prologue_count == 2'd1) begin
               mode <= IM_SOLVE;
-              frame_cycle <= 5'd0;
-              row <= 5'd0;
-              sweep <= 3'd0;
             end
           end
 
           IM_SOLVE: begin
-            if (frame_cycle == frame_length - 5'd1) begin
-              frame_cycle <= 5'd0;
-              row <= row + 5'd1;
-              if (row == 5'd31) begin
-                sweep <= sweep + 3'd1;
-              end
-              if (last_row) begin
-                mode <= IM_IDLE;
-              end
-            end else begin
-              frame_cycle <= frame_cycle + 5'd1;
+            if (frame_cycle == frame_length - 5'd1 && last_row) begin
+              mode <= IM_IDLE;
             end
           end
 
@@ -957,21 +942,31 @@ module sequencer #(
     end
   end
 
-  // pass gate
+  // pass and solve gates
   // outside the passes and the solve every accumulator control is zero, and a non-zero control
   // always has add set, so the add bits tell when the pipe still holds one
   logic acc_enable;
   logic acc_clk;
+  logic solve_enable;
+  logic solve_clk;
 
   assign acc_enable = mode == IM_PASS_FILL || mode == IM_PASS || mode == IM_SOLVE || issue_acc.add
                       || acc_pipe[0].add || acc_pipe[1].add || acc_pipe[2].add
                       || acc_pipe[3].add || acc_pipe[4].add || acc_pipe[5].add;
+  assign solve_enable = mode == IM_SOLVE_PROLOGUE || mode == IM_SOLVE;
 
   clock_gate u_acc_gate (
     .clk        (clk),
     .enable     (acc_enable),
     .test_enable(scan_en),
     .gated_clk  (acc_clk)
+  );
+
+  clock_gate u_solve_gate (
+    .clk        (clk),
+    .enable     (solve_enable),
+    .test_enable(scan_en),
+    .gated_clk  (solve_clk)
   );
 
   assert property (@(posedge clk) disable iff (!rst_n) issue_acc == '0 || issue_acc.add);
@@ -993,6 +988,31 @@ module sequencer #(
           pass_output <= pass_output + 9'd1;
         end else begin
           pass_offset <= pass_offset + 5'(LANES);
+        end
+      end
+    end
+  end
+
+  // solve frame
+  always_ff @(posedge solve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cycle <= 5'd0;
+      row <= 5'd0;
+      sweep <= 3'd0;
+    end else if (proceed) begin
+      if (mode == IM_SOLVE_PROLOGUE && prologue_count == 2'd1) begin
+        frame_cycle <= 5'd0;
+        row <= 5'd0;
+        sweep <= 3'd0;
+      end else if (mode == IM_SOLVE) begin
+        if (frame_cycle == frame_length - 5'd1) begin
+          frame_cycle <= 5'd0;
+          row <= row + 5'd1;
+          if (row == 5'd31) begin
+            sweep <= sweep + 3'd1;
+          end
+        end else begin
+          frame_cycle <= frame_cycle + 5'd1;
         end
       end
     end
@@ -1400,7 +1420,6 @@ module sequencer #(
       read_tag1 <= TAG_NONE;
       read_tag2 <= TAG_NONE;
       read_tag3 <= TAG_NONE;
-      load_register <= 44'd0;
     end else begin
       ts_enable <= 1'b0;
       ts_write <= 1'b0;
@@ -1433,12 +1452,19 @@ module sequencer #(
         ts_address <= entry_address[1];
         write_word <= merged_word;
       end
-
-      if (read_tag3 == TAG_LOAD) begin
-        load_register <= ts_read_data[43:0];
-      end
     end
   end
+
+  // a load word arrives three cycles after its read, still inside the row's frame
+  always_ff @(posedge solve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_register <= 44'd0;
+    end else if (read_tag3 == TAG_LOAD) begin
+      load_register <= ts_read_data[43:0];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) read_tag3 != TAG_LOAD || solve_enable);
 
   assign load_value = load_register;
 
