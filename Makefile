@@ -347,7 +347,8 @@ bad-abstract: views
 # the kit's antenna deck made stricter for a chip's GDS: a gate counts as protected only by a diode of its own
 # net, never by a driver that only a higher metal joins; outside CI, about 15 minutes at 4 threads
 ANTENNA_GDS ?= $(RESULTS)/6_final.gds
-ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_TOP ?= $(DESIGN)
+ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: strict-antenna
 strict-antenna:
@@ -357,12 +358,34 @@ strict-antenna:
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 || { echo "the kit's antenna deck no longer takes the four edits"; exit 1; }
-	cd $(ANTENNA_DIR) && klayout -b -r strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN) \
+	cd $(ANTENNA_DIR) && klayout -b -r strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
 	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=4 > run.log 2>&1
 	python3 -c 'import sys, collections, xml.etree.ElementTree as tree; root = tree.parse(sys.argv[1]).getroot(); \
 	  items = collections.Counter(item.findtext("category") for item in root.iter("item")); \
 	  print("strict antenna deck on", sys.argv[2] + ":", sum(items.values()), "items", dict(items)); sys.exit(1 if items else 0)' \
 	  $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_GDS) | tee $(ANTENNA_DIR)/summary.txt
+
+# the strict antenna deck on a lone gate under a Metal1 plate and on the same gate with a diode that only Metal2
+# joins, both of which it must fail (the kit's own deck passes the second), and on the same gate with a diode on
+# its Metal1, which it must pass
+BAD_ANTENNA_DIR := $(CHECKS_DIR)/bad_inputs/strict_antenna
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: bad-strict-antenna
+bad-strict-antenna:
+	rm -rf $(BAD_ANTENNA_DIR)
+	mkdir -p $(BAD_ANTENNA_DIR)
+	python3 scripts/antenna_gate.py $(KIT_LAYERS) $(BAD_ANTENNA_DIR)/unprotected.gds
+	python3 scripts/antenna_gate.py --diode Metal2 $(KIT_LAYERS) $(BAD_ANTENNA_DIR)/metal2_diode.gds
+	python3 scripts/antenna_gate.py --diode Metal1 $(KIT_LAYERS) $(BAD_ANTENNA_DIR)/metal1_diode.gds
+	for input in unprotected metal2_diode; do \
+	  if $(MAKE) --no-print-directory strict-antenna ANTENNA_GDS=$(BAD_ANTENNA_DIR)/$$input.gds ANTENNA_TOP=antenna_gate \
+	    ANTENNA_DIR=$(BAD_ANTENNA_DIR)/$$input > $(BAD_ANTENNA_DIR)/$$input.log 2>&1; then \
+	    echo "strict-antenna passes on the bad input $$input.gds"; exit 1; fi; \
+	  grep -E '^strict antenna deck on .*: [1-9][0-9]* items' $(BAD_ANTENNA_DIR)/$$input/summary.txt || exit 1; \
+	done
+	$(MAKE) --no-print-directory strict-antenna ANTENNA_GDS=$(BAD_ANTENNA_DIR)/metal1_diode.gds ANTENNA_TOP=antenna_gate \
+	  ANTENNA_DIR=$(BAD_ANTENNA_DIR)/metal1_diode > $(BAD_ANTENNA_DIR)/metal1_diode.log 2>&1 || { cat $(BAD_ANTENNA_DIR)/metal1_diode.log; exit 1; }
+	grep -E '^strict antenna deck on .*: 0 items' $(BAD_ANTENNA_DIR)/metal1_diode/summary.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -185,8 +185,11 @@ Open:
   estimates (Eigg-EQ Integration Notes, section Parasitics).
 - The sign-off DRC notes that it did not check density. The stricter antenna
   deck (`make strict-antenna`) found nothing on the GDS of release 1.2 in run
-  013 and on that of release 1.1, and its count has not been shown failing
-  on a bad input.
+  013 and on that of release 1.1. `make bad-strict-antenna` shows it failing
+  on a lone gate under a Metal1 plate and on the same gate with a diode that
+  only Metal2 joins, which the kit's own deck passes, and passing the gate
+  with a diode on its Metal1. With a diode on its net a gate has no ratio
+  limit in the stricter deck, where the kit's deck keeps one of 20,000.
 - The bench leaves five gaps in the runs of release 1.1, which `tb/README.rst`
   lists: framing errors on chip 0 or 2 of a next block, the rule of no tail
   after a reset, which no single fault breaks, the start after two pairing
@@ -233,7 +236,8 @@ checks, the routed clock trees, current density, port timing beside release
 1.1's, the abstract against release 1.1's and the timing through every new
 net. `make eco-broken-rtl` runs the release 1.2 bench on the broken copies of
 `eco/broken`, `make strict-antenna` runs the stricter antenna deck on the
-release 1.2 GDS (about 15 minutes) and `make eco-picture` draws
+release 1.2 GDS (about 15 minutes), `make bad-strict-antenna` runs it on three
+small gates of its own (under a minute) and `make eco-picture` draws
 `runs/eco.png`; these stay outside CI. `make views` writes the hand-off views under
 `build/eigg_eq/views`: the GDS with the macros merged, the abstract LEF,
 Liberty at the slow and fast corners, the netlist with scan and the powered
