@@ -240,9 +240,40 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	  XCHECK_NETLISTS=$(FINAL_NETLIST) LATENCY_NETLISTS=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory routed-checks CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory port-timing CHECKS_DIR=$(BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory abstract-compare CHECKS_DIR=$(BUILD)/checks ABSTRACT_REFERENCE=$(RELEASE_ABSTRACT) || status=1; \
+	$(MAKE) --no-print-directory trace-compare || status=1; \
+	$(MAKE) --no-print-directory release-equivalence || status=1; \
+	$(MAKE) --no-print-directory power-breakdown CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
 	exit $$status
+
+# the abstract of release 1.2, written by flow/views.tcl in run 013 from commit 4c7505a; release 1.3 keeps every pin
+RELEASE_ABSTRACT := reference/release_1_2/$(DESIGN).lef
+
+# power by class, unit, clock gate and SRAM from the sign-off power report and the workload's SRAM accesses
+STDCELL_TYPICAL := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+.PHONY: power-breakdown bad-power-breakdown
+power-breakdown:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_breakdown.py build/signoff/$(DESIGN) $(STDCELL_TYPICAL) $(SRAM_LIBERTY_DIR) \
+	  --accesses $(TRACE_DIR)/sram_access.tsv --title "Power breakdown" > $(CHECKS_DIR)/power_breakdown.rst
+	sed -n '/^By class/,/^By unit/p' $(CHECKS_DIR)/power_breakdown.rst
+
+# the breakdown once on a power table cut short, which it must refuse
+BAD_POWER_DIR := $(CHECKS_DIR)/bad_inputs/power_breakdown
+bad-inputs: bad-power-breakdown
+bad-power-breakdown:
+	rm -rf $(BAD_POWER_DIR)
+	mkdir -p $(BAD_POWER_DIR)/power $(BAD_POWER_DIR)/activity $(BAD_POWER_DIR)/layout
+	cp build/signoff/$(DESIGN)/report.json $(BAD_POWER_DIR)/
+	cp build/signoff/$(DESIGN)/activity/activity.tcl $(BAD_POWER_DIR)/activity/
+	cp build/signoff/$(DESIGN)/layout/final.v $(BAD_POWER_DIR)/layout/
+	head -n -1000 build/signoff/$(DESIGN)/power/instances.tsv > $(BAD_POWER_DIR)/power/instances.tsv
+	if python3 scripts/power_breakdown.py $(BAD_POWER_DIR) $(STDCELL_TYPICAL) $(SRAM_LIBERTY_DIR) > $(BAD_POWER_DIR)/report.txt 2>&1; then \
+	  echo "power_breakdown passes on the bad input"; exit 1; fi
+	grep -m1 '^FAIL  power breakdown: 1000 netlist cells have no power row' $(BAD_POWER_DIR)/report.txt
 
 # utilization and clock tree of the routed database at each corner, and current density on the sign-off run's supply wires
 routed-checks: views
@@ -371,6 +402,7 @@ strict-antenna:
 BAD_ANTENNA_DIR := $(CHECKS_DIR)/bad_inputs/strict_antenna
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 .PHONY: bad-strict-antenna
+bad-inputs: bad-strict-antenna
 bad-strict-antenna:
 	rm -rf $(BAD_ANTENNA_DIR)
 	mkdir -p $(BAD_ANTENNA_DIR)

@@ -87,3 +87,8 @@ reason = "the register-by-register comparison with the RTL finds their next stat
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that crosses from one clock domain to the other holds its bit for half a cycle in a lockup latch"
+
+# release 1.3 draws at most 85% of release 1.2's 74.2 mW on the workload run
+[[goal]]
+figure = "power_mw"
+max = 63.0
