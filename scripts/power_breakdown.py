@@ -279,6 +279,20 @@ def main():
     rows.append(("(ungated ctrl_clk)", "1", str(len(free)), "%.3f" % (sum(instances[name][4] for name in free) * 1e3)))
     out += table(("gate", "enable duty", "flops", "flop mW"), rows)
 
+    out += ["Registers by clock and enable", "-----------------------------", ""]
+    kinds = collections.OrderedDict()
+    for name in flops:
+        enabled = "with enable" if "$_DFFE_" in name or "$_SDFFE" in name else "without enable"
+        clock = "free clock" if gate_of[name] in ("clk", "ctrl_clk") else "behind a gate"
+        entry = kinds.setdefault((clock, enabled), [0, 0.0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += activity.get(name + ".CLK", (0, 0))[0] / activity["clk"][0]
+        entry[2] += activity.get(name + ".Q", (0, 0))[0] / activity["clk"][0] * 2
+        entry[3] += instances[name][4]
+    rows = [(clock, enabled, str(count), "%.3f" % (duty / count), "%.4f" % (toggles / count), "%.2f" % (power * 1e3))
+            for (clock, enabled), (count, duty, toggles, power) in sorted(kinds.items())]
+    out += table(("clock", "enable in synthesis", "flops", "clock edges a clk cycle", "Q toggles a clk cycle", "mW"), rows)
+
     macros = {name: cell for name, (cell, *_rest) in instances.items() if cell.startswith("RM_")}
     energies = sram_energies(args.sram_lib_dir, sorted(set(macros.values())))
     out += ["SRAM macros", "-----------", ""]
