@@ -102,6 +102,11 @@ Records
     the timing through the new nets, the changed scan chains, the stricter
     antenna deck, and the figures against run 012.
 
+``014_release_1_3_baseline.rst``
+    The release 1.2 function in the sources, laid out with the release 1.1
+    flow: the verdict, the balanced scan chains, the slow-corner clock skew
+    over the bound, and where the power goes (``014_power_breakdown.rst``).
+
 ``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
 it took in blue over the placement, drawn by ``make eco-picture``.
 ``placed.png`` is the final placement of run 012 with the units in colour,
