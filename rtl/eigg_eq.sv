@@ -587,6 +587,7 @@ module eigg_eq #(
   scrambler u_scrambler (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .blk_start       (blk_start),
     .blk_desc        (blk_desc),
     .pass_begin      (pass_begin),

@@ -1,6 +1,7 @@
 module scrambler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         blk_start,
   input  logic [127:0] blk_desc,
   input  logic         pass_begin,
@@ -45,6 +46,7 @@ module scrambler (
   logic [24:0] y_jump;
   logic        chip_quad;
   logic        step;
+  logic        seek_clk;
 
   // 512-chip jump
   always_comb begin
@@ -57,7 +59,14 @@ module scrambler (
   end
 
   // seek to the block's first chip
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_seek_gate (
+    .clk         (clk),
+    .enable      (blk_start | seeking),
+    .test_enable (scan_en),
+    .gated_clk   (seek_clk)
+  );
+
+  always_ff @(posedge seek_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_start         <= '0;
       y_start         <= '0;
