@@ -10,7 +10,8 @@ RTL was written. D13 to D16 come from a review of the plan for release 1.1,
 which reads the neighbouring chips at the block edges, against the released
 specification and RTL. D17 and D18 come from a review of the plan for release
 1.2, the HEAD_MISS status bit made as a metal-only ECO on the layout of
-release 1.1.
+release 1.1. D19 to D22 come from a review of the plan for release 1.3, a new
+layout of the release 1.2 function that draws less power.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +236,63 @@ release 1.1.
      - ``head_miss`` (release 1.2 bench): 0x10 and then a NOISE write just
        before a block start, bit-exact against the model, and the eleven
        release 1.1 runs unchanged on the patched RTL
+   * - D19
+     - Unit clock gates keyed to the sequencer's phase names stop the
+       function. The LLR formatter offers its first beat 89 cycles after
+       pass 2 ends and, with two SF2 slots, sends 512 beats 4 cycles apart,
+       which reaches into the next block's start, seek and pass 1. A gate
+       closed outside pass 2 lets no beat out. The reciprocal of the noise
+       term starts in the drain of round 0, so a gate closed outside the
+       solve leaves every tap update wrong.
+     - High
+     - Every gate opens from its own unit's busy state (a state machine out
+       of idle, a start, a valid bit in flight, a result pulse that must
+       clear), never from a phase name. The specification gives each gate's
+       enable and its open window from the cycle budget (Eigg-EQ
+       Specification, section Power).
+     - The trace comparison of all twelve bench runs against the release 1.2
+       RTL (``make trace-compare``) and the proofs of the 1.3 RTL against
+       the 1.2 RTL from reset (``make release-equivalence``)
+   * - D20
+     - The kit's SRAM model draws 49.6 pJ (256x64, typical) on ``A_CLK`` for
+       a read and nothing for a selected macro without an access. With
+       ``A_MEN`` reduced to ``A_REN | A_WEN``, the timer takes the two
+       duties as independent and reports a chip buffer's reads at 0.182 x
+       0.174 of the cycles instead of 0.174. The four chip buffers' reads
+       then fall from 4.8 mW to 0.9 mW in the report with no access
+       removed.
+     - High
+     - ``A_MEN`` stays as in release 1.2. The SRAM class of the breakdown is
+       computed from the workload's access counts and the kit's energies,
+       apart from the clock network, and compared with the sign-off
+       figure's macro part.
+     - The SRAM class of the power breakdown, before and after (runs 014
+       and 015)
+   * - D21
+     - The lanes' last adders, which feed the tree, accumulate in 512 of
+       every 516 round cycles, and the rounds take about 10,500 of the
+       16,212 cycles, while the tree's result is used only in the drains.
+       Enables on those registers break the accumulation, and a holding
+       register adds a stage to the 7-cycle path.
+     - Medium
+     - The tree's inputs are not gated in release 1.3, so no saving in the
+       tree is counted for the rounds. ANDing them with a registered drain
+       flag stays a possible exception to the rule of no gating cells in the
+       data path.
+     - The latency check on the routed netlist (7 cycles), the setup figure
+       of the tree-to-accumulator paths and the power breakdown by unit
+   * - D22
+     - The accumulator's saturation flag, on the worst setup path, loads
+       every cycle and is a candidate for a new enable, but no legal input
+       sets it. A wrong enable there passes every bench run and the trace
+       comparison, and sign-off proves the netlist only against the 1.3
+       RTL.
+     - Medium
+     - The 1.3 RTL is proved equal to the 1.2 RTL from reset by the
+       equivalence checker, the whole block and each changed module. A
+       proof that does not decide is a listed miss. Mutants that only hold
+       a new enable open are listed with that reason.
+     - The proofs of ``make release-equivalence``, run by ``make signoff``
 
 Convergence after a core reset
 ==============================
