@@ -154,6 +154,26 @@ u_window.u_window_gate              0.684        640    4.481
 (ungated ctrl_clk)                  1            85     0.185  
 ==================================  ===========  =====  =======
 
+Cells added after synthesis
+---------------------------
+
+=============================  =====  =====
+cause, from the cell's name    cells  mW   
+=============================  =====  =====
+setup repair, buffers          5373   1.37 
+clock tree                     1428   15.24
+reset distribution             1171   0.00 
+spare cells                    1023   0.69 
+design rules, fanout           638    0.17 
+setup repair, rebuilt logic    564    0.10 
+hold repair                    415    0.01 
+port buffers and input diodes  270    0.01 
+port buffers                   61     0.02 
+design rules, slew             33     0.04 
+control clock insertion delay  2      0.01 
+scan lockup latches            2      0.00 
+=============================  =====  =====
+
 Registers by clock and enable
 -----------------------------
 

@@ -279,6 +279,27 @@ def main():
     rows.append(("(ungated ctrl_clk)", "1", str(len(free)), "%.3f" % (sum(instances[name][4] for name in free) * 1e3)))
     out += table(("gate", "enable duty", "flops", "flop mW"), rows)
 
+    out += ["Cells added after synthesis", "---------------------------", ""]
+    causes = [("clkbuf", "clock tree"), ("clock_leaf", "clock tree, leaves behind small gates"),
+              ("control_clock", "control clock insertion delay"), ("rebuffer", "setup repair, buffers"),
+              ("split", "setup repair, split loads"), ("remap", "setup repair, rebuilt logic"),
+              ("fanout", "design rules, fanout"), ("load_slew", "design rules, slew"), ("max_cap", "design rules, capacitance"),
+              ("wire", "design rules, long wires"), ("hold", "hold repair"), ("input", "port buffers and input diodes"),
+              ("output", "port buffers"), ("reset_tree", "reset distribution"), ("spare", "spare cells"),
+              ("scan_lockup", "scan lockup latches"), ("tie", "tie cells")]
+    added = collections.OrderedDict()
+    for name, (cell, internal, switching, leakage, total) in instances.items():
+        if "." in name or name.startswith("_") or name.startswith(("FILLER", "TAP", "PHY", "WELLTAP")):
+            continue
+        if cell.startswith(("sg13g2_fill", "sg13g2_decap")) or cell.startswith("RM_"):
+            continue
+        cause = next((text for prefix, text in causes if name.startswith(prefix)), "other")
+        entry = added.setdefault(cause, [0, 0.0])
+        entry[0] += 1
+        entry[1] += total
+    rows = [(cause, str(count), "%.2f" % (power * 1e3)) for cause, (count, power) in sorted(added.items(), key=lambda item: -item[1][0])]
+    out += table(("cause, from the cell's name", "cells", "mW"), rows)
+
     out += ["Registers by clock and enable", "-----------------------------", ""]
     kinds = collections.OrderedDict()
     for name in flops:
