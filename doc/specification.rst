@@ -1023,6 +1023,27 @@ model and cases that test it are patches in ``eco/`` too. The patched RTL is
 synthesized only as the reference that the changed netlist is proved equal
 to.
 
+Release 1.3
+-----------
+
+The block counts four times in the baseband's power budget. Release 1.3 keeps
+every function, port, pin and macro of release 1.2 and draws less power on the
+busy workload: at most 63.0 mW at 140 MHz, 15% below the 74.2 mW of release
+1.2 (run 013). It is a new layout, built from ``rtl/``, ``constraints/`` and
+the flow, with HEAD_MISS now written into the RTL. The release 1.2 text of
+this specification describes the same function, and the RTL, bench, model
+and cases that release 1.2 kept as patches are now the sources themselves.
+
+Every output port and every register of the register port behaves exactly as
+in release 1.2, cycle for cycle, in every run of the bench, so the block time
+stays 16,212 cycles and the window-to-accumulator latency 7 cycles. The
+changes are clock gates over registers that load rarely (section `Power`_).
+Two checks hold the function: a trace comparison of every output in every
+cycle of the twelve bench runs on the release 1.2 RTL and on the 1.3 RTL, and
+proofs from reset of the 1.3 RTL against the 1.2 RTL by the equivalence
+checker, for the whole block and for each changed module (review findings D19
+and D22).
+
 Cells by unit
 -------------
 
@@ -1669,6 +1690,162 @@ takes 8 to 22 core cycles, and reaches the core copy later than in release
 1.2 where release 1.1 latched the new one (review finding D18). The bound of
 16 control cycles of the Eigg-EQ Interface, section Core copy and status
 timing, still holds, and the model carries the extra request.
+
+Power
+=====
+
+Power is the sign-off figure of the workload run (twelve blocks back to back,
+so a fully busy block) at the typical corner, with the activity of that run
+on the block's own routed netlist. The breakdown of release 1.2 as laid out
+anew (run 014) puts 30.3 of its 73.3 mW in the clock network: 15.25 mW in the
+tree's buffers and an estimated 14.76 mW at the registers' clock pins. The
+1,955 registers that have an enable but sit on the free-running clock take
+10.25 mW, although their outputs change about once in 65 cycles. Each of them
+costs about 5.2 uW in the flop and about 1.1 uW in its share of the tree's
+leaf buffers (10.0 mW over 1,153 leaves of at most 8 sinks). A gate that is
+open for a share d of the cycles saves about 6.3 uW x (1 - d) for each
+register behind it.
+
+Clock gates
+-----------
+
+Release 1.3 puts those registers behind clock gates. Each gate opens from its
+own unit's state: a state machine out of idle, a start or load pulse, a valid
+bit in flight, or a result pulse that must clear in the cycle after it, never
+from a phase name of the sequencer (review finding D19). An enable is a
+superset of every condition under which a register behind the gate changes,
+and it comes from registers through a few gates, because the gate sees an
+earlier clock than the registers below it. Every gate takes ``scan_en`` as its
+test enable, so the chains shift through it. The spare flops stay on the
+free-running trunk.
+
+The open windows follow the cycle budget (section `Cycle budget`_). The
+share is that measured in the workload run, and the saving is estimated as
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 8 16 16
+
+   * - Gate
+     - Open while
+     - Flops
+     - Open share
+     - Saving, mW
+   * - ``u_despreader.u_control_gate``
+     - A pass begins or ends, the end-of-pass sequence runs (gain, DPCCH
+       bits, thresholds, coherence) and its result pulses clear: about 72
+       cycles at the end of each pass
+     - 436
+     - 0.9%
+     - 2.81
+   * - ``u_despreader.u_write_gate``
+     - A soft symbol is done or its store write is pending, in passes 1 and 2
+     - 66
+     - 5.5%
+     - 0.41
+   * - ``u_accumulator.u_engine_gate``
+     - The accumulator adds, closes, shows a result, or a saturation flag is
+       set or clearing, in the passes, the drains and the solve
+     - 71
+     - 29.5%
+     - 0.33
+   * - ``u_reciprocal.u_recip_gate``
+     - A reciprocal starts, runs or shows its result: the noise term at the
+       block start, the diagonals in the drain of round 0
+     - 126
+     - 0.7%
+     - 0.81
+   * - ``u_llr_formatter.u_block_gate``
+     - The formatter is out of idle, from the parameters of pass 2 until the
+       last word of the block is read, and at ``pass_begin`` and
+       ``gain_done``; the beats that still wait on ``llr_ready`` hold only the
+       output pipe, which keeps its own gate
+     - 200
+     - 9.6%
+     - 1.18
+   * - ``u_slicer.u_setup_gate``
+     - Thresholds load, the gain starts, the divide runs, or a block starts
+     - 125
+     - 0.2%
+     - 0.81
+   * - ``u_slicer.u_pipe_gate``
+     - A symbol or a valid bit is in flight, for 4 edges after a restart and
+       for the edge after a setup edge
+     - 166
+     - 13%
+     - 0.94
+   * - ``u_respreader.u_rebuild_gate``
+     - From ``rebuild_begin`` until the last rebuilt chip has left, in the
+       correlation rounds
+     - 177
+     - 63.5%
+     - 0.42
+   * - ``u_sequencer.u_desc_gate``
+     - A descriptor is accepted (its 20 block settings joined the existing
+       gate)
+     - 20
+     - 0.01%
+     - 0.13
+   * - ``u_sequencer.u_noise_gate``
+     - A block starts, a reciprocal result returns, or pass 2 waits
+     - 29
+     - 0.04%
+     - 0.19
+   * - ``u_sequencer.u_drain_gate``
+     - The drain is busy, a round ends, the last round hands over to the
+       solve, and the cycle after a reciprocal start
+     - 128
+     - 10.8%
+     - 0.74
+   * - ``u_sequencer.u_acc_gate``
+     - Pass fill, pass and solve, or an add still in the accumulator's
+       control pipe; closed through the rounds
+     - 91
+     - 34.3%
+     - 0.39
+   * - ``u_sequencer.u_solve_gate``
+     - The solve prologue and the solve
+     - 57
+     - 8.8%
+     - 0.34
+   * - ``u_scrambler.u_seek_gate``
+     - A block starts and the scrambler seeks to chip 512 s (max(4, s + 3)
+       cycles)
+     - 59
+     - 0.8%
+     - 0.38
+
+The estimates add up to 9.9 mW. The trace comparison and the proofs against
+release 1.2 show that no output changes: a gate only withholds edges in which
+no register behind it would change.
+
+Other measures
+--------------
+
+* SRAMs. The kit's SRAM model draws its read or write energy on ``A_CLK``
+  only for an access, and nothing for a selected macro without one, so
+  gating ``A_MEN`` saves nothing and the timer, which takes the duties of
+  ``A_MEN`` and ``A_REN`` as independent, would report a saving that does
+  not exist (review finding D20). ``A_MEN`` stays as in release 1.2. The
+  SRAM class is computed from the workload's access counts and the kit's
+  energies (5.72 mW in run 014, against the sign-off figure's 6.01 mW). No
+  read was removed, since reads whose data go unused were not searched for.
+* The lanes and the tree. The eight lanes take 22.0 mW, most of it in their
+  multipliers and operand registers, which work in 90% of the cycles behind
+  their own gates. The tree's inputs are not gated (review finding D21), so
+  no saving is counted there.
+* The clock tree. ``sg13g2_buf_8`` in the trunk in place of
+  ``sg13g2_buf_16`` saved 1.2 mW at the same routed skew, and is taken.
+  Tighter bounds on the tree's skew (0.06 and 0.04 ns) either did not lower
+  the routed skew or cost setup slack and 1.8 mW in the tree (run 015,
+  trial layouts).
+* Sizing. A power recovery stage on the routed database, which sized cells
+  down on paths with setup slack and mended hold, took 1,541 cells down,
+  saved 0.10 mW and left setup at -0.088 ns in sign-off, because the
+  router's own extraction reads about 0.5 ns more slack than sign-off does
+  (run 015, trial layouts). It is not taken. The repair buffers that
+  placement and repair add take about 1.4 mW in all.
 
 Open items
 ==========
