@@ -4,12 +4,17 @@ RELEASE_DIR ?= $(BUILD)/release_equivalence
 RELEASE_GOLDEN_COMMIT ?= 4c7505a
 RELEASE_CANDIDATE ?= rtl
 RELEASE_BROKEN_PATCH ?= tests/broken/14_no_clear_of_bit4.patch
-export RELEASE_WALL_S ?= 1200
+RELEASE_BLOCK_WALL_S ?= 900
+RELEASE_UNIT_WALL_S ?= 900
+RELEASE_JOBS ?= 4
+RELEASE_THREADS ?= 2
 export RELEASE_CLOCK_GATES ?= as_cells
+export RELEASE_CHOSEN_AFTER_RESET ?= $(DESIGN) llr_formatter
 
 # $(call release_equivalence,FOLDER,CANDIDATE_RTL)
 # the block is proved first, then each module whose file differs from the golden's, alone
 # RELEASE_UNITS, where given, replaces the list of changed modules
+# the units run side by side and share one wall budget, so that a slow unit takes only its own slot
 define release_equivalence
 rm -rf $(1)
 mkdir -p $(1)/golden $(1)/candidate/rtl $(1)/units
@@ -17,17 +22,21 @@ git archive $(RELEASE_GOLDEN_COMMIT) rtl eco/rtl.patch | tar -x -C $(1)/golden
 cd $(1)/golden && patch -p1 --fuzz=0 --forward --no-backup-if-mismatch < eco/rtl.patch > patch.log
 cp $(2)/*.sv $(1)/candidate/rtl/
 $(call synthesize,$(1)/candidate,$(1)/candidate/rtl/*.sv)
-NUM_CORES=$(NUM_CORES) tools/release_equivalence.sh $(DESIGN) $(1)/golden/rtl $(1)/candidate/rtl $(1)/block \
+NUM_CORES=$(NUM_CORES) RELEASE_WALL_S=$(RELEASE_BLOCK_WALL_S) \
+  tools/release_equivalence.sh $(DESIGN) $(1)/golden/rtl $(1)/candidate/rtl $(1)/block \
   $(1)/candidate/$(DESIGN).v $(1)/candidate/stages > $(1)/block.log 2>&1 || true
 for file in $(1)/candidate/rtl/*.sv; do \
   golden=$(1)/golden/rtl/$$(basename $$file); \
   test -f $$golden && ! cmp -s $$file $$golden && sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $$file || true; \
 done > $(1)/changed.txt
 $(if $(filter undefined,$(origin RELEASE_UNITS)),cp $(1)/changed.txt $(1)/units.txt,echo $(RELEASE_UNITS) | tr ' ' '\n' | sed '/^$$/d' > $(1)/units.txt)
+grep -vx $(DESIGN) $(1)/units.txt | \
+  NUM_CORES=$(RELEASE_THREADS) RELEASE_WALL_S=$(RELEASE_UNIT_WALL_S) RELEASE_DEADLINE=$$(( $$(date +%s) + $(RELEASE_UNIT_WALL_S) )) \
+  xargs -r -P $(RELEASE_JOBS) -I UNIT sh -c 'tools/release_equivalence.sh UNIT $(1)/golden/rtl $(1)/candidate/rtl $(1)/units/UNIT \
+    > $(1)/units/UNIT.log 2>&1; true'
 for unit in $$(grep -vx $(DESIGN) $(1)/units.txt); do \
-  NUM_CORES=$(NUM_CORES) tools/release_equivalence.sh $$unit $(1)/golden/rtl $(1)/candidate/rtl $(1)/units/$$unit \
-    > $(1)/units/$$unit.log 2>&1 || true; \
-  test -s $(1)/units/$$unit/verdict.txt || echo "$$unit failed 0 the proof script stopped early" > $(1)/units/$$unit/verdict.txt; \
+  test -s $(1)/units/$$unit/verdict.txt && continue; \
+  mkdir -p $(1)/units/$$unit; echo "$$unit failed 0 the proof script stopped early" > $(1)/units/$$unit/verdict.txt; \
 done
 { printf '%-16s %-10s %6s  %s\n' unit verdict seconds detail; \
   cat $(1)/block/verdict.txt 2>/dev/null || echo "$(DESIGN) failed 0 the proof script stopped early"; \
