@@ -9,7 +9,7 @@ RELEASE_UNIT_WALL_S ?= 900
 RELEASE_JOBS ?= 4
 RELEASE_THREADS ?= 2
 export RELEASE_CLOCK_GATES ?= as_cells
-export RELEASE_CHOSEN_AFTER_RESET ?= $(DESIGN) llr_formatter
+export RELEASE_CHOSEN_AFTER_RESET ?=
 
 # $(call release_equivalence,FOLDER,CANDIDATE_RTL)
 # the block is proved first, then each module whose file differs from the golden's, alone
