@@ -419,3 +419,12 @@ Run 013, the release run of 1.2, ran the twelve runs of the patched bench,
 ``head_miss`` among them, bit-exact against the patched model on the patched
 RTL and at gate level on the changed netlist, which covers D17 and D18, and
 the eleven runs of release 1.1 passed on it with their case files unchanged.
+
+Run 015, the release run of 1.3, found every output of the twelve bench runs
+equal to release 1.2 in every cycle (D19), computed the SRAM class from the
+access counts at 5.72 mW in runs 014 and 015 against the sign-off figure's
+6.01 mW (D20), and measured the 7 cycles of D2 on the routed netlist with the
+tree's inputs left ungated (D21). The proofs against release 1.2 that cover
+D22 decided five of the eight changed modules, the accumulator with its
+saturation flag among them, and left the whole block, the LLR formatter, the
+sequencer and the slicer open.

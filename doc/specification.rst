@@ -1816,9 +1816,14 @@ above.
      - 0.8%
      - 0.38
 
-The estimates add up to 9.9 mW. The trace comparison and the proofs against
-release 1.2 show that no output changes: a gate only withholds edges in which
-no register behind it would change.
+The estimates add up to 9.9 mW. Run 015 measured 7.9 mW of savings in these
+units and 3.7 mW in the clock tree, the trunk's smaller buffers included, and
+the block draws 62.10 mW on the workload. A gate only withholds edges in
+which no register behind it would change, and the trace comparison against
+release 1.2 found every output equal in every cycle of the twelve bench runs.
+The proofs from reset against release 1.2 decided the despreader,
+accumulator, reciprocal, respreader and scrambler, and left the whole block,
+the LLR formatter, the sequencer and the slicer open (run 015).
 
 Other measures
 --------------

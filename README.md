@@ -8,10 +8,10 @@ and the second pass produces the LLRs. The block is a flat macro on IHP SG13G2
 at 140 MHz with seven single-port SRAMs, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Final placement of release 1.1](runs/placed.png)
+![Final placement of release 1.3](runs/placed.png)
 
-The final placement of release 1.1 (run 012), 3313.44 x 963.90 um, which
-release 1.2 keeps cell for cell. The
+The final placement of release 1.3 (run 015), 3313.44 x 963.90 um, with the
+outline, macros, pins and supply straps of release 1.1. The
 SRAM macros stand in strips along the north and south edges with their names,
 and the TopMetal1 supply straps cross the block north-south. The signal pins
 lie on the west edge, in the gap of the north strip (samples) and in the
@@ -20,8 +20,38 @@ chip buffers and register port in light green, window and shuffle in yellow,
 MAC lanes and tap bank in cyan, reduction tree and accumulator in magenta,
 sequencer in red, solver and reciprocal in dark green, despreader, scrambler,
 symbol stores, slicer and respreader in purple, and the LLR formatter in blue.
-The grey dots in a regular grid are the spare cells. `runs/eco.png` shows the
-nets of the release 1.2 ECO in red and the spare cells that it took in blue.
+The grey dots in a regular grid are the spare cells. `runs/routed.png` shows
+the routed design, and `runs/eco.png` the nets of the release 1.2 ECO.
+
+## Release 1.3
+
+Release 1.3 is commit dafc449, a new layout of the release 1.2 function that
+draws less power. HEAD_MISS is now written into `rtl/`, and the bench, model
+and cases of release 1.2 are the sources themselves, with the bench locked.
+Thirteen new clock gates and one of release 1.2 take 1,751 registers that
+load rarely off the free-running clock, each opened from its own unit's busy state (Eigg-EQ
+Specification, section Power), and the clock tree's trunk takes
+`sg13g2_buf_8` in place of `sg13g2_buf_16`. On the workload run the block
+draws 62.10 mW against the goal of 63.0 mW and the 74.2 mW of release 1.2
+(run 013). Its figures come from run 015, in which `make signoff` built that
+commit from a fresh clone and an empty build folder (the record of run 015
+in `runs/`).
+
+**The design is not signed off.** Run 015 ends in SIGNOFF OPEN: 28 checks
+pass, the power goal among them, and only the mutant score stays open at 23
+of 30 with 26 needed. The release check on the same build ends in SIGNOFF
+FAIL with 29 checks passed and mutants its only failed check. Two of the
+project's own checks fail and stand in `tb/pending`: the core clock skew at
+the slow corner is 0.225 ns against the block's bound of 0.15 ns, and the
+proofs from reset against the release 1.2 RTL leave the whole block, the LLR
+formatter and the sequencer undecided, while the slicer alone differs with
+its inputs free. The trace comparison of every output in every cycle of the
+twelve bench runs passes.
+
+Release 1.2 is rebuilt by checking out commit 4c7505a and running
+`make signoff`, which builds release 1.1 and applies the ECO of release 1.2
+to it. Release 1.1 alone is rebuilt from commit 57e4657 and release 1.0
+from commit 5cbf4e7, each with `make signoff`.
 
 ## Release 1.2
 
@@ -34,9 +64,9 @@ counts as a write, and with bit 4 of every STATUS write at 0 every other
 output is exactly that of release 1.1. The change is metal-only: the ECO
 stage (`flow/eco.tcl`) takes 56 spare cells on the routed database of
 release 1.1 and routes 131 nets again, and no cell is added, removed, moved
-or resized (Eigg-EQ Specification, section Release 1.2 ECO). The RTL, bench,
-model and cases of release 1.2 are patches in `eco/`, which make applies to a
-copy under `build/`. Its figures come from run 013, in which `make signoff`
+or resized (Eigg-EQ Specification, section Release 1.2 ECO). At that commit
+the RTL, bench, model and cases of release 1.2 are patches in `eco/`, which
+make applies to a copy under `build/`. Its figures come from run 013, in which `make signoff`
 rebuilt release 1.1 from a fresh clone of that commit, applied the ECO and
 signed off both (the record of run 013 in `runs/`).
 
@@ -53,8 +83,8 @@ OPEN with 28 passed, and SIGNOFF FAIL under the release bars, again on
 mutants alone. Of the project's own checks, only the scan balance fails on
 release 1.2: the five new flops all join chain 3, which grows to 1,033
 registers against 1,027 or 1,028 for the others, and a metal-only change
-cannot move registers between chains. Both misses stand in
-`signoff/pending`.
+cannot move registers between chains. Both misses stood in the pending list
+of that commit.
 
 `make signoff` on commit 4c7505a rebuilds release 1.1 from `rtl/`,
 `constraints/` and `flow/`, which the ECO leaves as they are, and signs it
@@ -106,113 +136,94 @@ mutant row counts as a failure; its other 29 checks passed.
 
 ## Targets and results
 
-| target | limit | measured (run 013, release 1.2) |
+| target | limit | measured (run 015, release 1.3) |
 |---|---|---|
-| clock | 140 MHz (7.142 ns) | setup slack +0.723 ns (func, slow) |
-| hold, every mode and corner | at least 0 | +0.055 ns (func, fast), +0.092 ns (shift, fast) |
+| power, workload run | at most 63.0 mW (goal of release 1.3) | 62.10 mW, 11.83 mW of it in the clock trees (74.22 mW in run 013) |
+| clock | 140 MHz (7.142 ns) | setup slack +0.780 ns (func, slow) |
+| hold, every mode and corner | at least 0 | +0.051 ns (func, fast), +0.076 ns (shift, fast) |
 | block time at S = 4 | under 16,500 cycles | 16,212 cycles with NEXT on every block, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
-| coverage | 90% of lines and branches | 99.11% of lines, 98.41% of branches |
+| function against release 1.2 | every output equal in every cycle | 12 of 12 bench runs equal; proofs from reset: 5 modules proved, block and 2 modules undecided, slicer alone different (open) |
+| coverage | 90% of lines and branches | 99.12% of lines, 98.24% of branches |
 | mutants caught | 26 of 30 | 23 of 30 (open), 18 of 20 in control logic |
-| metal-only change | no cell added, removed, moved or resized | 0 of each, base layers, pins and outline unchanged, 133 nets rerouted |
 | DRC | no violation | 0 markers |
-| antenna | no violation | 0 nets over the rule; the stricter deck for a chip's GDS finds 0 |
+| antenna | no violation | 0 nets over the rule |
 | LVS | clean | 0 opens, 0 shorts |
-| static IR drop | 3% per rail | 0.171% VDD, 0.172% VSS |
-| DC current density | technology LEF limits | 38.5% of the Metal1 limit at worst |
-| power | | 74.2 mW, 16.4 mW of it in the clock trees |
-| core clock skew (own bound) | 0.15 ns | 0.131 ns at slow, 0.059 ns at fast |
-| clock insertion delay | | `clk` 1.616 ns slow, 0.668 ns fast; `ctrl_clk` 1.722 ns, 0.730 ns (mean) |
-| port timing against the budgets | at least 0 | smallest margin +0.079 ns (hold of `llr_data`, fast) |
-| scan | 8 balanced chains, all registers | 8 chains of 1,027 to 1,033 (balance open), flush passes, all registers |
+| static IR drop | 3% per rail | 0.140% VDD, 0.142% VSS |
+| DC current density | technology LEF limits | 29.1% of the Metal1 limit at worst |
+| core clock skew (own bound) | 0.15 ns | 0.225 ns at slow (open), 0.099 ns at fast |
+| clock insertion delay | | `clk` 1.816 ns slow, 0.731 ns fast; `ctrl_clk` 1.774 ns slow (mean) |
+| port timing against the budgets | at least 0 | smallest margin +0.088 ns (hold of `scan_*` inputs on `ctrl_clk`, fast) |
+| scan | 8 balanced chains, all registers | 8 chains of 1,028 or 1,029, flush passes, all registers |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
-| pins | those of release 1.1 | 202 pins, 0 differences in size, layers or positions |
-| utilization (own bound) | at most 56% routed | 54.1% routed, as release 1.1 |
-| cells | about 32,000 (estimate) | 66,269 placed, as release 1.1; the reference synthesis of the patched RTL has 56,950 |
-| spare cells | | 744 gates and 279 tie cells in 93 clusters, 56 of them taken by the ECO |
+| pins | those of release 1.2 | 202 pins, 0 differences in size, layers or positions |
+| utilization (own bound) | at most 56% routed | 54.1% routed |
+| cells | about 32,000 (estimate), at most 64,000 | 56,855 synthesized, 66,109 placed |
+| spare cells | | 744 gates and 279 tie cells in 93 clusters |
 | input antenna diodes | one at every input pin | 139 |
 
-Release 1.1, rebuilt in run 013, gave the figures of run 012 again: setup
-+0.722 ns, hold +0.055 ns and +0.092 ns, the same power, drop, area and pins,
-and chains of 1,027 or 1,028.
 The run record gives the five worst setup paths, the worst hold path of each
-mode and corner, and the clock trees in detail. The specification explains
-the cell count by unit (section RTL freeze).
+mode and corner, the clock trees in detail and the power breakdown before and
+after. The specification explains the cell count by unit (section RTL freeze)
+and the clock gates (section Power).
 
 ## What is closed and what is open
 
-Closed in release 1.2: the metal-only form of the change (the frozen check
-against the rebuilt release 1.1 and the digest of the 1.1 placement), the
-equivalence of the changed netlist with the patched RTL in sign-off and in the
-project's own check, the bench of 12 runs on the patched RTL and at gate level
-on the changed netlist, the eighteen broken copies of the patched RTL that
-each fail their check (`make eco-broken-rtl`), timing through every new net
-at both corners in both modes (worst +3.240 ns of setup, on the longest new
-net of 567 um, and +0.158 ns of hold), the moved clock pins in the clock
-check, and the stricter antenna deck on the merged GDS. Every check listed
-below as closed for release 1.1 holds for release 1.2 as well.
+Closed in release 1.3: the power goal (62.10 mW against at most 63.0 mW), the
+fold of release 1.2 into the sources with the locked bench passing, the trace
+comparison of every output of the twelve bench runs against the release 1.2
+RTL, the proofs from reset of the despreader, accumulator, reciprocal,
+respreader and scrambler against release 1.2, balanced scan chains again,
+and every sign-off check but mutants: timing in both modes at the three
+corners, DRC, LVS and antennas, static IR drop, power, the equivalence of the
+placed netlist with the RTL and the register comparison of the routed one, and
+the gate-level runs of every test. The project's checks pass for scan, the
+four-state reset, latency, current density, port timing and the abstract
+against release 1.2. Each project check is shown failing on a broken copy of
+its input by `make bad-inputs`, the power breakdown and the stricter antenna
+deck among them.
 
-Closed in release 1.1, as in release 1.0: timing in both modes at the three
-corners, DRC, LVS and antennas, static IR drop and current density, the
-equivalence of the placed netlist with the RTL and the register comparison of
-the routed one, the gate-level runs of every test, the fixed outline and pins,
-the hand-off views with the integration notes, the input diodes and the spare
-cells. Release 1.1 adds the neighbouring chips at the block edges (review
-finding D11), with the bench runs and the model's convergence run of the
-Eigg-EQ Design Review. Every project check passes, and each is shown failing
-on a broken copy of its input by `make bad-inputs`, which `make signoff` runs
-last.
+Open, each in `tb/pending`:
 
-Open:
+- Mutants, 23 of 30 against 26. The seven survivors are those of the earlier
+  releases but one, which removes a clear of the slicer's pipeline that no
+  bench run reaches. None only holds a new clock gate open.
+- The core clock skew at the slow corner, 0.225 ns against the project's
+  bound of 0.15 ns. Every trial layout of release 1.3 missed it but one,
+  which lost setup slack and 1.8 mW in the tree.
+- The proofs against release 1.2 did not decide the whole block, the LLR
+  formatter or the sequencer, and the slicer alone differs with its inputs
+  free, because its pipeline gate rests on the respreader's behaviour.
 
-- Mutants, 23 of 30 against 26 in release 1.2 and 24 of 30 in release 1.1
-  (see above). The project's proofs of the survivors were run on release 1.1
-  only.
-- The scan chains of release 1.2 are not balanced (chain 3 holds 1,033
-  registers), and the test patterns of chain 3 must be generated again
-  (Eigg-EQ Integration Notes, section Release 1.2).
-- The release 1.2 bench leaves out, for HEAD_MISS, a clear lost to a control
-  reset, a write of bits [15:5] alone, `smp_last` on chip 1 of the next
-  block, a block lost to a core reset before its chip 512, and SWEEPS or other
-  block starts after a write of 0x10; its set and clear in one cycle rests on
-  the request synchronizer being two flops deep (`tb/README.rst` of the
-  patched copy).
-- The register comparison rests on random runs for 150 of its 26,539
-  points, most of them in the LLR formatter's multiplier, which it does not
-  prove. The project's own equivalence check proves the placed netlist equal
-  to the RTL from reset.
+Also unchecked or weak:
+
+- The power margin is 0.90 mW, about the spread between two trial layouts
+  that differ in little, so a change of the sources or the flow can cross
+  the goal again.
+- The stricter antenna deck was not run on the GDS of release 1.3. With a
+  diode on its net a gate has no ratio limit in the stricter deck, where the
+  kit's deck keeps one of 20,000.
+- The register comparison rests on random runs for part of its points, most
+  of them in the LLR formatter's multiplier. The project's own equivalence
+  check proves the placed netlist equal to the RTL from reset.
 - The corner parasitics of the views scale the nominal extraction and are
   estimates (Eigg-EQ Integration Notes, section Parasitics).
-- The sign-off DRC notes that it did not check density. The stricter antenna
-  deck (`make strict-antenna`) found nothing on the GDS of release 1.2 in run
-  013 and on that of release 1.1. `make bad-strict-antenna` shows it failing
-  on a lone gate under a Metal1 plate and on the same gate with a diode that
-  only Metal2 joins, which the kit's own deck passes, and passing the gate
-  with a diode on its Metal1. With a diode on its net a gate has no ratio
-  limit in the stricter deck, where the kit's deck keeps one of 20,000.
-- The bench leaves five gaps in the runs of release 1.1, which `tb/README.rst`
-  lists: framing errors on chip 0 or 2 of a next block, the rule of no tail
-  after a reset, which no single fault breaks, the start after two pairing
-  drops in a row, which no broken copy shows failing alone, the hold of pass
-  1 during a pass-2 wait, and blocks with neighbours at sweep counts 1 and 3.
-  Eleven broken copies of the RTL (`make broken-rtl`) each fail the run that
-  they name.
-- Up to run 011 the port timing script read the outputs at the budget load
-  without the wire inside the block, which put them too early; the figures
-  of run 012 and the integration notes' tables are read at the full load.
+- The sign-off DRC notes that it did not check density.
+- The locked bench leaves the gaps that `tb/README.rst` lists, those of the
+  clock gates among them.
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | one module per file, top `eigg_eq`, release 1.1 |
-| `eco/` | release 1.2 as patches of the RTL, model, bench and cases, the broken copies of the patched RTL and the digest of the release 1.1 placement |
+| `rtl/` | one module per file, top `eigg_eq`, release 1.3 |
 | `tb/`, `tests/` | the top-level testbench, its case generator and the generated cases, the patches of the surviving mutants, the broken copies of the RTL, and the output and SRAM recorders bound into the bench for the trace comparison |
 | `model/` | the bit-exact reference model, the channel generator and the convergence run |
 | `constraints/` | SDC by mode (`func`, `shift`) and by clock and interface |
-| `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts, and the ECO stage of release 1.2 |
-| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing, the abstract against another release), the bench on broken copies of the RTL, the output trace comparison between releases and the SRAM accesses, the pin, table and record generators, and the broken inputs that each check must fail |
-| `signoff/` | the sign-off configurations of release 1.1 and of its ECO, release 1.2, the locked limits and the pending list |
+| `flow/` | the flow configuration and the floorplan, macro, pin, grid, scan, spare cell, input diode, clock tree, fill, view and picture scripts, |
+| `scripts/` | the project's own checks (layout targets, scan shift, four-state reset, latency, clocks, current density, port timing, the abstract against another release), the bench on broken copies of the RTL, the output trace comparison between releases, the SRAM accesses, the power breakdown, the pin, table and record generators, and the broken inputs that each check must fail |
+| `signoff/` | the sign-off configuration, the locked limits and the power feed points (the pending list is `tb/pending`, beside the locked bench) |
+| `reference/` | the abstract of release 1.2, written by `flow/views.tcl` in run 013, that the abstract of each build is compared with |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
@@ -220,25 +231,19 @@ Open:
 ## Running
 
 The test command is `make ci`. It runs the model's self-test, the sign-off
-command's lock, design, bench, coverage and mutant checks, the patched
-model's self-test with the lock, design and bench of release 1.2, the flow through
+command's lock, design, bench, coverage and mutant checks, the flow through
 placement with equivalence of the placed netlist, the early sign-off on the
 placed DEF, the layout target check and the netlist checks.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 views, runs the whole sign-off, the project's routed checks, the port timing
-script and `make bad-inputs`, and writes the figures of the run record with
-`make record`. It then applies the ECO of release 1.2 (`make eco`, which
-stops unless the start database has the placement of release 1.1), writes its
-GDS and views, runs its sign-off and `make eco-checks`: the equivalence of the
-changed netlist with the patched RTL, scan shift, the four-state and latency
-checks, the routed clock trees, current density, port timing beside release
-1.1's, the abstract against release 1.1's and the timing through every new
-net. `make eco-broken-rtl` runs the release 1.2 bench on the broken copies of
-`eco/broken`, `make strict-antenna` runs the stricter antenna deck on the
-release 1.2 GDS (about 15 minutes), `make bad-strict-antenna` runs it on three
-small gates of its own (under a minute) and `make eco-picture` draws
-`runs/eco.png`; these stay outside CI. `make views` writes the hand-off views under
+script, the abstract against that of release 1.2, the trace comparison and
+the proofs against release 1.2, the power breakdown (`make power-breakdown`,
+written to `build/eigg_eq/checks/power_breakdown.rst`) and `make bad-inputs`,
+and writes the figures of the run record with `make record`.
+`make strict-antenna` runs the stricter antenna deck on the final GDS (about
+15 minutes) and `make bad-strict-antenna` runs it on three small gates of its
+own (under a minute, also part of `make bad-inputs`). `make views` writes the hand-off views under
 `build/eigg_eq/views`: the GDS with the macros merged, the abstract LEF,
 Liberty at the slow and fast corners, the netlist with scan and the powered
 netlist that LVS compares, the SPEF of each corner and the SDC of the `func`
@@ -272,10 +277,12 @@ runs several side by side).
 RTL of release 1.2 with the equivalence checker, first the whole block and
 then each module whose file differs, alone, and writes a table of verdicts
 and seconds to `build/eigg_eq/release_equivalence/candidate/results.txt`.
-`RELEASE_CANDIDATE` names another folder of RTL, `RELEASE_UNITS` another
-list of modules and `RELEASE_WALL_S` the budget of each proof (1,200 s).
-`make bad-release-equivalence` requires a difference on a copy with the
-clear of STATUS bit 4 removed. Both stay outside CI, and `tools/README.rst`
+A module with an input that release 1.2 lacks (`scan_en`) is proved through
+a wrapper that ties it to 0. `RELEASE_CANDIDATE` names another folder of RTL,
+`RELEASE_UNITS` another list of modules, and `RELEASE_BLOCK_WALL_S` and
+`RELEASE_UNIT_WALL_S` the budgets of the block and of the units (900 s
+each). `make bad-release-equivalence` requires a difference on a copy with
+the clear of STATUS bit 4 removed. Both stay outside CI, and `tools/README.rst`
 gives the settings of the proofs and the rule of their verdict.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with
