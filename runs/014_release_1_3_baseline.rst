@@ -38,20 +38,20 @@ slow corner back under the bound.
 Against run 013
 ---------------
 
-=============================  ==========  ==========
-Figure                         Run 013     Run 014
-=============================  ==========  ==========
-Power, workload run            74.22 mW    73.26 mW
-Setup slack, func slow         +0.723 ns   +0.772 ns
-Hold slack, func fast          +0.055 ns   +0.051 ns
-Hold slack, shift fast         +0.092 ns   +0.068 ns
-Placed cells                   66,269      65,973
-Utilization                    54.2%       54.0%
-Clock skew, sign-off figure    0.127 ns    0.167 ns
-IR drop                        0.172%      0.176%
-Scan chains                    1,027-1,033 1,028-1,029
-Block time                     16,212      16,212
-=============================  ==========  ==========
+=============================  ===========  ===========
+Figure                         Run 013      Run 014
+=============================  ===========  ===========
+Power, workload run            74.22 mW     73.26 mW
+Setup slack, func slow         +0.723 ns    +0.772 ns
+Hold slack, func fast          +0.055 ns    +0.051 ns
+Hold slack, shift fast         +0.092 ns    +0.068 ns
+Placed cells                   66,269       65,973
+Utilization                    54.2%        54.0%
+Clock skew, sign-off figure    0.127 ns     0.167 ns
+IR drop                        0.172%       0.176%
+Scan chains                    1,027-1,033  1,028-1,029
+Block time                     16,212       16,212
+=============================  ===========  ===========
 
 Where the power goes
 --------------------

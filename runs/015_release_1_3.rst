@@ -131,7 +131,7 @@ scrambler's gate, whose 59 flops were estimated at 0.38 mW, raised the power
 of its trial by 0.76 mW, because the whole tree was built anew. The
 release's 62.10 mW stands 0.90 mW under the goal, about one such spread, so a
 change of the sources or the flow can take it over the goal again without a
-change of function. The layout is the same at 7 and at 8 threads.
+change of function. The release flow gave the same figures at 7 and at 8 threads.
 
 Power before and after
 ----------------------
@@ -157,8 +157,9 @@ Total                              73.26     62.10     -11.16
 All in mW. The registers on the free-running clock fell from 1,955 with an
 enable and 941 without (15.72 mW) to 474 and 674 (6.49 mW).
 
-Each measure against its estimate, from the units' rows (the flops and the
-cells named in each unit, without the clock tree):
+Each measure against its estimate in mW, from the units' rows of the two
+breakdowns (a unit's flops and the logic that feeds them, without the clock
+tree); the tree's estimate is that of its trunk alone:
 
 ==========================  =========  =========  ========
 Unit                        Estimate   Measured   Gates
@@ -171,8 +172,7 @@ Reciprocal                  0.81       0.68       1
 Respreader                  0.42       0.34       1
 Scrambler                   0.38       0.30       1
 Accumulator                 0.33       0.28       1
-Clock tree, trunk and       1.2 and    3.70
-leaves below the gates      unstated
+Clock tree                  1.2        3.70       trunk
 ==========================  =========  =========  ========
 
 The units' estimates counted about 5 uW for each flop and 30% more for the
