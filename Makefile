@@ -32,8 +32,8 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl \
   flow/footprint.tcl flow/pin_positions.tcl
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl flow/spares.tcl
-CTS_INPUTS := flow/config.mk flow/clock_tree.tcl
-ROUTE_INPUTS := flow/config.mk flow/report_route.tcl flow/fill.tcl flow/input_diodes.tcl
+CTS_INPUTS := flow/config.mk flow/clock_tree.tcl flow/clock_balance.tcl
+ROUTE_INPUTS := flow/config.mk flow/clock_balance.tcl flow/report_route.tcl flow/fill.tcl flow/input_diodes.tcl
 VIEWS_INPUTS := flow/views.tcl constraints/views.sdc Makefile
 
 # the stock flow, run from the project's root so that the constraints find each other

@@ -1,10 +1,6 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-proc timing_pin {iterm} {
-  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc is_buffer {inst} {
   regexp {^sg13g2_buf_} [[$inst getMaster] getName]
 }
@@ -55,6 +51,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: $leaf_count leaf buffers added behind clock gates"
+
+# early branches of the core tree
+# the tree builder leaves registers beside the macros up to 0.2 ns ahead of those behind the clock gates
+source $::env(CLOCK_BALANCE_TCL)
+balance_clock_tree -placement $::env(CLOCK_BALANCE_WINDOW)
 
 # control clock insertion
 # in shift mode the tester clocks both domains together, and the crossings' hold then depends on the two trees' latencies,

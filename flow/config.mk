@@ -69,6 +69,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# the core tree's registers are brought within this window below the latest, once on the placement estimate after the tree
+# and once more on the global routes, which spread the arrivals further: 0.225 ns of routed skew at the slow corner fell to 0.161
+export CLOCK_BALANCE_WINDOW = 0.06
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl

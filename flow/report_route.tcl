@@ -1,3 +1,13 @@
+# core clock on the global routes
+# the routes spread the tree's arrivals further than the placement estimate did, so its early branches are trimmed again,
+# and the cells that this moves are routed incrementally
+source $::env(CLOCK_BALANCE_TCL)
+balance_clock_tree -global_routing $::env(CLOCK_BALANCE_WINDOW)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # timing on global routes, both corners
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min_max -scenes $corner -format summary
