@@ -27,6 +27,7 @@ include tools/checks.mk
 include tools/units.mk
 include tools/proofs.mk
 include tools/release_equivalence.mk
+include scripts/open_equivalence.mk
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl \

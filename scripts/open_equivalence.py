@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Proofs from reset of a candidate RTL against a golden RTL with Yosys and ABC, unit by unit.
+
+Usage: scripts/open_equivalence.py GOLDEN_RTL CANDIDATE_RTL OUT UNIT... [--wall S] [--jobs N] [--engine CMD]
+Exits 0 only when every unit named is proved; the table of verdicts goes to OUT/results.txt.
+"""
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import subprocess
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent / "open_equivalence"
+GATE_CELL = "sg13g2_slgcp_1"
+
+# unit: top module and the wrappers of the project's own that it needs
+UNITS = {
+    "slicer_respreader": ("slicer_respreader", [HERE / "slicer_respreader.sv"]),
+    "llr_formatter": ("llr_formatter", []),
+    "sequencer": ("sequencer", []),
+}
+
+# inputs held at their value in function on whichever side has them
+TIED_INPUTS = {"scan_en": 0, "test_mode": 0}
+
+# flop types that take an enable by the added letter
+ENABLE_TYPES = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffsr": "$dffsre"}
+FLOP_TYPES = set(ENABLE_TYPES) | set(ENABLE_TYPES.values()) | {
+    "$sdff", "$sdffe", "$sdffce", "$ff", "$dlatch", "$adlatch", "$dlatchsr", "$aldff"}
+
+SIDE_SCRIPT = """\
+read_slang --ignore-assertions {defines} --top {top} {sources}
+hierarchy -top {top}
+proc
+flatten
+delete ={gate_cell}
+opt_clean -purge
+rename {top} {side}
+write_rtlil {side}.flat.il
+"""
+
+# the reset is held for the whole simulation, so its final state is the reset state, written back as the
+# initial values; registers without a reset come out undefined and stay free. Every undefined constant of
+# the RTL is then an input of its own on each side, so no side is helped by a choice of the optimizer.
+PROOF_SCRIPT = """\
+read_rtlil gold.il
+read_rtlil gate.il
+read_verilog harness.v
+hierarchy -top proof
+flatten
+sim -clock clk -resetn rst_n -rstlen 4 -n 2 -w
+setundef -anyseq
+async2sync
+opt -fast
+techmap
+opt -fast
+dffunmap
+aigmap
+opt_clean
+stat
+write_aiger -zinit proof.aig
+"""
+
+
+class UnitError(Exception):
+    pass
+
+
+def run(command, folder, log, timeout=None):
+    with open(folder / log, "w") as stream:
+        return subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT,
+                              timeout=timeout).returncode
+
+
+def split_cells(text):
+    """Module text as a list of chunks: plain lines, and whole cells as lists of lines."""
+    chunks, cell = [], None
+    for line in text.splitlines():
+        if line.startswith("  cell "):
+            cell = [line]
+        elif cell is not None:
+            cell.append(line)
+            if line == "  end":
+                chunks.append(cell)
+                cell = None
+        else:
+            chunks.append(line)
+    return chunks
+
+
+def port_of(cell, port):
+    for line in cell:
+        match = re.match(rf"    connect \\{port} (.+)$", line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def gates_to_enables(text):
+    """Each clock gate cell becomes an enable (GATE | SCE) on the registers that its output clocks."""
+    chunks = split_cells(text)
+    gates = {}
+    for chunk in chunks:
+        if isinstance(chunk, list) and chunk[0].split()[1] == "\\" + GATE_CELL:
+            name = chunk[0].split()[2]
+            gates[port_of(chunk, "GCLK")] = (name, port_of(chunk, "GATE"), port_of(chunk, "SCE"), port_of(chunk, "CLK"))
+    for _, _, _, clock in gates.values():
+        if clock in gates:
+            raise UnitError(f"a clock gate is clocked by another one ({clock})")
+
+    out, added, converted = [], [], 0
+    for chunk in chunks:
+        if not isinstance(chunk, list):
+            out.append(chunk)
+            continue
+        kind = chunk[0].split()[1]
+        if kind == "\\" + GATE_CELL:
+            continue
+        clock = port_of(chunk, "CLK")
+        if clock in gates:
+            if kind not in ENABLE_TYPES:
+                raise UnitError(f"a gated clock drives a {kind} cell, which the proof cannot take")
+            name, _, _, root = gates[clock]
+            chunk = [line.replace(f"connect \\CLK {clock}", f"connect \\CLK {root}") for line in chunk]
+            chunk[0] = chunk[0].replace(kind, ENABLE_TYPES[kind], 1)
+            chunk[1:1] = ["    parameter \\EN_POLARITY 1'1"]
+            chunk[-1:-1] = [f"    connect \\EN {name}.open"]
+            converted += 1
+        out.append(chunk)
+    wires = [f"  wire {name}.open" for name, _, _, _ in gates.values()]
+    for name, gate, scan, _ in gates.values():
+        added += [f"  cell $or {name}.open_or",
+                  "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                  "    parameter \\A_WIDTH 1", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+                  f"    connect \\A {gate}", f"    connect \\B {scan}", f"    connect \\Y {name}.open", "  end"]
+
+    lines = []
+    for chunk in out:
+        lines += chunk if isinstance(chunk, list) else [chunk]
+    modules = [index for index, line in enumerate(lines) if line.startswith("module ")]
+    if len(modules) != 1:
+        raise UnitError(f"{len(modules)} modules after flattening")
+    end = lines.index("end", modules[0])
+    lines[end:end] = added
+    lines[modules[0] + 1:modules[0] + 1] = wires
+    result = "\n".join(lines) + "\n"
+
+    for clock in gates:
+        if re.search(rf"connect \S+ {re.escape(clock)}$", result, re.M) or \
+                re.search(rf"^  connect {re.escape(clock)} ", result, re.M):
+            raise UnitError(f"the gated clock {clock} reaches more than register clocks")
+    return result, len(gates), converted
+
+
+def single_clock(text):
+    clocks = {port_of(chunk, "CLK") for chunk in split_cells(text)
+              if isinstance(chunk, list) and chunk[0].split()[1] in FLOP_TYPES}
+    if clocks - {"\\clk"}:
+        raise UnitError(f"registers on clocks other than clk: {' '.join(sorted(clocks - {chr(92) + 'clk'}))}")
+    if any(isinstance(chunk, list) and chunk[0].split()[1] in {"$dlatch", "$adlatch", "$dlatchsr"}
+           for chunk in split_cells(text)):
+        raise UnitError("a latch outside the clock gates")
+
+
+def ports(text):
+    found = {}
+    for line in text.splitlines():
+        match = re.match(r"\s*wire (?:width (\d+) )?(?:upto )?(?:signed )?(?:offset \d+ )?"
+                         r"(input|output|inout) \d+ \\(\S+)$", line)
+        if match:
+            found[match.group(3)] = (match.group(2), int(match.group(1) or 1))
+    return found
+
+
+def harness(gold, gate):
+    """Both sides on shared inputs, with the tied inputs at their value in function and every output compared."""
+    problems = []
+    for name, (direction, width) in gold.items():
+        if name in TIED_INPUTS:
+            continue
+        if name not in gate:
+            problems.append(f"the candidate lacks {direction} {name}")
+        elif gate[name] != (direction, width):
+            problems.append(f"{name} is {gate[name]} in the candidate and {(direction, width)} in the golden")
+    for name, (direction, width) in list(gold.items()) + list(gate.items()):
+        if name in TIED_INPUTS and (direction, width) != ("input", 1):
+            problems.append(f"{name} is not a one-bit input")
+        elif name not in gold and name not in TIED_INPUTS:
+            problems.append(f"a new {direction} {name} of the candidate with no value in function")
+    for name in ("clk", "rst_n"):
+        if gold.get(name) != ("input", 1):
+            problems.append(f"no input {name}")
+    if problems:
+        raise UnitError(", ".join(problems))
+
+    inputs = [(name, width) for name, (direction, width) in gold.items()
+              if direction == "input" and name not in TIED_INPUTS]
+    outputs = [(name, width) for name, (direction, width) in gold.items() if direction == "output"]
+    lines = ["module proof ("]
+    lines += [f"  input [{width - 1}:0] {name}," for name, width in inputs]
+    lines += ["  output different", ");", ""]
+    lines += [f"  wire [{width - 1}:0] gold_{name}, gate_{name};" for name, width in outputs]
+    lines.append("")
+    for side, side_ports in (("gold", gold), ("gate", gate)):
+        connections = [f".{name}({name})" for name, _ in inputs]
+        connections += [f".{name}(1'b{value})" for name, value in TIED_INPUTS.items() if name in side_ports]
+        connections += [f".{name}({side}_{name})" for name, _ in outputs]
+        lines.append(f"  {side} {side}_side (")
+        lines.append(",\n".join(f"    {connection}" for connection in connections))
+        lines += ["  );", ""]
+    gold_outputs = ", ".join(f"gold_{name}" for name, _ in outputs)
+    gate_outputs = ", ".join(f"gate_{name}" for name, _ in outputs)
+    lines += [f"  assign different = {{{gold_outputs}}} != {{{gate_outputs}}};", "", "endmodule", ""]
+    tied = sorted(name for name in TIED_INPUTS if name in gate)
+    return "\n".join(lines), tied
+
+
+def abc_verdict(log):
+    """proved, DIFFERENT or undecided from the prover's own lines; None where none of them is there."""
+    if re.search(r"was asserted in frame|Networks are NOT EQUIVALENT|Property DISPROVED", log):
+        return "DIFFERENT"
+    if re.search(r"^Property proved\.|^Networks are equivalent\.", log, re.M):
+        return "proved"
+    if re.search(r"UNDECIDED|[Tt]imeout|Reached .*limit|[Rr]esource limit", log):
+        return "undecided"
+    return None
+
+
+def prove(unit, golden, candidate, out, wall, engine):
+    start = time.time()
+    folder = out / unit
+    folder.mkdir(parents=True, exist_ok=True)
+
+    def verdict(word, detail):
+        line = f"{unit:<18} {word:<10} {round(time.time() - start):6}  {detail}"
+        (folder / "verdict.txt").write_text(line + "\n")
+        return line
+
+    top, wrappers = UNITS[unit]
+    notes = []
+    try:
+        sides = {}
+        for side, rtl, defines in (("gold", golden, ""), ("gate", candidate, "-D SCAN_EN")):
+            sources = sorted(str(path) for path in rtl.glob("*.sv") if not path.name.startswith("sram_"))
+            sources += [str(path) for path in [HERE / f"{GATE_CELL}.sv"] + wrappers]
+            script = SIDE_SCRIPT.format(gate_cell=GATE_CELL, defines=defines, top=top, sources=" ".join(sources), side=side)
+            (folder / f"{side}.ys").write_text(script)
+            if run(["yosys", "-q", f"{side}.ys"], folder, f"{side}.log") != 0:
+                raise UnitError(f"yosys did not read the {side} side, see {side}.log")
+            text, gates, converted = gates_to_enables((folder / f"{side}.flat.il").read_text())
+            single_clock(text)
+            (folder / f"{side}.il").write_text(text)
+            sides[side] = ports(text)
+            notes.append(f"{side} {gates} gates on {converted} registers")
+        text, tied = harness(sides["gold"], sides["gate"])
+        (folder / "harness.v").write_text(text)
+        (folder / "proof.ys").write_text(PROOF_SCRIPT)
+        if run(["yosys", "proof.ys"], folder, "model.log") != 0:
+            raise UnitError("yosys did not build the model, see model.log")
+    except UnitError as problem:
+        return verdict("failed", str(problem))
+    notes[0:0] = [f"{name} tied to 0" for name in tied]
+
+    command = f"read_aiger proof.aig; strash; {engine}; write_cex -n difference.cex"
+    (folder / "abc.cmd").write_text(command + "\n")
+    left = max(wall - round(time.time() - start), 1)
+    try:
+        code = run(["timeout", "--kill-after=30", str(left), "yosys-abc", "-c", command], folder, "abc.log",
+                   timeout=left + 60)
+    except subprocess.TimeoutExpired:
+        code = 124
+    found = abc_verdict((folder / "abc.log").read_text())
+    detail = ", ".join(notes + [engine])
+    if code in (124, 137):
+        return verdict("undecided", f"{detail}, stopped at the wall of {wall} s")
+    if code != 0 or found is None:
+        return verdict("failed", f"{detail}, yosys-abc exit {code} with no verdict line, see abc.log")
+    if found == "DIFFERENT":
+        return verdict(found, f"{detail}, counterexample in difference.cex")
+    return verdict(found, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("golden", type=pathlib.Path)
+    parser.add_argument("candidate", type=pathlib.Path)
+    parser.add_argument("out", type=pathlib.Path)
+    parser.add_argument("units", nargs="+", choices=sorted(UNITS))
+    parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--engine", default="pdr")
+    arguments = parser.parse_args()
+
+    out = arguments.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        lines = list(pool.map(lambda unit: prove(unit, arguments.golden.resolve(), arguments.candidate.resolve(),
+                                                  out, arguments.wall, arguments.engine), arguments.units))
+    table = [f"{'unit':<18} {'verdict':<10} {'seconds':>6}  detail"] + lines
+    (out / "results.txt").write_text("\n".join(table) + "\n")
+    print("\n".join(table))
+    return 0 if all(line.split()[1] == "proved" for line in lines) else 1
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
