@@ -29,6 +29,9 @@ include tools/proofs.mk
 include tools/release_equivalence.mk
 include scripts/open_equivalence.mk
 
+# the open proofs once on a copy with a broken sequencer, which they must find different (about 10 s)
+bad-inputs: bad-open-equivalence
+
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl \
   flow/footprint.tcl flow/pin_positions.tcl

@@ -7,8 +7,8 @@ OPEN_UNITS ?= slicer_respreader llr_formatter sequencer
 OPEN_WALL_S ?= 1200
 OPEN_JOBS ?= 3
 OPEN_ENGINE ?= dprove -v -j -F 8 -T 1000
-OPEN_BROKEN_PATCH ?= tests/broken/11_ss1_free_after_last_beat.patch
-OPEN_BROKEN_UNITS ?= llr_formatter
+OPEN_BROKEN_PATCH ?= tests/broken/09_block_drop_slow.patch
+OPEN_BROKEN_UNITS ?= sequencer
 
 # $(call open_equivalence,FOLDER,CANDIDATE_RTL,UNITS)
 # the golden is release 1.2 with its ECO patch applied, as for the equivalence tool's proofs

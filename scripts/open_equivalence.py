@@ -59,7 +59,7 @@ dffunmap
 aigmap
 opt_clean
 stat
-write_aiger -zinit proof.aig
+write_aiger -zinit -map proof.aim proof.aig
 """
 
 
@@ -218,13 +218,33 @@ def harness(gold, gate):
 
 def abc_verdict(log):
     """proved, DIFFERENT or undecided from the prover's own lines; None where none of them is there."""
-    if re.search(r"was asserted in frame|Networks are NOT EQUIVALENT|Property DISPROVED", log):
+    if re.search(r"was asserted in frame|Networks are NOT EQUIVALENT|Networks are not equivalent|Property DISPROVED", log):
         return "DIFFERENT"
     if re.search(r"^Property proved\.|^Networks are equivalent\.", log, re.M):
         return "proved"
     if re.search(r"UNDECIDED|[Tt]imeout|Reached .*limit|[Rr]esource limit", log):
         return "undecided"
     return None
+
+
+def difference_inputs(folder):
+    """The counterexample's values of the unit's inputs per cycle, in hex, from ABC's trace and the AIGER map."""
+    names = {}
+    for line in (folder / "proof.aim").read_text().splitlines():
+        kind, index, bit, name = line.split(maxsplit=3)
+        if kind == "input" and not name.startswith("$"):
+            names[int(index)] = (name.lstrip("\\"), int(bit))
+    values = {}
+    for line in (folder / "difference.cex").read_text().splitlines():
+        match = re.match(r"pi(\d+)@(\d+)=([01])$", line)
+        if match and int(match.group(1)) in names:
+            name, bit = names[int(match.group(1))]
+            cycle = values.setdefault(int(match.group(2)), {})
+            cycle[name] = cycle.get(name, 0) | int(match.group(3)) << bit
+    lines = []
+    for cycle in sorted(values):
+        lines.append(f"cycle {cycle}: " + " ".join(f"{name}={value:x}" for name, value in sorted(values[cycle].items())))
+    (folder / "difference.txt").write_text("\n".join(lines) + "\n")
 
 
 def prove(unit, golden, candidate, out, wall, engine):
@@ -252,7 +272,7 @@ def prove(unit, golden, candidate, out, wall, engine):
             single_clock(text)
             (folder / f"{side}.il").write_text(text)
             sides[side] = ports(text)
-            notes.append(f"{side} {gates} gates on {converted} registers")
+            notes.append(f"{side} {gates} gates on {converted} register cells")
         text, tied = harness(sides["gold"], sides["gate"])
         (folder / "harness.v").write_text(text)
         (folder / "proof.ys").write_text(PROOF_SCRIPT)
@@ -277,7 +297,10 @@ def prove(unit, golden, candidate, out, wall, engine):
     if code != 0 or found is None:
         return verdict("failed", f"{detail}, yosys-abc exit {code} with no verdict line, see abc.log")
     if found == "DIFFERENT":
-        return verdict(found, f"{detail}, counterexample in difference.cex")
+        if not (folder / "difference.cex").exists():
+            return verdict("failed", f"{detail}, a difference without its counterexample, see abc.log")
+        difference_inputs(folder)
+        return verdict(found, f"{detail}, inputs per cycle in difference.txt")
     return verdict(found, detail)
 
 
