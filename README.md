@@ -285,6 +285,39 @@ each). `make bad-release-equivalence` requires a difference on a copy with
 the clear of STATUS bit 4 removed. Both stay outside CI, and `tools/README.rst`
 gives the settings of the proofs and the rule of their verdict.
 
+`make open-equivalence` proves, with Yosys and ABC, the units that the
+equivalence checker left undecided against the same release 1.2 golden:
+the slicer together with the respreader that feeds it (connected as in the
+block by `scripts/open_equivalence/slicer_respreader.sv`), `llr_formatter`
+and `sequencer`. Both sides start in the reset state, which Yosys finds by
+simulating the reset and writes back as initial values, and `rst_n` and every
+other input are free after it. `scan_en` and `test_mode` are held at 0.
+Each kit clock gate is kept as a box (`scripts/open_equivalence/sg13g2_slgcp_1.sv`)
+and then turned into an enable, `GATE | SCE`, on every register that its
+output clocks. This is the latch gate's behaviour in a single-clock design,
+because the enable is caught while the clock is low. Undefined values of the
+RTL become free inputs, separately on each side. ABC's `dprove` (induction
+over register correspondence up to depth 8, then PDR) decides the miter.
+Every unit has `OPEN_WALL_S` (1200 s), three run side by side with one
+thread each, and the table of verdicts goes to
+`build/eigg_eq/open_equivalence/candidate/units/results.txt`. The target
+fails unless every unit is proved. A difference lists the inputs per cycle
+in the unit's `difference.txt`. `make bad-open-equivalence` requires a
+difference on a copy with `tests/broken/09_block_drop_slow.patch` applied to
+the sequencer, which takes about 10 s and runs under `bad-inputs`.
+
+The run of `make open-equivalence` at commit c8f2ec9 proved `llr_formatter`
+(73 s) and `sequencer` (25 s). The slicer with the respreader stayed
+undecided at its 1200 s wall, so the target fails. Induction left 685 of its
+1047 register bits unmatched, and PDR then found no invariant in time. The
+slicer's products are recomputed every cycle in release 1.2 and held behind
+the pipeline gate in release 1.3, so each matched product needs two copies of
+a multiplier proved equal on inputs from different cycles. The same
+proofs on the slicer alone find the difference at `decision` that the
+equivalence checker reported, and the respreader alone is proved in 2 s.
+The whole block was not tried, because it has two clocks and this model of
+the clock gates takes one.
+
 The project needs the `signoff` command, OpenROAD-flow-scripts with
 OpenROAD and KLayout, the IHP SG13G2 kit, Verilator, Python 3, ImageMagick
 and the four programs listed in `tools/README.rst`. `build/` may be a link to
