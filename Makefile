@@ -247,6 +247,7 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	$(MAKE) --no-print-directory abstract-compare CHECKS_DIR=$(BUILD)/checks ABSTRACT_REFERENCE=$(RELEASE_ABSTRACT) || status=1; \
 	$(MAKE) --no-print-directory trace-compare || status=1; \
 	$(MAKE) --no-print-directory release-equivalence || status=1; \
+	$(MAKE) --no-print-directory open-equivalence || status=1; \
 	$(MAKE) --no-print-directory power-breakdown CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory bad-inputs CHECKS_DIR=$(BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
