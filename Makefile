@@ -424,6 +424,20 @@ bad-strict-antenna:
 	  ANTENNA_DIR=$(BAD_ANTENNA_DIR)/metal1_diode > $(BAD_ANTENNA_DIR)/metal1_diode.log 2>&1 || { cat $(BAD_ANTENNA_DIR)/metal1_diode.log; exit 1; }
 	grep -E '^strict antenna deck on .*: 0 items' $(BAD_ANTENNA_DIR)/metal1_diode/summary.txt
 
+# the kit's density rules on the final GDS, outside CI, about 10 minutes
+# the block carries no metal fill, so it stays under the global minimum densities, which the chip's fill is to meet
+DENSITY_DIR ?= $(BUILD)/density
+.PHONY: density
+density:
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	status=0; \
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(RESULTS))/6_final.gds --topcell=$(DESIGN) \
+	  --density_only --density_thr=2 --run_dir=$(abspath $(DENSITY_DIR))/run > $(DENSITY_DIR)/density.log 2>&1 || status=1; \
+	grep -E 'Density %|Violated rules' $(DENSITY_DIR)/density.log | sed 's/.*: //; s/.*| //' | tee $(DENSITY_DIR)/summary.txt; \
+	test -s $(DENSITY_DIR)/summary.txt || { echo "no density figures in $(DENSITY_DIR)/density.log"; exit 1; }; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
