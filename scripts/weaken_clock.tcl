@@ -11,5 +11,8 @@ if {[llength $leaves] == 0} {
 }
 set victim [$block findInst [lindex $leaves 0]]
 puts "[$victim getName]: [[$victim getMaster] getName] replaced by sg13g2_buf_1"
+
+# the balance of the tree leaves its buffers dont_touch, which bars the swap
+$victim setDoNotTouch 0
 $victim swapMaster $weakest
 write_db $::env(WEAK_DB)
