@@ -266,8 +266,8 @@ layout of the release 1.2 function that draws less power.
        computed from the workload's access counts and the kit's energies,
        apart from the clock network, and compared with the sign-off
        figure's macro part.
-     - The SRAM class of the power breakdown, before and after (runs 014
-       and 015)
+     - The SRAM class of the power breakdown, before and after (runs 014,
+       015 and 016)
    * - D21
      - The lanes' last adders, which feed the tree, accumulate in 512 of
        every 516 round cycles, and the rounds take about 10,500 of the
@@ -292,7 +292,9 @@ layout of the release 1.2 function that draws less power.
        equivalence checker, the whole block and each changed module. A
        proof that does not decide is a listed miss. Mutants that only hold
        a new enable open are listed with that reason.
-     - The proofs of ``make release-equivalence``, run by ``make signoff``
+     - The proofs of ``make release-equivalence`` and, for the modules that
+       it leaves undecided, of ``make open-equivalence``, both run by
+       ``make signoff``
 
 Convergence after a core reset
 ==============================
@@ -428,3 +430,9 @@ tree's inputs left ungated (D21). The proofs against release 1.2 that cover
 D22 decided five of the eight changed modules, the accumulator with its
 saturation flag among them, and left the whole block, the LLR formatter, the
 sequencer and the slicer open.
+
+Run 016, the release run of 1.3 with the balanced clock tree, found the same
+twelve runs equal again (D19), the same SRAM class (D20) and the same 7
+cycles (D21). The open prover then proved the LLR formatter and the
+sequencer, so seven of the eight changed modules are proved (D22). The whole
+block and the slicer, alone or with the respreader, stay open.

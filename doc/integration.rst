@@ -875,38 +875,42 @@ Release 1.3
 ===========
 
 Release 1.3 is a new layout of the release 1.2 function, with clock gates
-over the registers that load rarely (Eigg-EQ Specification, section Power).
-The figures below come from run 015. For the baseband top it changes the
-following.
+over the registers that load rarely (Eigg-EQ Specification, section Power)
+and a balanced core clock tree. The figures below come from run 016. For the
+baseband top it changes the following.
 
-* Power: 62.10 mW on the workload run at 140 MHz and the typical corner,
+* Power: 60.52 mW on the workload run at 140 MHz and the typical corner,
   against 74.22 mW for release 1.2 (run 013). The workload keeps the block
   busy without a gap, so this is the power of a fully busy block; at the
   real arrival rate the block is busy in 16,212 of 18,667 cycles and idles
-  in the rest. Of the 62.10 mW, 11.83 mW is in the clock trees, 6.01 mW in
-  the SRAM macros and 0.02 mW is leakage. Four blocks draw 248.4 mW in the
+  in the rest. Of the 60.52 mW, 10.46 mW is in the clock trees, 6.01 mW in
+  the SRAM macros and 0.01 mW is leakage. Four blocks draw 242.1 mW in the
   baseband's budget, against 296.9 mW with release 1.2.
 * Function: every output and every register of the register port behaves as
   in release 1.2, so software and the neighbours see no change.
 * Outline, macros, pins and supplies are those of release 1.2. The abstract
-  of run 015 has 202 pins with 266 port shapes and 0 differences in size,
+  of run 016 has 202 pins with 266 port shapes and 0 differences in size,
   pins, layers or positions against the abstract of release 1.2; the
-  antenna figures of the pins differ, since every net was routed anew. The
+  antenna figures of 199 pins differ, since every net was routed anew. The
   supply straps and their feed points are unchanged.
-* The timing views are written again. All 44 port margins moved, by up to
-  0.35 ns; every group stays within its budget at both corners, and the
-  smallest margin is now +0.088 ns, the hold of the ``scan_*`` inputs on
-  ``ctrl_clk`` at the fast corner (+0.079 ns for ``llr_data`` in release
-  1.2). The top is timed again with the new views.
+* The timing views are written again. Every group stays within its budget
+  at both corners, and the smallest margin is now +0.084 ns, the hold of the
+  ``scan_*`` inputs on ``ctrl_clk`` at the fast corner (+0.079 ns for
+  ``llr_data`` in release 1.2). The top is timed again with the new views.
 * Scan: the chains are stitched anew by location, eight chains of 1,028 or
   1,029 registers, so the scan order is regenerated and every test pattern
   must be generated again from the new netlist. The clock gates take
   ``scan_en`` as their test enable and are open while it is high.
-* Clocks: the core clock's insertion is 1.816 ns at slow and 0.731 ns at
+* Clocks: the core clock's insertion is 1.888 ns at slow and 0.756 ns at
   fast (mean over its registers), and its skew over all registers is
-  0.225 ns at slow, over the block's own bound of 0.15 ns; the sign-off
-  timing of every path inside the block includes it. The control clock
-  reaches 85 registers with 0.006 ns of skew.
+  0.161 ns at slow, over the block's own bound of 0.15 ns; the sign-off
+  timing of every path inside the block includes it. The seven macros'
+  clocks stand 0.113 to 0.200 ns ahead of the registers' mean at slow. The
+  control clock reaches 85 registers with 0.005 ns of skew.
+* Fill: the block carries no metal fill. The kit's density rules on its GDS
+  give Activ 32.9% (minimum 35%), Metal1 26.0%, Metal2 to Metal5 12.1 to
+  15.8% (minimum 35%) and TopMetal1 9.6% (minimum 25%), so the chip's fill
+  must cover the block's area on every layer (``make density``).
 
 Block time
 ==========

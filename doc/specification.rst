@@ -1042,7 +1042,9 @@ Two checks hold the function: a trace comparison of every output in every
 cycle of the twelve bench runs on the release 1.2 RTL and on the 1.3 RTL, and
 proofs from reset of the 1.3 RTL against the 1.2 RTL by the equivalence
 checker, for the whole block and for each changed module (review findings D19
-and D22).
+and D22). Where the checker does not decide a module, an open prover (Yosys
+with ABC) takes it, and the slicer is taken together with the respreader that
+feeds it.
 
 Cells by unit
 -------------
@@ -1821,9 +1823,11 @@ units and 3.7 mW in the clock tree, the trunk's smaller buffers included, and
 the block draws 62.10 mW on the workload. A gate only withholds edges in
 which no register behind it would change, and the trace comparison against
 release 1.2 found every output equal in every cycle of the twelve bench runs.
+The balance of the core tree (below) brings the block to 60.52 mW in run 016.
 The proofs from reset against release 1.2 decided the despreader,
-accumulator, reciprocal, respreader and scrambler, and left the whole block,
-the LLR formatter, the sequencer and the slicer open (run 015).
+accumulator, reciprocal, respreader and scrambler, the open prover decided the
+LLR formatter and the sequencer, and the whole block and the slicer stay open
+(run 016).
 
 Other measures
 --------------
@@ -1845,6 +1849,23 @@ Other measures
   Tighter bounds on the tree's skew (0.06 and 0.04 ns) either did not lower
   the routed skew or cost setup slack and 1.8 mW in the tree (run 015,
   trial layouts).
+* The balance of the core tree. The tree builder leaves the registers on
+  free branches beside the macros up to 0.2 ns ahead of those behind the
+  clock gates. The flow therefore balances the core tree twice, after the
+  tree on the placement estimate and again on the global routes, within a
+  window of 0.06 ns below the latest register. A branch whose registers all
+  lie below the window gets an ``sg13g2_buf_2`` ahead of its driver, as high
+  in the tree as its spread allows without passing the latest register.
+  Early registers on a net whose other loads are late get a delay buffer of
+  their own. A branch that is still early then gets a smaller driver, down
+  to ``sg13g2_buf_2``, while its registers stay within the latest and their
+  clock slew within 0.19 ns at the slow corner. In run 016 the two passes
+  added 206 delay buffers and took a driver one size down 747 times. The routed skew at
+  the slow corner fell from 0.225 to 0.161 ns and the clock power from
+  11.83 to 10.46 mW, for 60.52 mW in all. The skew still misses the bound
+  of 0.15 ns, because a delay buffer takes about 0.14 ns at the slow corner,
+  more than the window, and detailed routing moves single arrivals by up to
+  0.06 ns against the global routes' estimate.
 * Sizing. A power recovery stage on the routed database, which sized cells
   down on paths with setup slack and mended hold, took 1,541 cells down,
   saved 0.10 mW and left setup at -0.088 ns in sign-off, because the

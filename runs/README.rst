@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 015 at eight. The row of
+Runs 001 to 005 ran at four threads and runs 006 to 016 at eight. The row of
 run 013 gives its rebuild of release 1.1, which the ECO changes in wires only;
 the ECO's sign-off figures stand in its record.
 
@@ -35,6 +35,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 013    release ECO  +0.983     0.000     +0.102     1 on 1 gcell edge       0        1,094,294   66,269
 014    sign-off     +0.811     0.000     +0.100     3 on 3 gcell edges      0        1,088,636   65,973
 015    release      +0.861     0.000     +0.100     3 on 3 gcell edges      0        1,091,412   66,109
+016    release      +0.856     0.000     +0.071     1 on 1 gcell edge       0        1,086,336   66,336
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -116,9 +117,16 @@ Records
     the figures against run 013, the trace comparison and the proofs against
     release 1.2, the worst paths and the clock trees.
 
+``016_release_1_3.rst``
+    Release 1.3 with the core clock tree balanced after the tree and on the
+    global routes: both verdicts, the balance against the routed skew, the
+    power before and after (``016_power_breakdown.rst``), the figures against
+    runs 013 and 015, the trace comparison, the proofs of both provers, the
+    worst paths, the clock trees, the stricter antenna deck and density.
+
 ``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
 it took in blue over the placement, drawn by ``make eco-picture``.
-``placed.png`` is the final placement of run 015 with the units in colour,
+``placed.png`` is the final placement of run 016 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
-from the final DEF. ``routed.png`` is the routed design of run 015, drawn by
+from the final DEF. ``routed.png`` is the routed design of run 016, drawn by
 ``make routed-picture`` from the same DEF.

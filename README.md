@@ -10,7 +10,7 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Final placement of release 1.3](runs/placed.png)
 
-The final placement of release 1.3 (run 015), 3313.44 x 963.90 um, with the
+The final placement of release 1.3 (run 016), 3313.44 x 963.90 um, with the
 outline, macros, pins and supply straps of release 1.1. The
 SRAM macros stand in strips along the north and south edges with their names,
 and the TopMetal1 supply straps cross the block north-south. The signal pins
@@ -25,28 +25,33 @@ the routed design, and `runs/eco.png` the nets of the release 1.2 ECO.
 
 ## Release 1.3
 
-Release 1.3 is commit dafc449, a new layout of the release 1.2 function that
+Release 1.3 is commit 4864323, a new layout of the release 1.2 function that
 draws less power. HEAD_MISS is now written into `rtl/`, and the bench, model
 and cases of release 1.2 are the sources themselves, with the bench locked.
 Thirteen new clock gates and one of release 1.2 take 1,751 registers that
-load rarely off the free-running clock, each opened from its own unit's busy state (Eigg-EQ
-Specification, section Power), and the clock tree's trunk takes
-`sg13g2_buf_8` in place of `sg13g2_buf_16`. On the workload run the block
-draws 62.10 mW against the goal of 63.0 mW and the 74.2 mW of release 1.2
-(run 013). Its figures come from run 015, in which `make signoff` built that
-commit from a fresh clone and an empty build folder (the record of run 015
-in `runs/`).
+load rarely off the free-running clock, each opened from its own unit's busy
+state (Eigg-EQ Specification, section Power). The clock tree's trunk takes
+`sg13g2_buf_8` in place of `sg13g2_buf_16`, and the flow balances the core
+tree after it is built and again on the global routes. On the workload run
+the block draws 60.52 mW against the goal of 63.0 mW and the 74.2 mW of
+release 1.2 (run 013). Its figures come from run 016, in which `make signoff`
+built that commit from a fresh clone and an empty build folder (the record of
+run 016 in `runs/`). Run 015 built the first candidate of release 1.3,
+commit dafc449, without the balance of the tree (62.10 mW).
 
-**The design is not signed off.** Run 015 ends in SIGNOFF OPEN: 28 checks
+**The design is not signed off.** Run 016 ends in SIGNOFF OPEN: 28 checks
 pass, the power goal among them, and only the mutant score stays open at 23
 of 30 with 26 needed. The release check on the same build ends in SIGNOFF
-FAIL with 29 checks passed and mutants its only failed check. Two of the
-project's own checks fail and stand in `tb/pending`: the core clock skew at
-the slow corner is 0.225 ns against the block's bound of 0.15 ns, and the
-proofs from reset against the release 1.2 RTL leave the whole block, the LLR
-formatter and the sequencer undecided, while the slicer alone differs with
-its inputs free. The trace comparison of every output in every cycle of the
-twelve bench runs passes.
+FAIL with 29 checks passed and mutants its only failed check. No legal input
+can show any of the seven survivors at an output (`tb/README.rst`, section
+Surviving mutants), so no further test can catch them. Two of the project's
+own checks fail and stand in `tb/pending`. The core clock skew at the slow
+corner is 0.161 ns against the block's bound of 0.15 ns. The proofs from
+reset against the release 1.2 RTL leave the whole block undecided, and of the
+changed modules only the slicer stays unproved: it differs alone with its
+inputs free, and the open prover did not decide it together with the
+respreader. The trace comparison of every output in every cycle of the twelve
+bench runs passes.
 
 Release 1.2 is rebuilt by checking out commit 4c7505a and running
 `make signoff`, which builds release 1.1 and applies the ECO of release 1.2
@@ -136,31 +141,33 @@ mutant row counts as a failure; its other 29 checks passed.
 
 ## Targets and results
 
-| target | limit | measured (run 015, release 1.3) |
+| target | limit | measured (run 016, release 1.3) |
 |---|---|---|
-| power, workload run | at most 63.0 mW (goal of release 1.3) | 62.10 mW, 11.83 mW of it in the clock trees (74.22 mW in run 013) |
-| clock | 140 MHz (7.142 ns) | setup slack +0.780 ns (func, slow) |
-| hold, every mode and corner | at least 0 | +0.051 ns (func, fast), +0.076 ns (shift, fast) |
+| power, workload run | at most 63.0 mW (goal of release 1.3) | 60.52 mW, 10.46 mW of it in the clock trees (74.22 mW in run 013) |
+| clock | 140 MHz (7.142 ns) | setup slack +0.817 ns (func, slow) |
+| hold, every mode and corner | at least 0 | +0.072 ns (func, fast), +0.025 ns (shift, fast) |
 | block time at S = 4 | under 16,500 cycles | 16,212 cycles with NEXT on every block, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
-| function against release 1.2 | every output equal in every cycle | 12 of 12 bench runs equal; proofs from reset: 5 modules proved, block and 2 modules undecided, slicer alone different (open) |
+| function against release 1.2 | every output equal in every cycle | 12 of 12 bench runs equal; proofs from reset: 7 of 8 changed modules proved (5 by the equivalence tool, 2 by the open prover), block undecided, slicer different alone and undecided with the respreader (open) |
 | coverage | 90% of lines and branches | 99.12% of lines, 98.24% of branches |
 | mutants caught | 26 of 30 | 23 of 30 (open), 18 of 20 in control logic |
 | DRC | no violation | 0 markers |
 | antenna | no violation | 0 nets over the rule |
 | LVS | clean | 0 opens, 0 shorts |
-| static IR drop | 3% per rail | 0.140% VDD, 0.142% VSS |
-| DC current density | technology LEF limits | 29.1% of the Metal1 limit at worst |
-| core clock skew (own bound) | 0.15 ns | 0.225 ns at slow (open), 0.099 ns at fast |
-| clock insertion delay | | `clk` 1.816 ns slow, 0.731 ns fast; `ctrl_clk` 1.774 ns slow (mean) |
-| port timing against the budgets | at least 0 | smallest margin +0.088 ns (hold of `scan_*` inputs on `ctrl_clk`, fast) |
+| static IR drop | 3% per rail | 0.159% VDD, 0.134% VSS |
+| DC current density | technology LEF limits | 29.7% of the Metal1 limit at worst |
+| core clock skew (own bound) | 0.15 ns | 0.161 ns at slow (open), 0.076 ns at fast |
+| clock insertion delay | | `clk` 1.888 ns slow, 0.756 ns fast; `ctrl_clk` 1.773 ns slow (mean) |
+| port timing against the budgets | at least 0 | smallest margin +0.084 ns (hold of `scan_*` inputs on `ctrl_clk`, fast) |
 | scan | 8 balanced chains, all registers | 8 chains of 1,028 or 1,029, flush passes, all registers |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
 | pins | those of release 1.2 | 202 pins, 0 differences in size, layers or positions |
-| utilization (own bound) | at most 56% routed | 54.1% routed |
-| cells | about 32,000 (estimate), at most 64,000 | 56,855 synthesized, 66,109 placed |
+| utilization (own bound) | at most 56% routed | 53.9% routed |
+| cells | about 32,000 (estimate), at most 64,000 | 56,855 synthesized, 66,336 placed |
 | spare cells | | 744 gates and 279 tie cells in 93 clusters |
 | input antenna diodes | one at every input pin | 139 |
+| stricter antenna deck (`make strict-antenna`) | no item | 0 items |
+| density, kit's rules (`make density`) | global minimum per layer | not met without fill: Activ 32.9% of 35%, Metal1 to Metal5 12.1 to 26.0% of 35%, TopMetal1 9.6% of 25% (open, chip fill) |
 
 The run record gives the five worst setup paths, the worst hold path of each
 mode and corner, the clock trees in detail and the power breakdown before and
@@ -169,46 +176,51 @@ and the clock gates (section Power).
 
 ## What is closed and what is open
 
-Closed in release 1.3: the power goal (62.10 mW against at most 63.0 mW), the
+Closed in release 1.3: the power goal (60.52 mW against at most 63.0 mW), the
 fold of release 1.2 into the sources with the locked bench passing, the trace
 comparison of every output of the twelve bench runs against the release 1.2
-RTL, the proofs from reset of the despreader, accumulator, reciprocal,
-respreader and scrambler against release 1.2, balanced scan chains again,
-and every sign-off check but mutants: timing in both modes at the three
-corners, DRC, LVS and antennas, static IR drop, power, the equivalence of the
-placed netlist with the RTL and the register comparison of the routed one, and
-the gate-level runs of every test. The project's checks pass for scan, the
-four-state reset, latency, current density, port timing and the abstract
-against release 1.2. Each project check is shown failing on a broken copy of
-its input by `make bad-inputs`, the power breakdown and the stricter antenna
-deck among them.
+RTL, the proofs from reset against release 1.2 of seven of the eight changed
+modules (the despreader, accumulator, reciprocal, respreader and scrambler by
+the equivalence tool, the LLR formatter and the sequencer by the open
+prover), balanced scan chains again, and every sign-off check but mutants:
+timing in both modes at the three corners, DRC, LVS and antennas, static IR
+drop, power, the equivalence of the placed netlist with the RTL and the
+register comparison of the routed one, and the gate-level runs of every
+test. The project's checks pass for scan, the four-state reset, latency,
+current density, port timing, the abstract against release 1.2 and the
+stricter antenna deck on the final GDS. Each project check is shown failing
+on a broken copy of its input by `make bad-inputs`, the power breakdown, the
+open proofs and the stricter antenna deck among them.
 
 Open, each in `tb/pending`:
 
-- Mutants, 23 of 30 against 26. The seven survivors are those of the earlier
-  releases but one, which removes a clear of the slicer's pipeline that no
-  bench run reaches. None only holds a new clock gate open.
-- The core clock skew at the slow corner, 0.225 ns against the project's
-  bound of 0.15 ns. Every trial layout of release 1.3 missed it but one,
-  which lost setup slack and 1.8 mW in the tree.
-- The proofs against release 1.2 did not decide the whole block, the LLR
-  formatter or the sequencer, and the slicer alone differs with its inputs
-  free, because its pipeline gate rests on the respreader's behaviour.
+- Mutants, 23 of 30 against 26. No legal input can show any of the seven
+  survivors at an output, and none only holds a new clock gate open.
+- The core clock skew at the slow corner, 0.161 ns against the project's
+  bound of 0.15 ns. The balance of the tree took it down from 0.225 ns, but
+  its delay buffer takes about 0.14 ns at the slow corner, more than the
+  window of 0.06 ns, and detailed routing moves single arrivals by up to
+  0.06 ns against the global routes.
+- The proofs against release 1.2 did not decide the whole block. The slicer
+  alone differs with its inputs free, because its pipeline gate rests on the
+  respreader's behaviour, and the open prover did not decide the two
+  together within 1,200 s.
 
 Also unchecked or weak:
 
-- The power margin is 0.90 mW, about the spread between two trial layouts
-  that differ in little, so a change of the sources or the flow can cross
-  the goal again.
-- The stricter antenna deck was not run on the GDS of release 1.3. With a
-  diode on its net a gate has no ratio limit in the stricter deck, where the
-  kit's deck keeps one of 20,000.
+- The block carries no metal fill, so the kit's density rules fail on it
+  (`make density`), and the chip's fill must bring every layer to its
+  minimum. The sign-off DRC does not check density.
+- Hold in shift mode at the fast corner has +0.025 ns, the least of any mode
+  and corner, since the balance delays part of the core tree.
+- The causes of the setup repair buffers were not traced, and the
+  `sg13g2_buf_1` of run 012 was not mended at its cause. The project's
+  mutant proofs were not run on the release 1.3 RTL.
 - The register comparison rests on random runs for part of its points, most
   of them in the LLR formatter's multiplier. The project's own equivalence
   check proves the placed netlist equal to the RTL from reset.
 - The corner parasitics of the views scale the nominal extraction and are
   estimates (Eigg-EQ Integration Notes, section Parasitics).
-- The sign-off DRC notes that it did not check density.
 - The locked bench leaves the gaps that `tb/README.rst` lists, those of the
   clock gates among them.
 
@@ -243,7 +255,9 @@ written to `build/eigg_eq/checks/power_breakdown.rst`) and `make bad-inputs`,
 and writes the figures of the run record with `make record`.
 `make strict-antenna` runs the stricter antenna deck on the final GDS (about
 15 minutes) and `make bad-strict-antenna` runs it on three small gates of its
-own (under a minute, also part of `make bad-inputs`). `make views` writes the hand-off views under
+own (under a minute, also part of `make bad-inputs`). `make density` runs the
+kit's density rules on the final GDS (about 10 minutes) and fails on the block,
+which carries no metal fill. `make views` writes the hand-off views under
 `build/eigg_eq/views`: the GDS with the macros merged, the abstract LEF,
 Liberty at the slow and fast corners, the netlist with scan and the powered
 netlist that LVS compares, the SPEF of each corner and the SDC of the `func`
@@ -306,14 +320,14 @@ in the unit's `difference.txt`. `make bad-open-equivalence` requires a
 difference on a copy with `tests/broken/09_block_drop_slow.patch` applied to
 the sequencer, which takes about 10 s and runs under `bad-inputs`.
 
-The run of `make open-equivalence` at commit c8f2ec9 proved `llr_formatter`
-(73 s) and `sequencer` (25 s). The slicer with the respreader stayed
-undecided at its 1200 s wall, so the target fails. Induction left 685 of its
-1047 register bits unmatched, and PDR then found no invariant in time. The
-slicer's products are recomputed every cycle in release 1.2 and held behind
-the pipeline gate in release 1.3, so each matched product needs two copies of
-a multiplier proved equal on inputs from different cycles. The same
-proofs on the slicer alone find the difference at `decision` that the
+In run 016, `make open-equivalence` proved `llr_formatter` (78 s) and
+`sequencer` (21 s). The slicer with the respreader stayed undecided at its
+1200 s wall, so the target fails. In the run of commit c8f2ec9 induction left
+685 of its 1047 register bits unmatched, and PDR then found no invariant in
+time. The slicer's products are recomputed every cycle in release 1.2 and
+held behind the pipeline gate in release 1.3, so each matched product needs
+two copies of a multiplier proved equal on inputs from different cycles. The
+same proofs on the slicer alone find the difference at `decision` that the
 equivalence checker reported, and the respreader alone is proved in 2 s.
 The whole block was not tried, because it has two clocks and this model of
 the clock gates takes one.
