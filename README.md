@@ -250,7 +250,8 @@ placed DEF, the layout target check and the netlist checks.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 views, runs the whole sign-off, the project's routed checks, the port timing
 script, the abstract against that of release 1.2, the trace comparison and
-the proofs against release 1.2, the power breakdown (`make power-breakdown`,
+the proofs against release 1.2 by the equivalence tool and by the open
+prover, the power breakdown (`make power-breakdown`,
 written to `build/eigg_eq/checks/power_breakdown.rst`) and `make bad-inputs`,
 and writes the figures of the run record with `make record`.
 `make strict-antenna` runs the stricter antenna deck on the final GDS (about
