@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.0,
+      "target_ns": 6.0
     },
     {
       "port": "ctrl_clk",

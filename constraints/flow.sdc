@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.0 [get_ports clk]
 create_clock -name ctrl_clk -period 20.0 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

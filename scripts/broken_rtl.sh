@@ -31,10 +31,14 @@ verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --top-module eigg_e
     "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     > "$work/build.log" 2>&1 || fail "the bench does not build (see $work/build.log)"
 
+# the bench runs at the core period of the design description
+period=$(python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])') \
+    || fail "design.json gives no core clock period"
+
 # the bench runs in the source root, where a bench that finds its case as tests/cases/NAME.txt finds it
 bench=$(cd "$work/obj" && pwd)/bench
 log=$(cd "$work" && pwd)/run.log
-(cd "$source_root" && timeout 600 "$bench" +test="$test_name" +period_ns=7.142) > "$log" 2>&1
+(cd "$source_root" && timeout 600 "$bench" +test="$test_name" +period_ns="$period") > "$log" 2>&1
 status=$?
 verdict=$(grep -m1 -o 'BENCH \(PASS\|FAIL\).*' "$log")
 [ "$status" -ne 124 ] || fail "$test_name timed out after 600 s"

@@ -14,6 +14,16 @@ import re
 import sys
 
 
+def core_period_ns():
+    """The core clock period of the design description, which the workload run is clocked at."""
+    with open("design.json") as handle:
+        design = json.load(handle)
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(periods) != 1:
+        raise SystemExit("power breakdown: design.json names no single core clock")
+    return float(periods[0])
+
+
 def fail(message):
     print("FAIL  power breakdown: " + message)
     sys.exit(1)
@@ -245,7 +255,7 @@ def main():
         units[key][1] += total
 
     total_ns = figures["workload_ns"]
-    cycles = total_ns / 7.142
+    cycles = total_ns / core_period_ns()
 
     out = [args.title, "=" * len(args.title), ""]
     out += ["Written by scripts/power_breakdown.py from the sign-off power report, activity and final netlist.", ""]
@@ -338,7 +348,7 @@ def main():
             reads, writes = int(counts[unit]["reads"]), int(counts[unit]["writes"])
             run_cycles = counts[unit]["core_cycles"]
             read_energy, write_energy = energies[macros[name]]
-            power = (reads * read_energy + writes * write_energy) * 1e-12 / (run_cycles * 7.142e-9)
+            power = (reads * read_energy + writes * write_energy) * 1e-12 / (run_cycles * core_period_ns() * 1e-9)
             computed += power
             signed = instances[name][4] - instances[name][3]
             rows.append((unit, str(reads), str(writes), "%.3f" % (reads / run_cycles), "%.3f" % (writes / run_cycles),

@@ -20,12 +20,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# scan ports in functional mode, a quarter of the core period
+# scan ports in functional mode, a quarter of the core period of 6.0 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 1.78]
-output_ns = [0.0, 1.78]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -88,7 +88,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that crosses from one clock domain to the other holds its bit for half a cycle in a lockup latch"
 
-# release 1.3 draws at most 85% of release 1.2's 74.2 mW on the workload run
+# release 1.4 is the 166.7 MHz grade: the core clock runs at 6.0 ns, within the longest period of the limits
+[[goal]]
+figure = "period_ns"
+max = 6.0
+
+# release 1.4 draws at most the energy a cycle of release 1.3's goal, 63.0 mW x 7.142 ns / 6.0 ns, on the workload run
 [[goal]]
 figure = "power_mw"
-max = 63.0
+max = 75.0
