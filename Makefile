@@ -125,6 +125,21 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 	grep -E '^(worst slack|tns)|Total +[0-9]' $(LOGS)/5_1_grt.log | tail -6
 
+# failing setup endpoints at the slow corner by class, by pair of units and by register group, on a database of the
+# run (ENDPOINT_DB) with placement or global-route parasitics
+ENDPOINT_DB ?= 5_1_grt.odb
+ENDPOINT_PARASITICS ?= -global_routing
+ENDPOINT_WIRE_SHARE ?= 0.4
+ENDPOINT_REPORT ?= $(BUILD)/endpoint_classes.txt
+.PHONY: endpoint-classes
+endpoint-classes:
+	test -f $(RESULTS)/$(ENDPOINT_DB)
+	$(ORFS) run RUN_SCRIPT=scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=endpoint_classes ENDPOINT_DB=$(ENDPOINT_DB) \
+	  ENDPOINT_PARASITICS=$(ENDPOINT_PARASITICS) ENDPOINT_WIRE_SHARE=$(ENDPOINT_WIRE_SHARE) \
+	  ENDPOINT_REPORT=$(abspath $(ENDPOINT_REPORT))
+	$(call layout_log_faults,$(LOGS)/endpoint_classes.log)
+	sed -n '1,/^By launching/p' $(ENDPOINT_REPORT)
+
 # fill cells, then detailed routing
 route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
