@@ -295,3 +295,116 @@ proc plan_clock_trim {target} {
   }
   return $result
 }
+
+# the ungated nets of the core tree with their driver's output arrival, as {net arrival x y}
+proc free_tree_nets {net arrival x y} {
+  set nets [list [list $net $arrival $x $y]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      set location [$inst getLocation]
+      lappend nets {*}[free_tree_nets [$output getNet] [get_property [timing_pin $output] arrival_max_rise] \
+        [expr {double([lindex $location 0]) / $::micron}] [expr {double([lindex $location 1]) / $::micron}]]
+    }
+  }
+  return $nets
+}
+
+# each memory's clock pin hung from the net of the core tree that brings it closest to a lead ahead of the registers'
+# mean, through a buffer of its own beside the pin; the nets tried are those whose driver is within reach of the lead
+# and nearest the memory, and the memory's former leaf buffer goes when it has no load left
+proc lead_memory_clocks {lead tolerance} {
+  set block [ord::get_db_block]
+  set ::micron [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm clk] getNet]
+  estimate_parasitics -placement
+  set times [lmap pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    get_property $pin arrival_max_rise
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set target [expr {$mean - $lead}]
+  set pin_location [[$block findBTerm clk] getBBox]
+  set nets [free_tree_nets $root 0.0 [expr {double([$pin_location xMin]) / $::micron}] [expr {double([$pin_location yMin]) / $::micron}]]
+  puts [format "Memory clocks: registers' mean %.3f ns, memory clocks aimed at %.3f ns" $mean $target]
+
+  set memories [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set buffers {}
+  foreach inst $memories {
+    set clock [$inst findITerm A_CLK]
+    set pin [timing_pin $clock]
+    set box [$clock getBBox]
+    set x [expr {double([$box xCenter]) / $::micron}]
+    set y [expr {double([$box yCenter]) / $::micron}]
+    set before [get_property $pin arrival_max_rise]
+
+    # the former leaf net, emptied of the memory
+    set old [$clock getNet]
+    $clock disconnect
+    set old_driver [branch_driver $old]
+    set loads [llength [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads == 0 && $old_driver ne ""} {
+      set nets [lsearch -all -inline -not -index 0 $nets $old]
+      $old_driver setDoNotTouch 0
+      $old setDoNotTouch 0
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old
+    }
+
+    # the buffer beside the pin, off the memory's edge
+    set outline [$inst getBBox]
+    set side [expr {$y - [$outline yMin] < [$outline yMax] - $y ? -5.0 : 5.0}]
+    set spot [list $x [expr {($side < 0 ? double([$outline yMin]) : double([$outline yMax])) / $::micron + $side}]]
+
+    # nets whose driver arrives between 0.8 and 0.05 ns ahead of the target, nearest first
+    set candidates {}
+    foreach entry $nets {
+      lassign $entry net arrival net_x net_y
+      if {$arrival < $target - 0.8 || $arrival > $target - 0.05} {
+        continue
+      }
+      lappend candidates [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 39]
+    if {[llength $candidates] == 0} {
+      error "no net of the core tree can lead [$inst getName]"
+    }
+
+    set best ""
+    foreach candidate $candidates {
+      set net [lindex $candidate 0]
+      $clock connect $net
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $spot \
+        -buffer_name memory_clock_ -net_name memory_clock_]
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      set miss [expr {abs($arrival - $target)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $net $miss $arrival]
+      }
+      remove_buffers [get_full_name $buffer]
+      $clock disconnect
+      if {$miss <= $tolerance} {
+        break
+      }
+    }
+    lassign $best net miss arrival
+    $clock connect $net
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $spot \
+      -buffer_name memory_clock_ -net_name memory_clock_]
+    set_dont_touch $buffer
+    lappend buffers $buffer
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "Memory clocks: %s from %s, %.3f ns before, %.3f ns now, %+.3f ns from the registers' mean" \
+      [$inst getName] [$net getName] $before $arrival [expr {$arrival - $mean}]]
+    if {abs($arrival - $target) > 2 * $tolerance} {
+      error [format "%s is clocked %.3f ns off its lead" [$inst getName] [expr {$arrival - $target}]]
+    }
+  }
+  return $buffers
+}

@@ -57,6 +57,10 @@ puts "Clock tree: $leaf_count leaf buffers added behind clock gates"
 source $::env(CLOCK_BALANCE_TCL)
 balance_clock_tree -placement $::env(CLOCK_BALANCE_WINDOW)
 
+# memory clocks ahead of the registers
+# the memories give read data up to 5.57 ns after their clock at the slow corner, and the wrappers register it
+lead_memory_clocks $::env(MEMORY_CLOCK_LEAD) 0.03
+
 # control clock insertion
 # in shift mode the tester clocks both domains together, and the crossings' hold then depends on the two trees' latencies,
 # so the short control tree is delayed at its root to about the core tree's insertion

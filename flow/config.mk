@@ -73,6 +73,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # and once more on the global routes, which spread the arrivals further: 0.225 ns of routed skew at the slow corner fell to 0.161
 export CLOCK_BALANCE_WINDOW = 0.06
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/clock_balance.tcl
+# the memories' clocks lead the registers' mean by this much on the placement estimate (Eigg-EQ Specification, section Clocks)
+export MEMORY_CLOCK_LEAD = 0.55
 
 # routed clock tree
 # detailed routing still moved single branches by up to 0.06 ns against the global routes (0.161 ns of routed skew at the
