@@ -71,7 +71,7 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb
 $(STAMPS)/route.sha: STAGE_INPUTS = $(STAMPS)/grt.sha
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/clock_trim.sha: STAGE_INPUTS = $(STAMPS)/route.sha $(CLOCK_TRIM_INPUTS)
-$(STAMPS)/clock_trim.sha: STAGE_VALUES = spef scale $(SPEF_SCALE_slow)
+$(STAMPS)/clock_trim.sha: private STAGE_VALUES = spef scale $(SPEF_SCALE_slow)
 $(STAMPS)/clock_trim.sha: $(RESULTS)/5_3_fillcell.odb
 $(STAMPS)/final.sha: STAGE_INPUTS = $(STAMPS)/clock_trim.sha
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb
