@@ -352,6 +352,7 @@ bad-clock:
 	  ROUTED_DB=$(abspath $(BAD_CLOCK_DIR))/weak.odb ROUTED_SPEF=$(abspath $(VIEWS_DIR))/$(DESIGN)_slow.spef \
 	  > $(BAD_CLOCK_DIR)/report.txt 2>&1; then echo "routed_clock passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  clk at slow: skew' $(BAD_CLOCK_DIR)/report.txt
+	grep -m1 '^FAIL  clk at slow: .*/A_CLK .* ahead of the registers' $(BAD_CLOCK_DIR)/report.txt
 
 # the testbench on broken copies of the RTL (tests/broken), each of which the run that it names must fail,
 # and once on a copy that only adds a comment, which the script must report as not broken; outside CI

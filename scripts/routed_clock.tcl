@@ -14,10 +14,13 @@ set failures 0
 set max_utilization 56.0
 # the tree's own skew bound, which includes a reserve for routing
 set max_skew 0.15
-# on-chip variation acts on the part of the tree that two registers do not share, so insertion is held to 30% of the period
-set max_insertion_share 0.30
-# a memory's clock may stand off the registers around it by 3% of the period, as ports with macros may
-set max_macro_share 0.03
+# on-chip variation costs a tenth of the part of the tree that two registers do not share, so insertion is held to
+# 2.1 ns, which keeps that cost within 0.21 ns, as 30% of the 7.142 ns period did before the 6.0 ns grade
+set max_insertion 2.10
+# memories lead the registers' mean, so that their read data, 5.15 to 5.57 ns after their clock at the slow corner,
+# meet the wrapper registers; the lead is a share of the registers' mean insertion, so that it scales with the corner
+set min_lead_share 0.15
+set max_lead_share 0.40
 
 proc verdict {passed text} {
   upvar failures failures
@@ -57,7 +60,6 @@ foreach inst [$block getInsts] {
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set period [get_property $clock period]
   set registers {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_full_name [get_cells -of_objects $pin]] in $memories} {
@@ -87,22 +89,23 @@ foreach clock [all_clocks] {
       $name $corner $skew [llength $registers] $first $last $max_skew]
 
   # insertion delay
-  set bound [expr {$max_insertion_share * $period}]
-  verdict [expr {$latest <= $bound}] \
-    [format "%s at %s: insertion delay %.3f to %.3f ns, mean %.3f ns, at most %.3f ns" $name $corner $earliest $latest $mean $bound]
+  verdict [expr {$latest <= $max_insertion}] \
+    [format "%s at %s: insertion delay %.3f to %.3f ns, mean %.3f ns, at most %.3f ns" $name $corner $earliest $latest $mean $max_insertion]
 
-  # macros balanced against the registers around them
-  set bound [expr {$max_macro_share * $period}]
+  # memories ahead of the registers
+  set low [expr {$min_lead_share * $mean}]
+  set high [expr {$max_lead_share * $mean}]
   set macro_count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_full_name [get_cells -of_objects $pin]] ni $memories} {
       continue
     }
     set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    set offset [expr {$latency - $mean}]
+    set lead [expr {$mean - $latency}]
     incr macro_count
-    verdict [expr {abs($offset) <= $bound}] \
-      [format "%s at %s: %s %.3f ns, %+.3f ns from the registers' mean, within %.3f ns" $name $corner [get_full_name $pin] $latency $offset $bound]
+    verdict [expr {$lead >= $low && $lead <= $high}] \
+      [format "%s at %s: %s %.3f ns, %.3f ns ahead of the registers' mean, within %.3f to %.3f ns" \
+        $name $corner [get_full_name $pin] $latency $lead $low $high]
   }
   if {$name eq "clk"} {
     verdict [expr {$macro_count == [llength $memories]}] "$name at $corner: $macro_count of [llength $memories] memories clocked"
