@@ -287,8 +287,9 @@ signoff: gds views signoff/$(DESIGN)_power.toml
 	$(MAKE) --no-print-directory record CHECKS_DIR=$(BUILD)/checks || status=1; \
 	exit $$status
 
-# the abstract of release 1.2, written by flow/views.tcl in run 013 from commit 4c7505a; release 1.3 keeps every pin
-RELEASE_ABSTRACT := reference/release_1_2/$(DESIGN).lef
+# the abstract of release 1.3, written by flow/views.tcl in run 017 from commit 1a6f3b5 with the generator line taken
+# off; release 1.4 keeps every pin
+RELEASE_ABSTRACT := reference/release_1_3/$(DESIGN).lef
 
 # power by class, unit, clock gate and SRAM from the sign-off power report and the workload's SRAM accesses
 STDCELL_TYPICAL := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
