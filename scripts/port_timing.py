@@ -268,6 +268,7 @@ def main():
     parser.add_argument("fast_lib")
     parser.add_argument("--budgets", nargs="+", default=["signoff/eigg_eq.toml"])
     parser.add_argument("--arrivals", required=True, help="sign-off report with the clocks' mean arrivals")
+    parser.add_argument("--design", default="design.json", help="design description with the clock periods of the grade")
     parser.add_argument("--slew", type=float, default=0.1, help="transition at the clock and data pins, ns")
     parser.add_argument("--held", nargs="*", default=["scan_en", "test_mode"],
                         help="inputs held by case analysis in the func mode, which have no arc")
@@ -288,6 +289,21 @@ def run(args):
               if "period_ns" not in entry and in_mode(entry, "func") and ("input_ns" in entry or "output_ns" in entry)]
     if not clocks or not groups:
         raise Failure("no func clock or port budget in " + ", ".join(args.budgets))
+
+    # a speed grade clocks the block faster than the longest period of the limits, as the design description gives it
+    try:
+        design = json.load(open(args.design))
+    except OSError as error:
+        raise Failure(f"cannot read {args.design}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise Failure(f"{args.design}: {error}")
+    for clock in design.get("clocks", []):
+        name, period = clock.get("port"), clock.get("period_ns")
+        if name not in clocks:
+            continue
+        if period is None or period > clocks[name]["period_ns"]:
+            raise Failure(f"{args.design}: clock {name} has no period within the limit of {clocks[name]['period_ns']} ns")
+        clocks[name] = dict(clocks[name], period_ns=period)
     try:
         report = json.load(open(args.arrivals))
     except OSError as error:
