@@ -1,27 +1,30 @@
-# proofs from reset of the working tree's RTL against release 1.2, outside CI
-# the golden is the release commit with its ECO patch applied, which equals rtl/ of the commit that folded it in
+# proofs from reset of the working tree's RTL against release 1.3, outside CI
+# the golden is rtl/ of the release commit, with the commit's eco/rtl.patch applied where it has one, as release 1.2's
+# commit 4c7505a does
 RELEASE_DIR ?= $(BUILD)/release_equivalence
-RELEASE_GOLDEN_COMMIT ?= 4c7505a
+RELEASE_GOLDEN_COMMIT ?= 1a6f3b5
 RELEASE_CANDIDATE ?= rtl
 RELEASE_BROKEN_PATCH ?= tests/broken/14_no_clear_of_bit4.patch
 RELEASE_BLOCK_WALL_S ?= 900
 RELEASE_UNIT_WALL_S ?= 900
 RELEASE_JOBS ?= 4
 RELEASE_THREADS ?= 2
-RELEASE_EXTRA_UNITS ?= slicer_symbols
+RELEASE_EXTRA_UNITS ?= slicer:slicer_symbols
+RELEASE_ALONE_MAY_DIFFER ?= slicer
 export RELEASE_CLOCK_GATES ?= as_cells
 export RELEASE_CHOSEN_AFTER_RESET ?=
 
 # $(call release_equivalence,FOLDER,CANDIDATE_RTL)
 # the block is proved first, then each module whose file differs from the golden's, alone
 # RELEASE_UNITS, where given, replaces the list of changed modules, to which RELEASE_EXTRA_UNITS adds the wrappers of
-# the project's that take a changed module in the rule of its neighbour (scripts/open_equivalence)
+# the project's that take a changed module in the rule of its neighbour (scripts/open_equivalence); an entry
+# MODULE:UNIT joins only where MODULE changed, a bare UNIT always
 # the units run side by side and share one wall budget, so that a slow unit takes only its own slot
 define release_equivalence
 rm -rf $(1)
 mkdir -p $(1)/golden $(1)/candidate/rtl $(1)/units
-git archive $(RELEASE_GOLDEN_COMMIT) rtl eco/rtl.patch | tar -x -C $(1)/golden
-cd $(1)/golden && patch -p1 --fuzz=0 --forward --no-backup-if-mismatch < eco/rtl.patch > patch.log
+git archive $(RELEASE_GOLDEN_COMMIT) rtl $$(git ls-tree --name-only $(RELEASE_GOLDEN_COMMIT) eco/rtl.patch) | tar -x -C $(1)/golden
+cd $(1)/golden && { test ! -f eco/rtl.patch || patch -p1 --fuzz=0 --forward --no-backup-if-mismatch < eco/rtl.patch > patch.log; }
 cp $(2)/*.sv $(1)/candidate/rtl/
 $(call synthesize,$(1)/candidate,$(1)/candidate/rtl/*.sv)
 NUM_CORES=$(NUM_CORES) RELEASE_WALL_S=$(RELEASE_BLOCK_WALL_S) \
@@ -31,8 +34,10 @@ for file in $(1)/candidate/rtl/*.sv; do \
   golden=$(1)/golden/rtl/$$(basename $$file); \
   test -f $$golden && ! cmp -s $$file $$golden && sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $$file || true; \
 done > $(1)/changed.txt
-$(if $(filter undefined,$(origin RELEASE_UNITS)),{ cat $(1)/changed.txt; echo $(RELEASE_EXTRA_UNITS) | tr ' ' '\n'; } | sed '/^$$/d' > $(1)/units.txt,echo $(RELEASE_UNITS) | tr ' ' '\n' | sed '/^$$/d' > $(1)/units.txt)
-grep -vx $(DESIGN) $(1)/units.txt | \
+$(if $(filter undefined,$(origin RELEASE_UNITS)),{ cat $(1)/changed.txt; for entry in $(RELEASE_EXTRA_UNITS); do \
+  module=$${entry%:*}; test $$module = $$entry || grep -qx $$module $(1)/changed.txt && echo $${entry#*:}; done; true; } \
+  | sed '/^$$/d' > $(1)/units.txt,echo $(RELEASE_UNITS) | tr ' ' '\n' | sed '/^$$/d' > $(1)/units.txt)
+{ grep -vx $(DESIGN) $(1)/units.txt || true; } | \
   NUM_CORES=$(RELEASE_THREADS) RELEASE_WALL_S=$(RELEASE_UNIT_WALL_S) RELEASE_DEADLINE=$$(( $$(date +%s) + $(RELEASE_UNIT_WALL_S) )) \
   xargs -r -P $(RELEASE_JOBS) -I UNIT sh -c 'tools/release_equivalence.sh UNIT $(1)/golden/rtl $(1)/candidate/rtl $(1)/units/UNIT \
     > $(1)/units/UNIT.log 2>&1; true'
@@ -46,7 +51,23 @@ done
 cat $(1)/results.txt
 endef
 
-# the block's proof decides alone, and otherwise every changed module must be proved with the top itself unchanged
+# the table is data for release-proofs, which weighs it with the open proofs' table, so an undecided row passes here
+# a failed run fails the target, as does a difference, which no other proof can clear; a module of
+# RELEASE_ALONE_MAY_DIFFER is the exception, since it differs alone with its inputs free while the block drives them
+# by a rule that the open proofs check
+define release_table
+awk 'NR == 1 && $$1 != "unit" || NR > 1 && (NF < 4 || $$2 !~ /^(proved|undecided|DIFFERENT|failed)$$/ || $$3 !~ /^[0-9]+$$/) \
+  { print "a row that does not parse: " $$0; bad = 1 } END { exit bad }' $(1)/results.txt
+for unit in $(DESIGN) $$(grep -vx $(DESIGN) $(1)/units.txt); do \
+  test $$(awk -v unit=$$unit 'NR > 1 && $$1 == unit' $(1)/results.txt | wc -l) = 1 || { echo "no single row for $$unit"; exit 1; }; \
+done
+! awk -v alone=' $(RELEASE_ALONE_MAY_DIFFER) ' 'NR > 1 && ($$2 == "failed" || $$2 == "DIFFERENT" && !index(alone, " " $$1 " "))' \
+  $(1)/results.txt | grep . || { echo "a proof above failed or found a difference"; exit 1; }
+echo "the table is written, $$(grep -c . $(1)/changed.txt) modules changed; make release-proofs weighs it"
+endef
+
+# the former rule, kept out of make signoff: the block's proof decides alone, and otherwise every changed module must
+# be proved by the equivalence tool with the top itself unchanged
 # any difference or failed run fails the target, also where the block is proved
 define release_judge
 ! awk 'NR > 1 && $$2 != "proved" && $$2 != "undecided"' $(1)/results.txt | grep .
@@ -57,9 +78,12 @@ grep -q '^$(DESIGN) *proved ' $(1)/results.txt && echo "the block is proved" || 
   echo "the block is not proved, every changed module is"; }
 endef
 
-.PHONY: release-equivalence bad-release-equivalence
+.PHONY: release-equivalence release-equivalence-alone bad-release-equivalence
 release-equivalence:
 	@$(call release_equivalence,$(RELEASE_DIR)/candidate,$(RELEASE_CANDIDATE))
+	@$(call release_table,$(RELEASE_DIR)/candidate)
+
+release-equivalence-alone: release-equivalence
 	@$(call release_judge,$(RELEASE_DIR)/candidate)
 
 # a copy of the candidate with one enable broken must show a difference, in the block or in the module
