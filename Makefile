@@ -372,7 +372,7 @@ bad-broken-rtl:
 	if scripts/broken_rtl.sh tests/broken/control/comment_only.patch $(BROKEN_DIR)/control; then \
 	  echo "broken_rtl passes a copy that changes no logic"; exit 1; fi
 
-# every output of the top in every cycle of every bench run, against release 1.2 taken from its commit and patch,
+# every output of the top in every cycle of every bench run, against release 1.3 taken from its commit,
 # then the SRAM accesses of the traced workload run; outside CI
 TRACE_DIR := $(BUILD)/trace
 TRACE_RTL ?= rtl

@@ -31,19 +31,25 @@ def run_command(command, cwd=None, log=None, timeout=None):
 
 
 def reference_tree(commit, work):
+    """rtl/ of the release commit, with its eco/rtl.patch applied where the commit has one."""
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl", "eco/rtl.patch"], capture_output=True)
+    has_patch = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", f"{commit}:eco/rtl.patch"],
+                               capture_output=True).returncode == 0
+    paths = ["rtl"] + (["eco/rtl.patch"] if has_patch else [])
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit] + paths, capture_output=True)
     if archive.returncode != 0:
         raise CheckError(f"git archive of {commit} failed: {archive.stderr.decode().strip()}")
     if subprocess.run(["tar", "-x", "-C", str(work)], input=archive.stdout).returncode != 0:
         raise CheckError(f"the archive of {commit} does not unpack")
-    with open(work / "eco/rtl.patch") as patch_text:
-        patched = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "--quiet"], cwd=work, stdin=patch_text)
-    if patched.returncode != 0:
-        raise CheckError(f"eco/rtl.patch of {commit} does not apply to its rtl/")
-    return work / "rtl"
+    if has_patch:
+        with open(work / "eco/rtl.patch") as patch_text:
+            patched = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "--quiet"], cwd=work,
+                                     stdin=patch_text)
+        if patched.returncode != 0:
+            raise CheckError(f"eco/rtl.patch of {commit} does not apply to its rtl/")
+    return work / "rtl", has_patch
 
 
 def candidate_tree(rtl, patch, work):
@@ -183,10 +189,11 @@ def compare_run(name, reference, candidate, ports):
 
 def main():
     parser = argparse.ArgumentParser(description="Outputs of the top in every cycle of every bench run, "
-                                     "candidate RTL against the release 1.2 RTL.")
+                                     "candidate RTL against the RTL of a golden release.")
     parser.add_argument("--rtl", default="rtl", help="candidate RTL folder (default rtl)")
     parser.add_argument("--patch", help="patch applied to a copy of the candidate")
-    parser.add_argument("--reference", default="4c7505a", help="release commit whose rtl/ takes its eco/rtl.patch")
+    parser.add_argument("--reference", default="1a6f3b5",
+                        help="golden release commit (default release 1.3); its rtl/ takes its eco/rtl.patch where it has one")
     parser.add_argument("--work", required=True, help="build folder of the comparison")
     parser.add_argument("--jobs", type=int, default=4, help="parallel runs and build threads, at most 4")
     args = parser.parse_args()
@@ -202,7 +209,7 @@ def main():
     failures = []
 
     try:
-        reference_rtl = reference_tree(args.reference, reference)
+        reference_rtl, patched = reference_tree(args.reference, reference)
         candidate_rtl = candidate_tree(Path(args.rtl).resolve(), args.patch, candidate)
         ports = traced_ports()
         for label, rtl in (("reference", reference_rtl), ("candidate", candidate_rtl)):
@@ -212,7 +219,8 @@ def main():
         if plain.exists():
             shutil.rmtree(plain)
         plain.mkdir()
-        print(f"reference: rtl/ of {args.reference} with its eco/rtl.patch; candidate: {args.rtl}"
+        print(f"reference: rtl/ of {args.reference}" + (" with its eco/rtl.patch" if patched else "")
+              + f"; candidate: {args.rtl}"
               + (f" with {args.patch}" if args.patch else ""))
 
         reference_bench = build_bench(reference_rtl, design, [TRACE_SOURCE], reference, jobs)
