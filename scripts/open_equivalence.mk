@@ -1,10 +1,10 @@
-# proofs from reset of the working RTL against release 1.2 with Yosys and ABC, for the units that the
-# equivalence tool left undecided: the LLR formatter, the sequencer, and the slicer with its symbol link driven by the
-# respreader's rule, which the rule unit proves of the respreader on both sides
+# proofs from reset of the working RTL against release 1.3 with Yosys and ABC, for the units that the
+# equivalence tool leaves undecided: the LLR formatter, the sequencer, and the slicer with its symbol link driven by
+# the respreader's rule, which the rule unit proves of the respreader on both sides
+# the units are those of the modules that differ from the golden, unless OPEN_UNITS names them
 OPEN_EQUIVALENCE_DIR ?= $(BUILD)/open_equivalence
-OPEN_GOLDEN_COMMIT ?= 4c7505a
+OPEN_GOLDEN_COMMIT ?= 1a6f3b5
 OPEN_CANDIDATE ?= rtl
-OPEN_UNITS ?= slicer_symbols respreader_symbol_rule llr_formatter sequencer
 OPEN_WALL_S ?= 1200
 OPEN_JOBS ?= 3
 OPEN_ENGINE ?= dprove -v -j -F 8 -T 1000
@@ -15,20 +15,26 @@ OPEN_BROKEN_RULE_UNITS ?= respreader_symbol_rule
 OPEN_BROKEN_ABSTRACT_PATCH ?= scripts/open_equivalence/broken_slicer_gate.patch
 OPEN_BROKEN_ABSTRACT_UNITS ?= slicer_symbols
 
+# $(call golden_rtl,FOLDER)
+# rtl/ of the release commit, with its eco/rtl.patch applied where it has one, as for the equivalence tool's proofs
+define golden_rtl
+mkdir -p $(1)
+git archive $(OPEN_GOLDEN_COMMIT) rtl $$(git ls-tree --name-only $(OPEN_GOLDEN_COMMIT) eco/rtl.patch) | tar -x -C $(1)
+cd $(1) && { test ! -f eco/rtl.patch || patch -p1 --fuzz=0 --forward --no-backup-if-mismatch < eco/rtl.patch > patch.log; }
+endef
+
 # $(call open_equivalence,FOLDER,CANDIDATE_RTL,UNITS)
-# the golden is release 1.2 with its ECO patch applied, as for the equivalence tool's proofs
 define open_equivalence
 rm -rf $(1)
-mkdir -p $(1)/golden
-git archive $(OPEN_GOLDEN_COMMIT) rtl eco/rtl.patch | tar -x -C $(1)/golden
-cd $(1)/golden && patch -p1 --fuzz=0 --forward --no-backup-if-mismatch < eco/rtl.patch > patch.log
+$(call golden_rtl,$(1)/golden)
 python3 scripts/open_equivalence.py $(1)/golden/rtl $(2) $(1)/units $(3) \
   --wall $(OPEN_WALL_S) --jobs $(OPEN_JOBS) --engine '$(OPEN_ENGINE)'
 endef
 
+# the table is data for release-proofs, so an undecided unit passes here; a difference, a broken rule or a failed run fails
 .PHONY: open-equivalence bad-open-equivalence
 open-equivalence:
-	@$(call open_equivalence,$(OPEN_EQUIVALENCE_DIR)/candidate,$(OPEN_CANDIDATE),$(OPEN_UNITS))
+	@$(call open_equivalence,$(OPEN_EQUIVALENCE_DIR)/candidate,$(OPEN_CANDIDATE),$(if $(filter undefined,$(origin OPEN_UNITS)),--changed,$(OPEN_UNITS)))
 
 # a copy of the candidate with one broken unit must show a difference there and prove nothing, a copy whose
 # respreader breaks the symbol rule must show that, and a copy whose slicer keeps its pipeline gate shut after a setup
@@ -62,21 +68,38 @@ bad-open-equivalence:
 	@grep -q 'a difference of the abstract model' $(OPEN_EQUIVALENCE_DIR)/broken_abstract/units/results.txt || { echo "no difference found in the broken abstracted copy"; exit 1; }
 	@echo "the broken abstracted copy differs from the golden"
 
-# every module changed since release 1.2 proved from reset by one of the two provers, from the tables that
-# release-equivalence and open-equivalence left
+# every module changed since the golden release proved from reset by one of the two provers, from the tables that
+# release-equivalence and open-equivalence left; the gate of make signoff for both
 .PHONY: release-proofs bad-release-proofs
 release-proofs:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/proof_summary.py $(RELEASE_DIR)/candidate $(OPEN_EQUIVALENCE_DIR)/candidate/units/results.txt \
 	  | tee $(CHECKS_DIR)/release_proofs.txt
 
-# the same tables with the slicer's open unit undecided must fail
+# tables made here, so that the bad input stands whatever the real run changed: a copy of the golden whose sequencer
+# differs by a comment, with the rows of both provers undecided, must fail on the sequencer, and a copy with no module
+# changed but sync_bit.sv gone from the candidate must fail on that file
+BAD_SUMMARY_DIR := $(OPEN_EQUIVALENCE_DIR)/bad_summary
 bad-release-proofs:
-	@rm -rf $(OPEN_EQUIVALENCE_DIR)/bad_summary
-	@mkdir -p $(OPEN_EQUIVALENCE_DIR)/bad_summary
-	@sed 's/^slicer_symbols  *proved /slicer_symbols undecided /' $(OPEN_EQUIVALENCE_DIR)/candidate/units/results.txt \
-	  > $(OPEN_EQUIVALENCE_DIR)/bad_summary/results.txt
-	@grep -q '^slicer_symbols undecided ' $(OPEN_EQUIVALENCE_DIR)/bad_summary/results.txt || { echo "no bad table: the slicer's unit is not proved in the real one"; exit 1; }
-	@if python3 scripts/proof_summary.py $(RELEASE_DIR)/candidate $(OPEN_EQUIVALENCE_DIR)/bad_summary/results.txt \
-	  > $(OPEN_EQUIVALENCE_DIR)/bad_summary/report.txt; then echo "proof_summary passes with the slicer's unit undecided"; exit 1; fi
-	@grep -m1 '^FAIL  slicer: not proved' $(OPEN_EQUIVALENCE_DIR)/bad_summary/report.txt
+	@rm -rf $(BAD_SUMMARY_DIR)
+	@$(call golden_rtl,$(BAD_SUMMARY_DIR)/changed/golden)
+	@mkdir -p $(BAD_SUMMARY_DIR)/changed/candidate
+	@cp -r $(BAD_SUMMARY_DIR)/changed/golden/rtl $(BAD_SUMMARY_DIR)/changed/candidate/
+	@sed -i '1i // a comment that changes no logic' $(BAD_SUMMARY_DIR)/changed/candidate/rtl/sequencer.sv
+	@echo sequencer > $(BAD_SUMMARY_DIR)/changed/changed.txt
+	@printf '%-16s %-10s %6s  %s\n' unit verdict seconds detail $(DESIGN) undecided 900 "bad table" sequencer undecided 900 "bad table" \
+	  > $(BAD_SUMMARY_DIR)/changed/results.txt
+	@printf '%-24s %-10s %6s  %s\n' unit verdict seconds detail sequencer undecided 1200 "bad table" > $(BAD_SUMMARY_DIR)/changed/open.txt
+	@if python3 scripts/proof_summary.py $(BAD_SUMMARY_DIR)/changed $(BAD_SUMMARY_DIR)/changed/open.txt \
+	  > $(BAD_SUMMARY_DIR)/changed/report.txt; then echo "proof_summary passes with the changed sequencer undecided"; exit 1; fi
+	@grep -m1 '^FAIL  sequencer: not proved' $(BAD_SUMMARY_DIR)/changed/report.txt
+	@$(call golden_rtl,$(BAD_SUMMARY_DIR)/missing/golden)
+	@mkdir -p $(BAD_SUMMARY_DIR)/missing/candidate
+	@cp -r $(BAD_SUMMARY_DIR)/missing/golden/rtl $(BAD_SUMMARY_DIR)/missing/candidate/
+	@rm $(BAD_SUMMARY_DIR)/missing/candidate/rtl/sync_bit.sv
+	@: > $(BAD_SUMMARY_DIR)/missing/changed.txt
+	@printf '%-16s %-10s %6s  %s\n' unit verdict seconds detail $(DESIGN) undecided 900 "bad table" > $(BAD_SUMMARY_DIR)/missing/results.txt
+	@printf '%-24s %-10s %6s  %s\n' unit verdict seconds detail > $(BAD_SUMMARY_DIR)/missing/open.txt
+	@if python3 scripts/proof_summary.py $(BAD_SUMMARY_DIR)/missing $(BAD_SUMMARY_DIR)/missing/open.txt \
+	  > $(BAD_SUMMARY_DIR)/missing/report.txt; then echo "proof_summary passes with sync_bit.sv missing"; exit 1; fi
+	@grep -m1 '^FAIL  sync_bit.sv: ' $(BAD_SUMMARY_DIR)/missing/report.txt

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Proofs from reset of a candidate RTL against a golden RTL with Yosys and ABC, unit by unit.
 
-Usage: scripts/open_equivalence.py GOLDEN_RTL CANDIDATE_RTL OUT UNIT... [--wall S] [--jobs N] [--engine CMD]
-Exits 0 only when every unit named is proved; the table of verdicts goes to OUT/results.txt.
+Usage: scripts/open_equivalence.py GOLDEN_RTL CANDIDATE_RTL OUT [UNIT...] [--changed] [--wall S] [--jobs N] [--engine CMD]
+--changed adds the units that stand for each module whose file differs from the golden's file of the same name.
+The table of verdicts goes to OUT/results.txt, with its head alone where there is no unit. The table is data for the
+proof summary, which weighs an undecided unit against the equivalence tool's table: the script exits 0 when every unit
+is proved or undecided, and 1 where one differs, breaks its rule or could not be run, since no other proof clears that.
 A rule unit is no comparison: its wrapper raises its outputs where a rule is broken, and the proof is that no output of
 either side ever rises.
 A unit with its products abstracted has each multiplier of the golden paired with the candidate's multiplier of the same
@@ -31,6 +34,13 @@ UNITS = {
     "respreader_symbol_rule": ("respreader_symbol_rule", [HERE / "respreader_symbol_rule.sv"], True, False, ""),
     "llr_formatter": ("llr_formatter", [], False, False, ""),
     "sequencer": ("sequencer", [], False, False, ""),
+}
+
+# changed module: the units that stand for it, a rule unit among them where its proof rests on a neighbour's rule
+MODULE_UNITS = {
+    "slicer": ["slicer_symbols", "respreader_symbol_rule"],
+    "llr_formatter": ["llr_formatter"],
+    "sequencer": ["sequencer"],
 }
 
 PRODUCT_PREFIX = "abstract_product"
@@ -445,26 +455,60 @@ def prove(unit, golden, candidate, out, wall, engine):
     return verdict(found, detail)
 
 
+def changed_modules(golden, candidate):
+    """Modules of the candidate's files that differ from the golden's file of the same name."""
+    modules = []
+    for path in sorted(candidate.glob("*.sv")):
+        other = golden / path.name
+        if other.is_file() and other.read_bytes() != path.read_bytes():
+            modules += re.findall(r"^module ([a-z_0-9]+)", path.read_text(), re.M)
+    return modules
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("golden", type=pathlib.Path)
     parser.add_argument("candidate", type=pathlib.Path)
     parser.add_argument("out", type=pathlib.Path)
-    parser.add_argument("units", nargs="+", choices=sorted(UNITS))
+    parser.add_argument("units", nargs="*")
+    parser.add_argument("--changed", action="store_true")
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--engine", default="pdr")
     arguments = parser.parse_args()
+    golden, candidate = arguments.golden.resolve(), arguments.candidate.resolve()
+
+    unknown = sorted(set(arguments.units) - set(UNITS))
+    if unknown:
+        parser.error(f"unknown units {' '.join(unknown)}; the units are {' '.join(sorted(UNITS))}")
+    for folder in (golden, candidate):
+        if not sorted(folder.glob("*.sv")):
+            parser.error(f"no .sv file in {folder}")
+    units = list(arguments.units)
+    if arguments.changed:
+        changed = changed_modules(golden, candidate)
+        print(f"modules that differ from the golden: {' '.join(changed) or 'none'}")
+        for module in changed:
+            for unit in MODULE_UNITS.get(module, []):
+                if unit not in units:
+                    units.append(unit)
+        without = [module for module in changed if module not in MODULE_UNITS]
+        if without:
+            print(f"no open unit stands for {' '.join(without)}")
+    print(f"units: {' '.join(units) or 'none'}")
 
     out = arguments.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        lines = list(pool.map(lambda unit: prove(unit, arguments.golden.resolve(), arguments.candidate.resolve(),
-                                                  out, arguments.wall, arguments.engine), arguments.units))
+        lines = list(pool.map(lambda unit: prove(unit, golden, candidate, out, arguments.wall, arguments.engine), units))
     table = [f"{'unit':<24} {'verdict':<10} {'seconds':>6}  detail"] + lines
     (out / "results.txt").write_text("\n".join(table) + "\n")
     print("\n".join(table))
-    return 0 if all(line.split()[1] == "proved" for line in lines) else 1
+    refused = [line.split()[0] for line in lines if line.split()[1] not in ("proved", "undecided")]
+    if refused:
+        print(f"{' '.join(refused)}: a difference, a broken rule or a failed run, which no other proof clears")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
