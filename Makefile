@@ -67,6 +67,7 @@ $(STAMPS)/equivalence.sha: $(PLACE_DIR)/placed.def
 $(STAMPS)/cts.sha: STAGE_INPUTS = $(STAMPS)/place.sha $(CTS_INPUTS)
 $(STAMPS)/cts.sha: $(PLACE_DIR)/placed.def
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(STAMPS)/cts.sha $(ROUTE_INPUTS)
+$(STAMPS)/grt.sha: private STAGE_VALUES = cap margin $(GRT_CAP_MARGIN)
 $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb
 $(STAMPS)/route.sha: STAGE_INPUTS = $(STAMPS)/grt.sha
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb
@@ -119,15 +120,19 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(PLACE_DIR)/placed.def
 	grep -E '^(Clock tree:|worst slack|tns)' $(LOGS)/4_1_cts.log | tail -5
 
 # global routing with repair on its wires and antenna repair; overflow stops the stage
+# the slow views scale the extracted capacitance by 1.12, so loads are repaired on the global routes with a margin in
+# percent; set for the whole flow, the margin also moved the placement and lengthened the clock tree by 0.2 ns
+GRT_CAP_MARGIN := 15
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/5_* $(LOGS)/6_*
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt CAP_MARGIN=$(GRT_CAP_MARGIN)
 	grep -E '^(worst slack|tns)|Total +[0-9]' $(LOGS)/5_1_grt.log | tail -6
 
-# failing setup endpoints at the slow corner by class, by pair of units and by register group, on a database of the
-# run (ENDPOINT_DB) with placement or global-route parasitics
+# setup endpoints at the slow corner below a slack (0 for the failing ones) by class, by pair of units and by register
+# group, on a database of the run (ENDPOINT_DB) with placement or global-route parasitics
 ENDPOINT_DB ?= 5_1_grt.odb
+ENDPOINT_SLACK_MAX ?= 0.0
 ENDPOINT_PARASITICS ?= -global_routing
 ENDPOINT_WIRE_SHARE ?= 0.4
 ENDPOINT_REPORT ?= $(BUILD)/endpoint_classes.txt

@@ -173,6 +173,29 @@ proc balance_clock_tree {parasitics window} {
   set floor [expr {$latest - $window}]
   puts [format "Clock tree: registers %.3f to %.3f ns before the early branches are delayed" $earliest $latest]
 
+  # late branches first take larger drivers, so that the early ones are delayed to an earlier latest; a round that
+  # leaves the latest register where it was is taken back
+  set hastened 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set cells [lmap buffer $buffers {list $buffer [get_property $buffer ref_name]}]
+    set changes [trim_branches $root $root -1e9 [expr {$latest - $window}]]
+    lassign [clock_range $root] new_earliest new_latest
+    if {[llength $changes] == 0 || $new_latest > $latest - 0.005} {
+      foreach cell $cells {
+        lassign $cell buffer master
+        if {[get_property $buffer ref_name] ne $master} {
+          replace_cell $buffer $master
+        }
+      }
+      break
+    }
+    incr hastened [llength $changes]
+    set earliest $new_earliest
+    set latest $new_latest
+    set floor [expr {$latest - $window}]
+  }
+  puts [format "Clock tree: %d larger drivers on late branches leave the registers at %.3f to %.3f ns" $hastened $earliest $latest]
+
   # resizing speeds the siblings of a branch up, so the two alternate
   set delays {}
   set resized 0
@@ -208,7 +231,7 @@ proc clock_slew {net} {
   tcl::mathfunc::max {*}$slews
 }
 
-# on the routed database, a branch whose registers all come before the floor gets a driver one size smaller, and one whose
+# a branch whose registers all come before the floor gets a driver one size smaller, and one whose
 # registers all come after the ceiling one size larger; a change stays where its branch moves toward the others, the
 # tree's earliest and latest registers move no further apart, and a smaller driver keeps its registers' clock slew within
 # 0.19 ns at the slow corner; returns the drivers changed, as {instance cell} pairs
@@ -315,13 +338,14 @@ proc free_tree_nets {net arrival x y} {
 }
 
 # each memory's clock pin hung from the net of the core tree that brings it closest to a lead ahead of the registers'
-# mean, through a buffer of its own beside the pin; the nets tried are those whose driver is within reach of the lead
-# and nearest the memory, and the memory's former leaf buffer goes when it has no load left
-proc lead_memory_clocks {lead tolerance} {
+# mean, through a buffer of its own beside the pin, of the size that comes closest; the nets tried are those whose driver is within reach of the lead
+# and nearest the memory, and the memory's former leaf buffer goes when it has no load left; parasitics is -placement
+# or -global_routing
+proc lead_memory_clocks {parasitics lead tolerance} {
   set block [ord::get_db_block]
   set ::micron [$block getDbUnitsPerMicron]
   set root [[$block findBTerm clk] getNet]
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   set times [lmap pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} continue
     get_property $pin arrival_max_rise
@@ -377,34 +401,80 @@ proc lead_memory_clocks {lead tolerance} {
     set best ""
     foreach candidate $candidates {
       set net [lindex $candidate 0]
-      $clock connect $net
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $spot \
-        -buffer_name memory_clock_ -net_name memory_clock_]
-      estimate_parasitics -placement
-      set arrival [get_property $pin arrival_max_rise]
-      set miss [expr {abs($arrival - $target)}]
-      if {$best eq "" || $miss < [lindex $best 1]} {
-        set best [list $net $miss $arrival]
+      foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_2} {
+        $clock connect $net
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $spot \
+          -buffer_name memory_clock_ -net_name memory_clock_]
+        estimate_parasitics $parasitics
+        set arrival [get_property $pin arrival_max_rise]
+        set miss [expr {abs($arrival - $target)}]
+        if {$best eq "" || $miss < [lindex $best 1]} {
+          set best [list $net $miss $cell]
+        }
+        remove_buffers [get_full_name $buffer]
+        $clock disconnect
+        if {$miss <= $tolerance} {
+          break
+        }
       }
-      remove_buffers [get_full_name $buffer]
-      $clock disconnect
-      if {$miss <= $tolerance} {
+      if {[lindex $best 1] <= $tolerance} {
         break
       }
     }
-    lassign $best net miss arrival
+    lassign $best net miss cell
     $clock connect $net
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $spot \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location $spot \
       -buffer_name memory_clock_ -net_name memory_clock_]
     set_dont_touch $buffer
     lappend buffers $buffer
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     set arrival [get_property $pin arrival_max_rise]
-    puts [format "Memory clocks: %s from %s, %.3f ns before, %.3f ns now, %+.3f ns from the registers' mean" \
-      [$inst getName] [$net getName] $before $arrival [expr {$arrival - $mean}]]
-    if {abs($arrival - $target) > 2 * $tolerance} {
+    puts [format "Memory clocks: %s from %s through %s, %.3f ns before, %.3f ns now, %+.3f ns from the registers' mean" \
+      [$inst getName] [$net getName] $cell $before $arrival [expr {$arrival - $mean}]]
+    if {abs($arrival - $target) > 0.1} {
       error [format "%s is clocked %.3f ns off its lead" [$inst getName] [expr {$arrival - $target}]]
     }
   }
   return $buffers
+}
+
+# each memory's clock buffer sized, or swapped for a delay cell, to the cell that brings the memory closest to a lead
+# ahead of the registers' mean, midway between early and late arrival; returns the changes as {instance from to}
+proc plan_memory_leads {lead} {
+  set block [ord::get_db_block]
+  set times [lmap pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    pin_arrival $pin
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1}
+  set changes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [timing_pin [$inst findITerm A_CLK]]
+    set driver [branch_driver [[$inst findITerm A_CLK] getNet]]
+    if {$driver eq "" || ![string match memory_clock_* [$driver getName]]} {
+      error "[$inst getName] is not clocked through a memory clock buffer"
+    }
+    set buffer [get_cells [$driver getName]]
+    set original [get_property $buffer ref_name]
+    set best ""
+    foreach cell $cells {
+      replace_cell $buffer $cell
+      set miss [expr {abs($mean - [pin_arrival $pin] - $lead)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $cell $miss]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    puts [format "Memory clocks: %s %.3f ns ahead of the registers' mean through %s, %s before" \
+      [$inst getName] [expr {$mean - [pin_arrival $pin]}] [lindex $best 0] $original]
+    if {[lindex $best 0] ne $original} {
+      lappend changes [list [$driver getName] $original [lindex $best 0]]
+    }
+  }
+  return $changes
 }

@@ -59,28 +59,38 @@ balance_clock_tree -placement $::env(CLOCK_BALANCE_WINDOW)
 
 # memory clocks ahead of the registers
 # the memories give read data up to 5.57 ns after their clock at the slow corner, and the wrappers register it
-lead_memory_clocks $::env(MEMORY_CLOCK_LEAD) 0.03
+lead_memory_clocks -placement $::env(MEMORY_CLOCK_LEAD) 0.03
 
 # control clock insertion
 # in shift mode the tester clocks both domains together, and the crossings' hold then depends on the two trees' latencies,
-# so the short control tree is delayed at its root to about the core tree's insertion
+# so the short control tree is delayed at its root to within 0.12 ns ahead of the core tree's insertion, by the largest
+# delay cells first and smaller ones where a large one would pass it
 estimate_parasitics -placement
 set core_latency [mean_latency clk]
 set gap [expr {$core_latency - [mean_latency ctrl_clk]}]
-set step 0.0
 set delay_count 0
-while {$gap > 0.05 && $gap > $step / 2} {
+while {$gap > 0.12 && $delay_count < 12} {
   set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_ports ctrl_clk]] \
     -buffer_name control_clock_delay_ -net_name control_clock_delay_]
-  set_dont_touch $delay
   incr delay_count
-  estimate_parasitics -placement
-  set closer [expr {$core_latency - [mean_latency ctrl_clk]}]
-  set step [expr {$gap - $closer}]
-  set gap $closer
-  if {$delay_count == 12} {
-    error [format "the control clock is still %.3f ns ahead of the core clock after 12 delay cells" $gap]
+
+  # a cell that passes the core clock is swapped for smaller ones, since the port's own buffer can't be removed again
+  foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+    replace_cell $delay $cell
+    estimate_parasitics -placement
+    set closer [expr {$core_latency - [mean_latency ctrl_clk]}]
+    if {$closer >= 0.0} {
+      break
+    }
   }
+  set_dont_touch $delay
+  set gap $closer
+  if {$gap < 0.0} {
+    error [format "the control clock passes the core clock by %.3f ns with its smallest delay cell" [expr {-$gap}]]
+  }
+}
+if {$gap > 0.12} {
+  error [format "the control clock is still %.3f ns ahead of the core clock after %d delay cells" $gap $delay_count]
 }
 puts [format "Clock tree: %d delay cells at the control clock's root leave it %.3f ns ahead of the core clock" $delay_count $gap]
 

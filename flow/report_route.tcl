@@ -3,7 +3,18 @@
 # and the cells that this moves are routed incrementally
 source $::env(CLOCK_BALANCE_TCL)
 balance_clock_tree -global_routing $::env(CLOCK_BALANCE_WINDOW)
+
+# memory clocks led again from the balanced tree, which the registers now reach later
+# only the memories' own buffers change, so that their wires keep the routes that the estimate reads, and the hold of
+# the memories' inputs, which a smaller lead takes from, is repaired again
+set memory_buffers [get_cells memory_clock_*]
+unset_dont_touch $memory_buffers
+set memory_changes [plan_memory_leads $::env(MEMORY_CLOCK_LEAD)]
+set_dont_touch $memory_buffers
+puts "Memory clocks: [llength $memory_changes] buffers changed on the global routes"
 global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
