@@ -140,7 +140,7 @@ ENDPOINT_REPORT ?= $(BUILD)/endpoint_classes.txt
 endpoint-classes:
 	test -f $(RESULTS)/$(ENDPOINT_DB)
 	$(ORFS) run RUN_SCRIPT=scripts/endpoint_classes.tcl RUN_LOG_NAME_STEM=endpoint_classes ENDPOINT_DB=$(ENDPOINT_DB) \
-	  ENDPOINT_PARASITICS=$(ENDPOINT_PARASITICS) ENDPOINT_WIRE_SHARE=$(ENDPOINT_WIRE_SHARE) \
+	  ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) ENDPOINT_PARASITICS=$(ENDPOINT_PARASITICS) ENDPOINT_WIRE_SHARE=$(ENDPOINT_WIRE_SHARE) \
 	  ENDPOINT_REPORT=$(abspath $(ENDPOINT_REPORT))
 	$(call layout_log_faults,$(LOGS)/endpoint_classes.log)
 	sed -n '1,/^By launching/p' $(ENDPOINT_REPORT)

@@ -1,4 +1,5 @@
-# failing setup endpoints of a placed or globally routed database, by class, by pair of units and by register group
+# setup endpoints below a slack (0 for the failing ones) of a placed or globally routed database, by class, by pair of
+# units and by register group
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ENDPOINT_DB)
@@ -54,7 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # the worst path to each failing endpoint at the slow corner
-set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::env(ENDPOINT_SLACK_MAX)]
 set wire_share $::env(ENDPOINT_WIRE_SHARE)
 foreach path $paths {
   set slack [get_property $path slack]
@@ -106,12 +107,12 @@ foreach path $paths {
 }
 
 set out [open $::env(ENDPOINT_REPORT) w]
-puts $out [format "%d failing endpoints at the slow corner in %s, wire class where nets carry more than %.0f%% of the data path" \
-  [llength $paths] $::env(ENDPOINT_DB) [expr {100 * $wire_share}]]
+puts $out [format "%d endpoints below %.3f ns at the slow corner in %s, wire class where nets carry more than %.0f%% of the data path" \
+  [llength $paths] $::env(ENDPOINT_SLACK_MAX) $::env(ENDPOINT_DB) [expr {100 * $wire_share}]]
 if {[llength $paths] > 0} {
   write_table $out "By class" classes 20
   write_table $out "By launching and capturing unit" units 40
   write_table $out "By capturing register group and launching group" groups 40
 }
 close $out
-puts "Endpoint classes: [llength $paths] failing endpoints written to $::env(ENDPOINT_REPORT)"
+puts "Endpoint classes: [llength $paths] endpoints below $::env(ENDPOINT_SLACK_MAX) ns written to $::env(ENDPOINT_REPORT)"
