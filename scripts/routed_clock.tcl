@@ -112,6 +112,21 @@ foreach clock [all_clocks] {
   }
 }
 
+# memory reads and inputs at this corner, for the run record
+foreach memory [lsort $memories] {
+  set read [find_timing_paths -path_delay max -from [get_pins $memory/A_CLK] -group_path_count 1]
+  set inputs [get_pins -of_objects [get_cells $memory] -filter "direction == input"]
+  set setup [find_timing_paths -path_delay max -to $inputs -group_path_count 1]
+  set hold [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+  if {[llength $read] != 1 || [llength $setup] != 1 || [llength $hold] != 1} {
+    verdict 0 "$memory: no timed read or input path"
+    continue
+  }
+  puts [format "memory %s at %s: read setup slack %.3f ns to %s, input setup slack %.3f ns, input hold slack %.3f ns at %s" \
+    $memory $corner [get_property $read slack] [get_full_name [get_property $read endpoint]] \
+    [get_property $setup slack] [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
+}
+
 if {$failures > 0} {
   error "$failures checks of the routed clock tree failed at $corner"
 }

@@ -142,6 +142,27 @@ def main(argv):
     out += ["Clock trees", "~" * 11, ""]
     out += table(["Clock", "Corner", "Insertion delay", "Mean", "Skew", "Registers"], rows)
 
+    # memory reads with their clock lead
+    logs = {"slow": Path(clock_slow).read_text(), "fast": Path(clock_fast).read_text()}
+    memories = sorted(set(re.findall(r"^memory (\S+) at slow:", logs["slow"], re.M)))
+    if not memories:
+        raise Missing("memory read paths in the slow clock report")
+    rows = []
+    for memory in memories:
+        row = [f"``{memory.split('.')[0]}``"]
+        for corner in ("slow", "fast"):
+            lead = need(re.search(rf"^(?:PASS|FAIL)  clk at {corner}: {re.escape(memory)}/A_CLK ([\d.]+) ns, (-?[\d.]+) ns ahead", logs[corner], re.M),
+                        f"clock lead of {memory} at {corner}")
+            row.append(f"{float(lead.group(2)):.3f} ns")
+        paths = {}
+        for corner in ("slow", "fast"):
+            paths[corner] = need(re.search(rf"^memory {re.escape(memory)} at {corner}: read setup slack (-?[\d.]+) ns to \S+, input setup slack (-?[\d.]+) ns, input hold slack (-?[\d.]+) ns", logs[corner], re.M),
+                                 f"paths of {memory} at {corner}")
+        row += [f"{float(paths['slow'].group(1)):+.3f} ns", f"{float(paths['slow'].group(2)):+.3f} ns", f"{float(paths['fast'].group(3)):+.3f} ns"]
+        rows.append(row)
+    out += ["Memory reads and clock lead", "~" * 27, ""]
+    out += table(["Memory", "Lead, slow", "Lead, fast", "Read setup, slow", "Input setup, slow", "Input hold, fast"], rows)
+
     # physical checks as counts
     counts = []
     drc = report["figures"].get("drc_violations")
