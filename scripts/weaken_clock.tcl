@@ -1,5 +1,5 @@
 # a bad input for routed_clock.tcl: one leaf buffer of the core clock tree takes the weakest buffer, which delays its
-# registers well past the skew bound, and one memory is clocked from that leaf again, with no lead on its registers
+# registers well past the skew bound, and one memory is clocked straight from the clock pin, far ahead of its lead
 read_db $::env(ROUTED_DB)
 set block [ord::get_db_block]
 set weakest [[ord::get_db] findMaster sg13g2_buf_1]
@@ -16,7 +16,7 @@ puts "[$victim getName]: [[$victim getMaster] getName] replaced by sg13g2_buf_1"
 $victim setDoNotTouch 0
 $victim swapMaster $weakest
 
-# the first memory on the weakened leaf
+# the first memory on the clock pin's own net
 set memory ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -28,11 +28,11 @@ if {$memory eq ""} {
   error "no memory in $::env(ROUTED_DB)"
 }
 set clock [$memory findITerm A_CLK]
-set leaf [[$victim findITerm X] getNet]
+set root [[$block findBTerm clk] getNet]
 [$clock getNet] setDoNotTouch 0
-$leaf setDoNotTouch 0
+$root setDoNotTouch 0
 $clock disconnect
-$clock connect $leaf
-puts "[$memory getName]: clock pin moved to [$leaf getName]"
+$clock connect $root
+puts "[$memory getName]: clock pin moved to [$root getName]"
 
 write_db $::env(WEAK_DB)
