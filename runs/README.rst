@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 017 at eight. The row of
+Runs 001 to 005 ran at four threads and runs 006 to 019 at eight. Runs 018
+and 019 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
 run 013 gives its rebuild of release 1.1, which the ECO changes in wires only;
 the ECO's sign-off figures stand in its record.
 
@@ -39,6 +40,8 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 015    release      +0.861     0.000     +0.100     3 on 3 gcell edges      0        1,091,412   66,109
 016    release      +0.856     0.000     +0.071     1 on 1 gcell edge       0        1,086,336   66,336
 017    release      +0.856     0.000     +0.071     1 on 1 gcell edge       0        1,086,644   66,336
+018    baseline     -0.199     -10.290   +0.077     1 on 1 gcell edge       not run  1,099,497   ..
+019    release      +0.164     0.000     +0.101     1 on 1 gcell edge       0        1,102,317   67,657
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -136,9 +139,25 @@ Records
     respreader's symbol rule and their summary, the worst paths and the clock
     trees.
 
+``018_release_1_4_baseline.rst``
+    The release 1.3 sources and flow at 6.0 ns, whose global route fails
+    only on the SRAM reads, and five trials of the clock fixes: the memory
+    clock lead, the control tree's root delay in smaller steps, loads
+    repaired with margin, late branches on larger drivers and the memory
+    buffers sized on the global routes. The area of its row is the global
+    route's, less the macros.
+
+``019_release_1_4.rst``
+    Release 1.4 at 119ddad from a fresh clone, both verdicts, the baseline's
+    failing classes and each fix with its figure, the figures against run
+    017, the power against run 017 scaled to 6.0 ns
+    (``019_power_breakdown.rst``), the trace comparison and proofs against
+    release 1.3, the worst paths, the clock trees and the memory reads with
+    their clock lead.
+
 ``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
 it took in blue over the placement, drawn by ``make eco-picture``.
-``placed.png`` is the final placement of run 017 with the units in colour,
+``placed.png`` is the final placement of run 019 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
-from the final DEF. ``routed.png`` is the routed design of run 017, drawn by
+from the final DEF. ``routed.png`` is the routed design of run 019, drawn by
 ``make routed-picture`` from the same DEF.
