@@ -11,7 +11,9 @@ which reads the neighbouring chips at the block edges, against the released
 specification and RTL. D17 and D18 come from a review of the plan for release
 1.2, the HEAD_MISS status bit made as a metal-only ECO on the layout of
 release 1.1. D19 to D22 come from a review of the plan for release 1.3, a new
-layout of the release 1.2 function that draws less power.
+layout of the release 1.2 function that draws less power. D23 to D27 come
+from a review of the plan for release 1.4, the 166.7 MHz grade, first planned
+at 175 MHz; their fixes moved the grade to 6.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +297,69 @@ layout of the release 1.2 function that draws less power.
      - The proofs of ``make release-equivalence`` and, for the modules that
        it leaves undecided, of ``make open-equivalence``, with their summary
        ``make release-proofs``, all run by ``make signoff`` (run 017)
+   * - D23
+     - Each SRAM wrapper registers ``A_DOUT`` at the macro, and the kit's slow
+       Liberty gives it 5.15 to 5.57 ns after ``A_CLK``. The read of ``u_ss1``
+       had a data path of 5.846 ns and a setup of 0.319 ns (run 015), so at
+       5.714 ns it misses by 0.65 ns, and the 0.11 to 0.20 ns by which the
+       macro clocks of run 017 lead still leave -0.40 ns. No logic lies on the
+       path to move.
+     - High
+     - The grade is 6.0 ns, where the same read misses by about 0.37 ns. The
+       macro clocks are planned 0.55 ns ahead of the registers' mean at slow,
+       derived in the specification. The kit's negative address and data
+       setup times take the lead on the macro inputs.
+     - Sign-off setup at slow on every macro read path and hold at fast on
+       every macro input, reported by the routed clock check (run 019),
+       after the baseline's 173 failing reads (run 018)
+   * - D24
+     - At 175 MHz the goal of 78.75 mW leaves 2.96 mW over release 1.3
+       scaled. One carry-save level moved into stage 3 and the pre-adders
+       moved into the shuffle's output stage add about 536 flops, about
+       3.8 mW before any repair.
+     - High
+     - The grade is 6.0 ns, with a goal of 63.0 x 7.142 / 6.0 = 75.0 mW
+       against 72.2 mW scaled. Every RTL fix is costed at about 7.5 uW a flop
+       before it is chosen. Chips of the 140 MHz grade keep release 1.3.
+     - The goal ``power_mw`` at most 75.0 in sign-off and the power breakdown
+       of the 1.4 layout (run 019)
+   * - D25
+     - The routed clock check bounds insertion at 30% of the period and the
+       macros' offset at 3%. At 6.0 ns these are 1.80 and 0.18 ns, while
+       run 017's registers arrive at 1.80 to 1.93 ns at slow and the planned
+       macro lead is 0.4 to 0.55 ns.
+     - Medium
+     - Both bounds are derived again for 6.0 ns in the specification
+       (section Clock tree): insertion at most 2.1 ns, from the OCV cost of an
+       unshared tree, and each macro clock 15% to 40% of the registers' mean
+       insertion ahead of that mean, from the lead of D23.
+     - The routed clock check on the 1.4 layout, and its bad input with a
+       memory clocked from a weakened leaf (run 019)
+   * - D26
+     - The multiplier's pre-adders moved into the shuffle's register would
+       change the ports of both modules, so neither matches its release 1.3
+       version, and a decode of the update index a cycle earlier relies on
+       the row order of the solver's inputs, which with free inputs fails as
+       the slicer did in run 017.
+     - Medium
+     - A fix stays inside one module where it can, and a fix across ports
+       names its group, which is proved as one unit in a trial before the fix
+       is taken. No RTL fix was needed: the 1.4 RTL equals release 1.3's,
+       file for file.
+     - ``make release-proofs``, which finds 0 modules changed against release
+       1.3, and the trace comparison against release 1.3 (run 019)
+   * - D27
+     - The LLR formatter advances on ``!llr_valid || llr_ready``. With
+       ``llr_ready`` registered at the pin a beat is taken twice or dropped,
+       and ``desc_ready`` depends on the descriptor store's word count in the
+       same way.
+     - Medium
+     - No register is added at a handshake port. An input short of its
+       budget is closed by placement. Release 1.3's views at 6.0 ns leave
+       +0.209 ns (descriptor inputs), +0.305 ns (sample inputs) and
+       +0.684 ns (LLR inputs) at slow, so none is short.
+     - The locked bench's ``llr_stall`` and ``input_stall`` runs at 6.0 ns
+       and the port timing at 6.0 ns (run 019)
 
 Convergence after a core reset
 ==============================
@@ -443,3 +508,17 @@ same twelve runs equal (D19), the same SRAM class (D20) and the same 7 cycles
 respreader's rule, and the rule of the respreader of both releases, so every
 changed module is proved equal to release 1.2 from reset, and ``make
 release-proofs`` passes (D22). The whole block in one proof stays undecided.
+
+Run 018 laid out the release 1.3 sources and flow at 6.0 ns and found 173
+SRAM reads failing at global route, worst -0.206 ns, and nothing else (D23).
+Run 019, the release run of 1.4, met setup at +0.127 ns with the macro
+clocks 0.36 to 0.64 ns ahead of the registers' mean at slow. Every read has
+at least +0.121 ns of setup slack at slow and every macro input at least
++0.061 ns of hold slack at fast (D23). The block drew 72.54 mW against the
+goal of 75.0 mW (D24). The routed clock check, with its bounds derived for
+6.0 ns, passed at both corners, and its bad input failed on a memory clocked
+from the clock pin (D25). No module changed, the block was proved equal to
+release 1.3 in 14 s and ``make release-proofs`` found every file equal
+(D26). The ``llr_stall`` and ``input_stall`` runs passed at 6.0 ns, the
+trace comparison found all twelve runs equal to release 1.3, and every port
+group stayed within its budget at 6.0 ns, the least margin +0.090 ns (D27).

@@ -915,6 +915,43 @@ baseband top it changes the following.
   15.8% (minimum 35%) and TopMetal1 9.6% (minimum 25%), so the chip's fill
   must cover the block's area on every layer (``make density``).
 
+Release 1.4
+===========
+
+Release 1.4 is the 166.7 MHz grade of the block: the release 1.3 function
+on a new layout closed with the core clock at 6.0 ns. Chips of the 140 MHz
+grade keep release 1.3, which draws less power at that clock. The figures
+below come from run 019. For the baseband top it changes the following.
+
+* Clock: ``clk`` at 6.0 ns, with the same uncertainty, derates, control
+  clock (20 ns) and scan shift rate (40 ns) as before.
+* Power: 72.54 mW on the workload run at 6.0 ns and the typical corner, of
+  which 13.56 mW is in the clock trees and 7.15 mW in the SRAM macros.
+  Four blocks draw 290.2 mW in the baseband's budget, against 242.5 mW with
+  release 1.3 at 140 MHz. The energy a cycle is 0.435 nJ, against 0.433 nJ
+  for release 1.3.
+* Function: every output and every register of the register port behaves as
+  in release 1.3 in every cycle, and the RTL is release 1.3's, so software
+  and the neighbours see no change, and the block time stays 16,212 cycles.
+* Outline, macros, pins and supplies are those of release 1.3. The abstract
+  of run 019 has 202 pins with 0 differences in size, pins, layers or
+  positions against the abstract of release 1.3.
+* Port timing: the timing views are written again at 6.0 ns. The port
+  budgets in ns are unchanged, and every group stays within them at both
+  corners. The smallest margin is +0.090 ns, the hold of the ``llr_*``
+  outputs at the fast corner.
+* Macro clocks: the seven SRAM macros are clocked 0.36 to 0.64 ns ahead of
+  the core registers' mean at slow (0.15 to 0.27 ns at fast), so that their
+  reads meet 6.0 ns (Eigg-EQ Specification, section Clock tree). The timing
+  view's insertion range of ``clk`` therefore starts at the macros' clock
+  pins (1.277 ns at slow), while the registers arrive at 1.882 to
+  2.028 ns. Paths inside the block include the lead in their sign-off timing.
+* Scan: the chains are stitched anew by location, eight chains of 1,028 or
+  1,029 registers, so the scan order is regenerated and every test pattern
+  must be generated again from the new netlist.
+* Fill: as for release 1.3, the block carries no metal fill, and the chip's
+  fill must bring every layer to its density minimum.
+
 Block time
 ==========
 

@@ -2,8 +2,8 @@
 Eigg-EQ Releases
 ================
 
-Eigg-EQ has been released four times as a flat macro on IHP SG13G2 at
-140 MHz. Each release is a commit, and ``make signoff`` in a fresh clone of
+Eigg-EQ has been released five times as a flat macro on IHP SG13G2, four
+times at 140 MHz and once, release 1.4, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
 that commit with an empty build folder rebuilds it and runs its sign-off. No
 release is signed off. Every release run ends in SIGNOFF OPEN with the
 mutant score as its only open check, and in SIGNOFF FAIL under the release
@@ -17,7 +17,38 @@ Release  Commit      Run  Content
 1.2      4c7505a     013  STATUS bit 4 (HEAD_MISS) by a metal-only ECO
 1.3      1a6f3b5     017  The release 1.2 function on a new layout with
                           clock gates, for less power
+1.4      119ddad     019  The release 1.3 function closed at 6.0 ns, with
+                          the SRAM clocks ahead of the registers
 =======  ==========  ===  ==================================================
+
+Release 1.4
+===========
+
+Release 1.4 is commit 119ddad, the 166.7 MHz grade of the block. Its RTL
+equals release 1.3's file for file, and its layout is new, built with the
+core clock at 6.0 ns in every constraint. Chips of the 140 MHz grade keep
+release 1.3. The release 1.3 sources and flow at 6.0 ns failed only on the
+SRAM reads (run 018), whose data come 5.15 to 5.57 ns after the macro
+clock at slow. The clock tree step now hangs each macro's clock pin from a
+net of the core tree that leads the registers' mean by about 0.55 ns, and
+sizes the macro's own buffer again on the global routes, with hold repaired
+after it. Late branches of the core tree take larger drivers before the
+early ones are delayed, the control tree's root delay takes smaller steps,
+and loads are repaired on the global routes with a margin for the slow
+views' capacitance. The routed clock check's bounds are derived for 6.0 ns
+(Eigg-EQ Specification, section Clock tree).
+
+Run 019 built the release from a fresh clone. ``make signoff`` ended in
+SIGNOFF OPEN with 28 checks passed and only the mutant score open, and the
+release check in SIGNOFF FAIL with 29 checks passed and mutants its only failed check. Both goals pass: the period of 6.0 ns and
+72.54 mW against at most 75.0 mW. Setup is +0.127 ns at slow on the read of
+``u_ts``, hold +0.040 ns in shift mode at fast, and the core clock skew
+0.146 ns at slow. The trace comparison found all twelve bench runs equal to
+release 1.3 at every edge of both clocks, and the equivalence tool proved
+the block equal to release 1.3 from reset in 14 s. The abstract has no pin
+difference against release 1.3. Open as before: the mutant score (23 of
+30), the density rules without fill (not run on this GDS), and the
+project's mutant proofs, not run on this RTL.
 
 Release 1.3
 ===========
@@ -251,6 +282,7 @@ Rebuilding a release
 Each release is rebuilt by checking out its commit in a fresh clone and
 running ``make signoff`` with an empty build folder:
 
+* release 1.4 from commit 119ddad
 * release 1.3 from commit 1a6f3b5
 * release 1.2 from commit 4c7505a, which rebuilds release 1.1 as well
 * release 1.1 alone from commit 57e4657

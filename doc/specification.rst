@@ -760,6 +760,9 @@ i-1 reaches it in the last cycle. When the row index crosses to a new branch
 the window is loaded with a new covariance row from ``u_ts``, and that row
 takes 19 cycles.
 
+Release 1.4 keeps this map at 6.0 ns. No register stage moved, because every
+core path met the period after the timing repair of the layout (run 018).
+
 Memories
 ========
 
@@ -870,8 +873,9 @@ register port.
      - Period
      - Notes
    * - ``clk``
-     - 7.142 ns (140 MHz)
-     - Core clock. Uncertainty 0.2 ns for setup and 50 ps for hold.
+     - 6.0 ns (166.7 MHz)
+     - Core clock of release 1.4. Uncertainty 0.2 ns for setup and 50 ps for
+       hold. The 140 MHz grade (7.142 ns) keeps release 1.3.
    * - ``ctrl_clk``
      - 20 ns (50 MHz)
      - Control clock of the register port, asynchronous to ``clk``. Same
@@ -899,6 +903,48 @@ Every register is scan-replaced. Clock gating uses the kit cell
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with one gate for each group of
 registers that shares an enable. The test enable of each gate is
 ``scan_en``.
+
+Clock tree
+----------
+
+The core tree is built by the tree builder and balanced twice, on the
+placement and on the global routes, and trimmed once more on the extracted
+routes (section `Other measures`_). Its registers arrive 1.88 to 2.03 ns
+after the clock pin at the slow corner (run 019). The 5% OCV derate costs a path a tenth of
+the part of the tree that its two registers do not share, so the routed
+insertion is held to 2.1 ns. That keeps the cost of an unshared tree within
+0.21 ns, as the former bound of 30% of 7.142 ns did (review finding D25).
+
+Each SRAM macro gives its read data 5.15 to 5.57 ns after ``A_CLK`` at the
+slow corner, and its wrapper registers the data at the next edge with a setup
+time of about 0.32 ns. At 6.0 ns with 0.2 ns of uncertainty the read
+therefore needs its macro clock 5.57 + 0.32 + 0.2 - 6.0 = 0.09 ns ahead of its
+register. The derates add about 0.05 of both unshared branches, about
+0.13 ns, and the register can be the earliest of the tree, up to 0.07 ns
+below the mean. A macro clock must therefore lead the registers' mean by at
+least 0.3 ns at slow (review finding D23). The lead is planned at 0.55 ns,
+which leaves about 0.25 ns for the routes. Once the tree is built, the flow
+hangs each macro's clock pin from the net of the core tree that brings it
+closest to that lead on the placement, through a buffer of its own beside
+the pin. The balance on the global routes then delays most registers
+further, so each macro's buffer is sized again there, or swapped for a delay
+cell, to the cell that brings the macro closest to the lead on the routes
+that its wires already have. Hold is repaired once more after that, because
+a smaller lead takes from the hold of the macro inputs, which the kit gives
+about 1 ns of hold time at slow. The macro inputs take the lead from their
+setup, where the kit's address and data setup times are negative. The
+routed clock check holds each macro clock 15% to 40% of the registers' mean
+insertion ahead of that mean at each corner, 0.3 to 0.8 ns at slow, so that
+the bound scales with the corner as the lead does. In run 019 the macros
+lead by 0.36 to 0.64 ns at slow and 0.15 to 0.27 ns at fast, their reads
+have +0.12 to +0.53 ns of setup slack at slow, their inputs at least
++1.09 ns of setup slack at slow and +0.06 ns of hold slack at fast.
+
+In shift mode both clocks come from the tester together, and the hold of
+the paths between the domains depends on the two trees' insertions. The
+short control tree is delayed at its root by delay cells, the largest first,
+to within 0.12 ns ahead of the core tree's mean insertion on the placement,
+and never behind it.
 
 Resets
 ------
@@ -933,8 +979,9 @@ follows the synchronized request. A core reset sets ``core_stale``, so the
 control side sends the programmed values again after a core-only reset. The
 transfer register does not change while the request is high, so its bits
 reach the core copy without synchronizers. Every path between the clocks is
-bounded to 7.0 ns, less than one core clock period, so these bits settle
-before the synchronized request arrives.
+bounded to 6.0 ns, one core clock period, and the core copies the bits two
+core edges after it first samples the request, so they settle before the
+synchronized request arrives.
 
 The status bits are set in the core and are read on the control side through
 one ``sync_bit`` each. The bits are independent, so they need no common
@@ -1045,6 +1092,40 @@ checker, for the whole block and for each changed module (review findings D19
 and D22). Where the checker does not decide a module, an open prover (Yosys
 with ABC) takes it, and the slicer is taken together with the respreader that
 feeds it.
+
+Release 1.4
+-----------
+
+The baseband's faster part runs the core clock at 166.7 MHz. Release 1.4 is
+the same macro closed at 6.0 ns: the release 1.3 function cycle for cycle,
+with the same outline, macros and pins and a new layout. Chips of the
+140 MHz grade keep release 1.3, which draws less power at that clock. The
+grade's period is set in the design description and in the constraints of
+every mode. The specification's limits keep 7.142 ns as the longest core
+period, and the project's configuration adds a goal of 6.0 ns at most.
+
+Every figure derived from the period follows it. The functional scan budget
+is a quarter of the period (1.5 ns), the paths between the clocks and from
+the reset pins are bounded to one core period (6.0 ns), and the routed clock
+check bounds insertion and the macros' lead as section `Clock tree`_
+derives. The power goal is release 1.3's energy a cycle,
+63.0 mW x 7.142 / 6.0 = 75.0 mW on the workload run. A flop added by a fix
+would cost about 7.5 uW at 166.7 MHz, the 6.3 uW of section `Power`_ scaled
+to the clock (review finding D24).
+
+The RTL of release 1.4 equals release 1.3's file for file, so the block time
+stays 16,212 cycles, the window-to-accumulator latency 7 cycles and the
+Gauss-Seidel row 10 cycles. With the release 1.3 sources and flow at 6.0 ns
+(run 018) only the SRAM reads failed after the layout's timing repair, and
+no core path, port, crossing or clock gate enable did. The fix is in the
+clock tree (section `Clock tree`_), and no register, RTL change or port
+register was needed (review findings D26 and D27). The trace comparison of
+the twelve bench runs against the release 1.3 RTL and the proofs against it
+hold the function.
+
+Run 019 built release 1.4 at 72.54 mW on the workload run, within the goal
+of 75.0 mW, with setup at +0.127 ns at slow and hold at +0.040 ns in shift
+mode at fast, the least of any mode and corner.
 
 Cells by unit
 -------------
