@@ -104,7 +104,7 @@ the layout target check and the netlist checks.
 `floorplan`, `place`, `cts`, `grt`, `route`, `clock-trim`, `final`, `gds`
 and `views`, each redone only where its inputs changed). It then runs the
 whole sign-off, the project's routed checks, port timing, the abstract
-against release 1.2, the trace comparison, the proofs against release 1.2
+against release 1.3, the trace comparison, the proofs against release 1.3
 and their summary, the power breakdown, `make bad-inputs` and `make record`.
 
 These targets stay outside CI:
