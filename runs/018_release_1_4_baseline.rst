@@ -48,6 +48,17 @@ The read takes 5.572 ns from the macro's clock and 0.322 ns of setup, so at
 ahead of its register before on-chip variation, which takes about another
 0.1 ns on the unshared branches.
 
+Ports before the layout
+-----------------------
+
+The port timing script, which now takes the core period of the design
+description (commit eb446e7), read the timing views of release 1.3 (run
+017) at 6.0 ns. Every port group stays within its budget at both corners.
+The least setup margins at slow are +0.209 ns on the descriptor inputs,
++0.305 ns on the sample inputs and +0.684 ns on the LLR inputs, so no input
+needed its first logic moved to the pin's channel, and no register is added
+at a handshake port.
+
 Fixes, trial by trial
 ---------------------
 
