@@ -604,7 +604,7 @@ control clock's 0.003 ns and 0.001 ns. The seven SRAM macros are clocked
 The two clocks are asynchronous and can come from unrelated sources. Every
 signal that crosses between them passes a two-stage ``sync_bit`` or the
 register crossing of the Eigg-EQ Specification, section Register crossing,
-inside the block, and every path between the clocks is bounded to 7.0 ns.
+inside the block, and every path between the clocks is bounded to 6.0 ns.
 The chip therefore needs no relation between the clocks and no constraint
 on them beyond their periods.
 
@@ -623,27 +623,27 @@ are written to ``signoff/eigg_eq_power.toml`` by ``scripts/power_sources.py``
 from the layout. A chip grid with straps of both nets at those heights, or a
 denser one, feeds the block at least as well as the analysis assumes.
 
-.. list-table::
+The limit is 3% of the 1.2 V supply for each rail, 36 mV, for the block and
+the chip's grid down to the feed points together (Eigg-EQ Specification,
+section Power grid). The drops of the two levels add, so the chip's grid
+must drop less than 36 mV minus the block's drop on the same net.
+
+.. list-table:: Static IR drop, sign-off run 019 (release 1.4), typical corner
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Net
      - Block's static drop
      - Left to the chip's grid
-     - Worst point
+     - Worst instance
    * - VDD
-     - 1.71 mV (0.142%)
-     - 34.29 mV (2.858%)
-     - (2329.40, 574.96) um
+     - 2.18 mV (0.182%)
+     - 33.82 mV (2.818%)
+     - ``clkbuf_0__000457_``
    * - VSS
-     - 1.73 mV (0.144%)
-     - 34.27 mV (2.856%)
-     - (2264.60, 571.08) um
-
-The limit is 3% of the 1.2 V supply for each rail, 36 mV, for the block and
-the chip's grid down to the feed points together (Eigg-EQ Specification,
-section Power grid). The drop is that of the sign-off run 011 at the typical
-corner. The chip's share is what the block leaves.
+     - 2.05 mV (0.171%)
+     - 33.95 mV (2.829%)
+     - ``_051943_``
 
 DC current density stays within the limits of the technology LEF on every
 layer. The worst segment is a VDD Metal1 segment at 34.7% of its limit, and the
@@ -655,10 +655,22 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
 are active low, asserted asynchronously, and released inside the block
-through a two-flop synchronizer of their domain. The chip can therefore drive
-them from any source without further synchronization. A reset must stay low
-for at least two cycles of the clock of its domain. The pins are bounded to
-7.0 ns to the first registers and carry no budget.
+through a two-flop synchronizer of their domain, so the release can come from
+any source. A reset must stay low for at least two cycles of the clock of its
+domain. The pins are bounded to 6.0 ns to the first registers and carry no
+budget.
+
+``smp_ready``, ``desc_ready``, ``llr_valid``, ``llr_last`` and ``llr_data``
+come from registers that ``rst_n`` clears asynchronously. They must fall with
+the reset, because no port may accept a transfer while its logic is in reset.
+A reset asserted at an arbitrary point of the ``clk`` cycle reaches the
+neighbours at that point as well. The decoder's input buffer can then take a
+beat with ``llr_valid`` and ``llr_last`` high and part of ``llr_data`` already
+cleared, and the front-end or the descriptor source can see ``smp_ready`` or
+``desc_ready`` fall in its setup window. While the neighbours' streams run,
+``rst_n`` must therefore be asserted synchronously to ``clk``, and the chip
+times the path from its reset register through ``rst_n`` to these outputs
+with the block's timing views.
 
 Each reset can be applied alone, and the Eigg-EQ Interface, section Resets,
 specifies what each one does. While ``test_mode`` is high the synchronizers

@@ -635,7 +635,9 @@ low. They fall as ``rst_n`` falls.
   and the receiver must drop the beats after the last ``llr_last``.
 * The taps return to the unit tap, the reference gain to its reset value, the
   core copy of NF and S to the defaults (the reset values of NOISE and
-  SWEEPS), and the core status bits to 0, HEAD_MISS included.
+  SWEEPS), and the core status bits to 0, HEAD_MISS included. A STATUS read
+  sampled 3 or more control cycles after ``rst_n`` falls returns them as 0,
+  unless the core has set them again.
 * The head and the tail of the neighbouring chips are lost. The first block
   after the reset reads its chips -4 to -1 as zero, and a block held in pass 1
   for its head is lost with the rest.
@@ -660,8 +662,10 @@ While ``ctrl_rst_n`` is low, ``reg_ack`` is low and no request is taken.
 
 * NOISE and SWEEPS return to their reset values, which are sent to the core
   after the release as new values. A transfer to the core that was in flight
-  is abandoned and started again with these values. A STATUS clear that has
-  not reached the core when the reset is asserted can be lost.
+  is abandoned and started again with these values. While the core is out of
+  reset, the defaults reach the core copy at most 19 control cycles after
+  ``ctrl_rst_n`` rises. A STATUS clear that has not reached the core when the
+  reset is asserted can be lost.
 * The core keeps running on its copy. Blocks that start before the defaults
   arrive use the old values, and no stream stops.
 * The core status bits are kept, HEAD_MISS included. Their synchronizers are
@@ -670,7 +674,8 @@ While ``ctrl_rst_n`` is low, ``reg_ack`` is low and no request is taken.
 * A request presented within 3 control cycles after ``ctrl_rst_n`` rises
   waits for the reset synchronizer of the port. Its acknowledge can come up to
   6 control cycles after the request was first presented, instead of in the
-  next cycle.
+  next cycle. A request held high through the reset is acknowledged within
+  6 control cycles after ``ctrl_rst_n`` rises.
 
 Concurrent requests
 ===================

@@ -374,8 +374,7 @@ alone when all three of these hold:
 * gc is not 0,
 * the halves are not coherent.
 
-The DPCCH-only rebuild then matches the power of the full rebuild with a
-shift k::
+The DPCCH-only rebuild then scales the DPCCH chips by 2^k::
 
     Ptot = gc^2 + sum over enabled slots m of 10 * g_m^2        unsigned, below 2^15
     k    = the largest k >= 0 with gc^2 * 2^k <= Ptot and gc * 2^k <= 511
@@ -644,35 +643,35 @@ When the tags of the waiting block and descriptor differ, the pairing drops
 one of them at the edge that this rule gives for a start, and the next start
 or drop comes no earlier than 4 cycles later.
 
-A beat is offered when ``llr_valid`` is first high for it and taken in the
-first cycle from then on with ``llr_ready`` high. The first LLR beat of a
-block is offered 89 cycles after its pass 2 ends. The despreader decides each
-DPCCH bit that is not known in a step of its own at the end of the pass, so
-each unknown bit adds 22 cycles. The first beat is therefore offered
-T + 74 + 22 u cycles after the block start, where u is the number of unknown
-DPCCH bits of the block. Each later beat of the block is offered exactly 4
-cycles after the one before it was taken, because the whole formatter
-pipeline stops while a beat waits. With ``llr_ready`` always high the last of
-N beats is taken 4 (N - 1) cycles after the first.
+A beat is offered at the first rising edge of ``clk`` that samples
+``llr_valid`` high for it, and taken at the first edge from then on that
+samples ``llr_ready`` high. The first LLR beat of a block is ready 89 cycles
+after its pass 2 ends. The despreader decides each DPCCH bit that is not known
+in a step of its own at the end of the pass, so each unknown bit adds 22
+cycles. With u the number of unknown DPCCH bits of the block, the first beat
+is offered at the later of T + 74 + 22 u cycles after the block start and 11
+cycles after the last beat of the block before is taken. Each later beat of
+the block is offered exactly 4 cycles after the one before it was taken,
+because the whole formatter pipeline stops while a beat waits. With
+``llr_ready`` always high the last of N beats is taken 4 (N - 1) cycles after
+the first.
 
 Pass 2 normally starts 2,073 cycles before the end of the block period. When
 back-pressure still holds the formatter on the block before, pass 2 starts
 instead 2 cycles after the last beat of that block is offered, whether or not
 that beat has been taken. The first beat of the block, the end of its period
-and so the start of the next block move by the same delay. When the last beat
-of the block before is taken so late that the first beat of the block is
-ready before it, the first beat is offered 11 cycles after that last beat is
-taken.
+and so the start of the next block move by the same delay.
 
 In a block with NEXT, pass 1 comes to the issue that shifts chip 512 into the
-window max(4, s + 3) + 2,045 cycles after the block start. That issue
-proceeds no earlier than the cycle after the edge that accepts the word which
-decides the head: the third word after the block's chip 511, or the first of
-those three words that carries ``smp_last``, or the first of them when its
-tag is wrong. The hold H is the number of cycles by which this delays the
-issue. The pass, the first beat, the end of the period and so the start of the
-next block move by H. H is 0 when the next block follows at the chip rate,
-because its chip 2 then arrives about 110 cycles after chip 511.
+window max(4, s + 3) + 2,045 cycles after the block start. That issue waits
+for the word which decides the head, which is the third word after the
+block's chip 511, or the first of those three words that carries
+``smp_last``, or the first of them when its tag is wrong. The issue is
+delayed by the hold H = max(0, Ea + 1 - Es - max(4, s + 3) - 2,045) cycles,
+where Es is the start edge and Ea the edge that accepts the word which
+decides the head. The pass, the first beat, the end of the period and so the
+start of the next block move by H. H is 0 when the next block follows at the
+chip rate, because its chip 2 then arrives about 110 cycles after chip 511.
 
 The block time is measured between the last LLR beats of consecutive blocks
 in steady state, with the sample stream always valid and the LLR stream
