@@ -55,6 +55,9 @@ set_propagated_clock [all_clocks]
 # timing view
 # the model includes the source latency, which the top sets itself
 set_clock_latency -source 0 [all_clocks]
+# the resets clear the stream and register outputs asynchronously, and the chip times those paths from its reset
+# registers, so the model carries them as arcs from rst_n and ctrl_rst_n
+set sta_preset_clear_arcs_enabled 1
 write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
 
 if {$corner ne "slow"} {
