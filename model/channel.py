@@ -46,6 +46,18 @@ def nominal_channel():
     return Channel.from_paths(NOMINAL_PATHS)
 
 
+# two antennas with four paths each, on which a solve of an indefinite matrix diverges
+MULTIPATH_A_PATHS = (
+    ((0, 1.136 + 0.749j), (4, 0.077 + 1.144j), (5, -0.271 + 0.134j), (7, -0.269 - 0.423j)),
+    ((1, -1.732 - 0.488j), (2, -0.059 - 0.499j), (3, -0.570 + 0.271j), (6, -0.216 - 0.022j)),
+)
+
+MULTIPATH_B_PATHS = (
+    ((0, -0.257 + 0.021j), (1, -0.687 - 0.027j), (2, -0.085 - 0.149j), (6, -0.442 - 0.359j)),
+    ((1, 0.225 - 1.998j), (2, -0.777 + 0.190j), (3, 0.573 - 0.540j), (8, 0.246 + 0.011j)),
+)
+
+
 @dataclass
 class TxBlock:
     samples: list

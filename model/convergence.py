@@ -18,6 +18,61 @@ def cases():
     ]
 
 
+# two-antenna multipath runs: fixed stimulus, and a bound on pass 1 symbol errors once settled
+MULTIPATH_BLOCKS = 12
+MULTIPATH_SEED = 1
+MULTIPATH_SNR_DB = 23.0
+MULTIPATH_SWEEPS = (4, 2)
+MULTIPATH_SETTLED_FROM = 6
+MULTIPATH_ERROR_LIMIT = 4
+
+
+def multipath_cases():
+    return [
+        ("A", channel.Channel.from_paths(channel.MULTIPATH_A_PATHS)),
+        ("B", channel.Channel.from_paths(channel.MULTIPATH_B_PATHS)),
+    ]
+
+
+def default_transmitter(dpcch_gain=16, code_gain=12):
+    return channel.Transmitter(dpcch_gain=dpcch_gain,
+                               slots=(model.CodeSlot(True, 2, 1, code_gain),
+                                      model.CodeSlot(True, 4, 1, code_gain)))
+
+
+def multipath_run(link, sweeps, noise_floor=model.NOISE_DEFAULT):
+    rows = run_case(link, MULTIPATH_BLOCKS, MULTIPATH_SEED, MULTIPATH_SNR_DB, sweeps, noise_floor,
+                    default_transmitter())
+    counts = [row[0] for row in rows]
+    settled = all(count <= MULTIPATH_ERROR_LIMIT for count in counts[MULTIPATH_SETTLED_FROM - 1:])
+    return rows, settled
+
+
+def multipath_main(noise_floor):
+    print(f"two-antenna multipath: {MULTIPATH_BLOCKS} blocks after reset, seed {MULTIPATH_SEED}, chip SNR "
+          f"{MULTIPATH_SNR_DB:g} dB per branch, NF = {noise_floor}, gc = 16, slots SF2 code 1 and SF4 code 1 "
+          f"at g = 12, NEXT clear")
+    print(f"pass: at most {MULTIPATH_ERROR_LIMIT} pass 1 symbol errors in every block from block "
+          f"{MULTIPATH_SETTLED_FROM} on")
+    print()
+    print(f"{'channel':<9}{'S':>2}{'result':>8}  pass 1 errors per block (LLR)")
+    failures = []
+    for label, link in multipath_cases():
+        for sweeps in MULTIPATH_SWEEPS:
+            rows, settled = multipath_run(link, sweeps, noise_floor)
+            if not settled:
+                failures.append(f"{label} at S = {sweeps}")
+            per_block = " ".join(f"{row[0]}({row[2]})" + ("s" if row[3] else "") + ("d" if row[4] else "")
+                                 for row in rows)
+            print(f"{label:<9}{sweeps:>2}{'pass' if settled else 'FAIL':>8}  {per_block}")
+    print()
+    if failures:
+        print("not settled: " + ", ".join(failures))
+    else:
+        print("every multipath run settled")
+    return 1 if failures else 0
+
+
 def inner_errors(decisions, symbols, descriptor):
     # symbols within one window span of either block end see the zero fill of an absent neighbour
     errors = 0
@@ -88,12 +143,14 @@ def main():
     parser.add_argument("--code-gain", type=int, default=12)
     parser.add_argument("--next", action="store_true",
                         help="set NEXT on every block and send the blocks contiguously through the stream model")
+    parser.add_argument("--multipath", action="store_true",
+                        help="run the two-antenna multipath channels A and B at S = 4 and 2 with their own "
+                             "fixed stimulus instead, and check that pass 1 stays settled")
     arguments = parser.parse_args()
+    if arguments.multipath:
+        return multipath_main(arguments.noise_floor)
 
-    transmitter = channel.Transmitter(
-        dpcch_gain=arguments.dpcch_gain,
-        slots=(model.CodeSlot(True, 2, 1, arguments.code_gain),
-               model.CodeSlot(True, 4, 1, arguments.code_gain)))
+    transmitter = default_transmitter(arguments.dpcch_gain, arguments.code_gain)
     symbols = sum(slot.symbols for slot in transmitter.slots)
     print(f"{arguments.blocks} blocks after reset, seed {arguments.seed}, chip SNR {arguments.snr:g} dB "
           f"per branch, S = {arguments.sweeps}, NF = {arguments.noise_floor}, gc = {arguments.dpcch_gain}, "

@@ -501,6 +501,7 @@ def task_list():
 TASKS = task_list()
 TASK_INDEX = {task: t for t, task in enumerate(TASKS)}
 WINDOW = range(-4, 508)
+ROUND_CHIPS_END = 508
 
 
 class TaskSums(list):
@@ -510,8 +511,13 @@ class TaskSums(list):
 def lane_tasks(samples, rebuilt, tail=None, head=None):
     window = chip_window(samples, tail, head)
 
+    # the rounds shift zeros in for chips 508..515, so every lag is the full correlation of the
+    # operands over the window positions
     def sample(b, chip):
-        return window[chip + TAIL_CHIPS][b]
+        return window[chip + TAIL_CHIPS][b] if chip < ROUND_CHIPS_END else (0, 0)
+
+    def halved(value):
+        return value[0] >> 1, value[1] >> 1
 
     def rebuilt_chip(chip):
         return rebuilt[chip] if 0 <= chip < BLOCK_CHIPS else (0, 0)
@@ -523,10 +529,10 @@ def lane_tasks(samples, rebuilt, tail=None, head=None):
             if task[0] == "lag":
                 _, a, c, l = task
                 if l >= 0:
-                    (a_i, a_q), (c_i, c_q) = sample(a, m), sample(c, m + l)
+                    (a_i, a_q), (c_i, c_q) = halved(sample(a, m)), halved(sample(c, m + l))
                 else:
-                    (a_i, a_q), (c_i, c_q) = sample(a, m - l), sample(c, m)
-                shift = 2
+                    (a_i, a_q), (c_i, c_q) = halved(sample(a, m - l)), halved(sample(c, m))
+                shift = 0
             else:
                 _, b, k = task
                 (a_i, a_q), (c_i, c_q) = rebuilt_chip(m + 4), sample(b, m + 7 - k)
@@ -557,6 +563,7 @@ def reciprocal(value):
 @dataclass
 class Normalized:
     shift: int
+    load: int
     loaded: list
     diagonal: list
     lags: dict
@@ -573,24 +580,46 @@ def full_lag(task_sums, a, c, l):
     return value[0], -value[1]
 
 
+def round_shift(value, shift):
+    return (value + (1 << (shift - 1))) >> shift if shift else value
+
+
+def normalization_shift(loaded_max):
+    shift = max(0, bitlen(loaded_max) - 9)
+    if shift >= 1 and loaded_max >> (shift - 1) == 1023:
+        shift += 1
+    return shift
+
+
 def normalize(task_sums, noise_floor):
     check_unsigned(noise_floor, 16, "noise floor")
-    loaded = []
+    raw = []
     for b in range(BRANCHES):
         lag0 = task_sums[TASK_INDEX[("lag", b, b, 0)]]
         if lag0[1] != 0:
             raise AssertionError(f"lag 0 of branch {b} has imaginary part {lag0[1]}")
-        loaded.append(lag0[0] + noise_floor)
-    shift = max(0, bitlen(max(loaded)) - 9)
-    diagonal = [sat(d >> shift, 10) for d in loaded]
+        raw.append(lag0[0])
+    largest = max(raw)
+    load = (largest >> 3) + 1
+    loaded = [check_signed(d + load, 24, f"loaded diagonal {b}") for b, d in enumerate(raw)]
+    shift = normalization_shift(largest + load)
+    diagonal = [sat(round_shift(d, shift), 10) for d in loaded]
 
-    # normalized lags, conjugated before the shift where mirrored
+    # computed lags are rounded, and the mirrored ones are the conjugates of the rounded entries
     lags = {}
     for a in range(BRANCHES):
         for c in range(BRANCHES):
             for l in range(-7, 8):
-                value = full_lag(task_sums, a, c, l)
-                lags[(a, c, l)] = (sat(value[0] >> shift, 10), sat(value[1] >> shift, 10))
+                if a < c or (a == c and l >= 0):
+                    value = task_sums[TASK_INDEX[("lag", a, c, l)]]
+                    lags[(a, c, l)] = (sat(round_shift(value[0], shift), 10),
+                                       sat(round_shift(value[1], shift), 10))
+    for a in range(BRANCHES):
+        for c in range(BRANCHES):
+            for l in range(-7, 8):
+                if (a, c, l) not in lags:
+                    real, imag = lags[(c, a, -l)]
+                    lags[(a, c, l)] = (real, sat(-imag, 10))
 
     rows = [(b, k) for b in range(BRANCHES) for k in range(TAPS_PER_BRANCH)]
     matrix = []
@@ -611,8 +640,8 @@ def normalize(task_sums, noise_floor):
         else:
             loads.append(tuple(sat(v >> (shift - 6), 22) for v in value))
 
-    return Normalized(shift=shift, loaded=loaded, diagonal=diagonal, lags=lags, matrix=matrix,
-                      loads=loads, reciprocals=[reciprocal(d) for d in diagonal],
+    return Normalized(shift=shift, load=load, loaded=loaded, diagonal=diagonal, lags=lags,
+                      matrix=matrix, loads=loads, reciprocals=[reciprocal(d) for d in diagonal],
                       noise_reciprocal=reciprocal(noise_floor))
 
 

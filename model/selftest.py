@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
+import cmath
 import random
 import sys
 import traceback
+
+import numpy
 
 import channel
 import convergence
@@ -332,72 +335,136 @@ def test_dpcch_only_fallback():
 # lane tasks, normalization and solver
 
 def test_lane_task_sums():
+    # a lag term is (4 >> 1)^2, and chips 508..511 read as zero in the rounds
     samples = [[(4, 0), (0, 0), (0, 0), (0, 0)] for _ in range(512)]
     rebuilt = [(16, 0)] * 512
     sums = model.lane_tasks(samples, rebuilt)
     index = model.TASK_INDEX
     expect_equal(len(sums), 154, "task count")
     for lag in range(8):
-        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * min(508, 512 - lag), 0), f"C(0,0,{lag})")
-    for k, count in ((0, 509), (3, 512), (7, 508)):
+        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * (508 - lag), 0), f"C(0,0,{lag})")
+    for k, count in ((0, 505), (3, 508), (7, 508)):
         expect_equal(sums[index[("corr", 0, k)]], (4 * count, 0), f"p(0,{k})")
     expect_equal(sums[index[("corr", 1, 3)]], (0, 0), "p(1,3)")
     expect(not sums.saturated, "no saturation")
 
 
 def test_lane_task_sums_with_neighbours():
-    # with every chip -4..514 at 4 on branch 0, each of the 512 window positions adds 16 >> 2 to a
-    # lag and (16 * 4) >> 4 to a correlation
+    # the tail gives chips -4..-1, the head never reaches the rounds
     samples = [[(4, 0), (0, 0), (0, 0), (0, 0)] for _ in range(512)]
     tail = [[(4, 0), (0, 0), (0, 0), (0, 0)]] * 4
     head = [[(4, 0), (0, 0), (0, 0), (0, 0)]] * 3
-    sums = model.lane_tasks(samples, [(16, 0)] * 512, tail, head)
     index = model.TASK_INDEX
+    sums = model.lane_tasks(samples, [(16, 0)] * 512, tail, head)
+    expect_equal(sums, model.lane_tasks(samples, [(16, 0)] * 512, tail, None), "sums with and without the head")
     for lag in range(8):
-        expect_equal(sums[index[("lag", 0, 0, lag)]], (2048, 0), f"C(0,0,{lag})")
+        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * (512 - lag), 0), f"C(0,0,{lag}) with the tail")
     for k in range(8):
-        expect_equal(sums[index[("corr", 0, k)]], (2048, 0), f"p(0,{k})")
-
-    # the tail alone: positions -4..507 with chip m + l within 511 give 512, 511, 510, 509 terms
-    # at lags 4..7, and p(0,k) reads chips 3 - k .. 514 - k, of which chips above 511 read zero
-    sums = model.lane_tasks(samples, [(16, 0)] * 512, tail, None)
-    for lag, count in ((0, 512), (4, 512), (5, 511), (7, 509)):
-        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * count, 0), f"C(0,0,{lag}) with the tail")
-    for k, count in ((0, 509), (2, 511), (3, 512), (7, 512)):
-        expect_equal(sums[index[("corr", 0, k)]], (4 * count, 0), f"p(0,{k}) with the tail")
-
-    # the head alone: chip m is zero below 0, so every lag keeps the 508 positions 0..507
+        expect_equal(sums[index[("corr", 0, k)]], (4 * (505 + k), 0), f"p(0,{k}) with the tail")
     sums = model.lane_tasks(samples, [(16, 0)] * 512, None, head)
-    for lag in range(8):
-        expect_equal(sums[index[("lag", 0, 0, lag)]], (4 * 508, 0), f"C(0,0,{lag}) with the head")
-    for k, count in ((0, 512), (3, 512), (4, 511), (7, 508)):
-        expect_equal(sums[index[("corr", 0, k)]], (4 * count, 0), f"p(0,{k}) with the head")
+    expect_equal(sums, model.lane_tasks(samples, [(16, 0)] * 512), "sums with the head alone")
 
 
 def test_lag_floor_and_mirror():
-    samples = [[(1, 0), (0, 1), (0, 0), (0, 0)] for _ in range(512)]
+    # 3 >> 1 = 1 and -1 >> 1 = -1, so each term of C(0,1,0) is 1 * conj(-j) = j
+    samples = [[(3, 0), (0, -1), (0, 0), (0, 0)] for _ in range(512)]
     sums = model.lane_tasks(samples, [(0, 0)] * 512)
-    expect_equal(sums[model.TASK_INDEX[("lag", 0, 1, 0)]], (0, -508), "floor of -1/4 per term")
-    expect_equal(model.full_lag(sums, 1, 0, 0), (0, 508), "mirrored lag is the conjugate")
+    expect_equal(sums[model.TASK_INDEX[("lag", 0, 1, 0)]], (0, 508), "halved operands")
+    expect_equal(model.full_lag(sums, 1, 0, 0), (0, -508), "mirrored lag is the conjugate")
+
+
+def test_round_shift():
+    values = [(-7, 2, -2), (-6, 2, -1), (-5, 2, -1), (6, 2, 2), (5, 2, 1), (-3, 0, -3), (1, 1, 1), (-1, 1, 0)]
+    for value, shift, rounded in values:
+        expect_equal(model.round_shift(value, shift), rounded, f"round_{shift}({value})")
+
+
+def task_sums_with(lags):
+    # task sums from given lags, every other task zero
+    sums = model.TaskSums([(0, 0)] * len(model.TASKS))
+    for task, value in lags.items():
+        sums[model.TASK_INDEX[task]] = value
+    return sums
 
 
 def test_normalize():
     samples = [[(4, 0), (0, 0), (0, 0), (0, 0)] for _ in range(512)]
     sums = model.lane_tasks(samples, [(16, 0)] * 512)
     normalized = model.normalize(sums, 256)
-    # d0 = 2032 + 256 = 2288 has 12 bits, so s = 3
-    expect_equal(normalized.shift, 3, "s")
+    # D = 2032, L = 254 + 1, D' = 2287 has 12 bits and 2287 >> 2 = 571, so s = 3
+    expect_equal((normalized.load, normalized.shift), (255, 3), "L and s")
+    expect_equal(normalized.loaded, [2287, 255, 255, 255], "loaded diagonals")
     expect_equal(normalized.diagonal, [286, 32, 32, 32], "dn")
-    expect_equal(normalized.loads[3], (2048 << 3, 0), "Pl(0,3)")
-    expect_equal(normalized.matrix[0][1], (254, 0), "Rn of C(0,0,1)")
+    expect_equal(normalized.loads[3], (2032 << 3, 0), "Pl(0,3)")
+    expect_equal(normalized.matrix[0][1], (254, 0), "Rn of C(0,0,1), (2028 + 4) >> 3")
     expect_equal(normalized.reciprocals[1], model.reciprocal(32), "reciprocal of dn1")
     expect_equal(normalized.noise_reciprocal, (1023, 18), "reciprocal of NF")
+    expect_equal(model.normalize(sums, 0x4000).matrix, normalized.matrix, "matrix independent of NF")
+
+
+def test_normalize_extra_shift():
+    # D = 1818 gives D' = 2046 and 2046 >> 1 = 1023, which would round to 512 at s = 2
+    normalized = model.normalize(task_sums_with({("lag", 0, 0, 0): (1818, 0)}), 256)
+    expect_equal((normalized.load, normalized.shift, normalized.diagonal[0]), (228, 3, 256), "L, s and dn0 at 2046")
+    normalized = model.normalize(task_sums_with({("lag", 0, 0, 0): (1817, 0)}), 256)
+    expect_equal((normalized.shift, normalized.diagonal[0]), (2, 511), "s and dn0 at D' = 2045")
+    normalized = model.normalize(task_sums_with({("lag", 1, 1, 0): (300, 0)}), 256)
+    expect_equal((normalized.shift, normalized.diagonal), (0, [38, 338, 38, 38]), "no shift below 512")
+
+
+def test_normalize_mirror_rounded_first():
+    # C(0,1,0) = 6 + 6j at s = 2 rounds to 2 + 2j, whose conjugate 2 - 2j is the mirrored entry;
+    # rounding the conjugate instead would give 2 - 1j
+    sums = task_sums_with({("lag", 0, 0, 0): (1500, 0), ("lag", 1, 1, 0): (1500, 0), ("lag", 0, 1, 0): (6, 6),
+                           ("lag", 0, 1, -3): (-6, -511 * 4)})
+    normalized = model.normalize(sums, 256)
+    expect_equal(normalized.shift, 2, "s")
+    expect_equal(normalized.lags[(0, 1, 0)], (2, 2), "stored entry")
+    expect_equal(normalized.lags[(1, 0, 0)], (2, -2), "mirrored entry")
+    expect_equal(normalized.lags[(0, 1, -3)], (-1, -511), "stored entry at -511")
+    expect_equal(normalized.lags[(1, 0, 3)], (-1, 511), "mirrored entry at 511")
+
+
+def normalized_array(normalized):
+    return numpy.array([[complex(*entry) for entry in row] for row in normalized.matrix])
+
+
+def expect_positive_definite(samples, what, tail=None):
+    normalized = model.normalize(model.lane_tasks(samples, [(0, 0)] * 512, tail), model.NOISE_DEFAULT)
+    matrix = normalized_array(normalized)
+    expect(numpy.array_equal(matrix, matrix.conj().T), f"{what}: the normalized matrix is not Hermitian")
+    entries = [value for row in normalized.matrix for entry in row for value in entry]
+    expect(min(entries) > -512 and max(entries) < 512, f"{what}: an entry saturates")
+    # the rounding error alone can lower the eigenvalues by 22.4 at most, against a load above 28.4
+    smallest = numpy.linalg.eigvalsh(matrix).min()
+    bound = normalized.load / (1 << normalized.shift) - 22.42 if normalized.shift else normalized.load
+    expect(smallest > 0 and smallest >= bound, f"{what}: smallest eigenvalue {smallest:.2f} (bound {bound:.2f})")
+
+
+def test_normalized_matrix_positive_definite():
+    rng = random.Random(31)
+    constant = [[(-128, -128)] * 4 for _ in range(512)]
+    expect_positive_definite(constant, "full-scale constant chip on every branch", tail=constant[:4])
+    expect_positive_definite([[(1, -1)] * 4 for _ in range(512)], "constant chip of 1 - j, s = 0")
+    for seed in range(3):
+        expect_positive_definite(random_samples(seed), f"random samples, seed {seed}")
+    phase = [cmath.exp(0.05j * n) for n in range(512)]
+    narrow = [[(round(100 * (phase[n] * (1j ** b)).real), round(100 * (phase[n] * (1j ** b)).imag))
+               for b in range(4)] for n in range(512)]
+    expect_positive_definite(narrow, "narrowband chip, the same on every branch up to a turn")
+    amplitude = [[(rng.randint(-3, 3), rng.randint(-3, 3)) for _ in range(4)] for _ in range(512)]
+    expect_positive_definite(amplitude, "small random samples")
+    link = channel.Channel.from_paths(channel.MULTIPATH_A_PATHS)
+    for number, block in enumerate(channel.simulate(link, 2, seed=1, snr_db=23.0)):
+        expect_positive_definite(block.samples, f"multipath channel A, block {number}")
+    for number, block in enumerate(channel.simulate(link, 1, seed=2, snr_db=None)):
+        expect_positive_definite(block.samples, f"noiseless multipath channel A, block {number}")
 
 
 def test_gauss_seidel_diagonal():
     # with dn = 256 alone, acc = 6400 - 64 w and the step (acc * 1023) >> 16 gives 99 and then 0
     diagonal = [[(256, 0) if i == j else (0, 0) for j in range(32)] for i in range(32)]
-    normalized = model.Normalized(shift=0, loaded=[256] * 4, diagonal=[256] * 4, lags={},
+    normalized = model.Normalized(shift=0, load=1, loaded=[256] * 4, diagonal=[256] * 4, lags={},
                                   matrix=diagonal, loads=[(6400, -6400)] * 32,
                                   reciprocals=[model.reciprocal(256)] * 4,
                                   noise_reciprocal=model.reciprocal(256))
@@ -415,7 +482,7 @@ def test_gauss_seidel_order():
     matrix[1][0] = (128, 0)
     loads = [(0, 0)] * 32
     loads[0] = (6400, 0)
-    normalized = model.Normalized(shift=0, loaded=[256] * 4, diagonal=[256] * 4, lags={},
+    normalized = model.Normalized(shift=0, load=1, loaded=[256] * 4, diagonal=[256] * 4, lags={},
                                   matrix=matrix, loads=loads, reciprocals=[model.reciprocal(256)] * 4,
                                   noise_reciprocal=model.reciprocal(256))
     history = model.gauss_seidel(normalized, [[(0, 0)] * 8 for _ in range(4)], 1)
@@ -463,6 +530,12 @@ def test_multipath_noiseless_converges():
     expect(counts[0] > 100, f"the unit tap should not equalize the multipath channel ({counts[0]})")
     expect_equal(inner[4:], [0] * 6, f"inner pass 1 errors per block {inner}")
     expect(max(counts[4:]) <= 2, f"edge errors per block {counts}")
+
+
+def test_multipath_two_antennas_settles():
+    link = channel.Channel.from_paths(channel.MULTIPATH_A_PATHS)
+    rows, settled = convergence.multipath_run(link, 4)
+    expect(settled, f"channel A at S = 4, pass 1 errors per block {[row[0] for row in rows]}")
 
 
 def test_block_state():
