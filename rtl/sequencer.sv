@@ -105,6 +105,7 @@ module sequencer #(
   localparam logic [2:0] FROM_ROW = 3'd2;
   localparam logic [2:0] FROM_TAIL = 3'd3;
   localparam logic [2:0] FROM_HEAD = 3'd4;
+  localparam logic [2:0] FROM_DISCARD = 3'd5;
 
   // lane operand sources
   localparam logic [1:0] FROM_TAP = 2'd0;
@@ -113,7 +114,7 @@ module sequencer #(
 
   // product shift codes
   localparam logic [1:0] SHIFT_NONE = 2'd0;
-  localparam logic [1:0] SHIFT_LAG = 2'd1;
+  localparam logic [1:0] SHIFT_ROW = 2'd1;
   localparam logic [1:0] SHIFT_CORRELATION = 2'd2;
 
   // lane task kinds
@@ -235,7 +236,7 @@ module sequencer #(
     if (info.kind == KIND_LAG) begin
       setup.valid = 1'b1;
       setup.operand_source = FROM_COLUMN;
-      setup.shift = SHIFT_LAG;
+      setup.shift = SHIFT_NONE;
       if (info.lag >= 0) begin
         column = 3'd7 - 3'(info.lag);
         setup.sample_select = {info.second, column};
@@ -259,7 +260,7 @@ module sequencer #(
     lane_setup = setup;
   endfunction
 
-  // chip shifted in at a pass output or round step n: n + 4 from the buffer, 512 to 514 from the head
+  // chip shifted in at pass output n: n + 4 from the buffer, 512 to 514 from the head
   function automatic logic [2:0] edge_source(input logic [8:0] position, input logic with_head);
     if (position < 9'd508) begin
       edge_source = FROM_FIFO;
@@ -267,6 +268,18 @@ module sequencer #(
       edge_source = FROM_HEAD;
     end else begin
       edge_source = FROM_ZERO;
+    end
+  endfunction
+
+  // chip shifted in at round step n: chips 508 to 515 read as zero in every round, and 508 to 511
+  // still leave the fifo
+  function automatic logic [2:0] round_source(input logic [8:0] position);
+    if (position < 9'd504) begin
+      round_source = FROM_FIFO;
+    end else if (position < 9'd508) begin
+      round_source = FROM_DISCARD;
+    end else begin
+      round_source = FROM_ZERO;
     end
   endfunction
 
@@ -632,7 +645,8 @@ module sequencer #(
   logic [1:0]           solve_tag;
 
   // pass 1 holds before the first output that needs chip 512 until the head is known
-  assign proceed = !(issue_shift && issue_shift_source == FROM_FIFO && fifo_count == 3'd0)
+  assign proceed = !(issue_shift && (issue_shift_source == FROM_FIFO || issue_shift_source == FROM_DISCARD)
+                     && fifo_count == 3'd0)
                    && !(issue_shift && issue_shift_source == FROM_HEAD && !head_ready)
                    && !(issue_needs_rebuilt && rb_count == 4'd0);
   assign rb_pop = issue_active && issue_needs_rebuilt && proceed;
@@ -758,7 +772,7 @@ module sequencer #(
           next_control[6*j +: 6] = {step == 9'd511, step == 9'd0, 1'b1, 1'b0, round_setup.shift};
         end
         next_shift = 1'b1;
-        next_shift_source = edge_source(step, next_block);
+        next_shift_source = round_source(step);
         next_shift_index = step[1:0];
         next_needs_rebuilt = round >= 5'(FIRST_CORRELATION_ROUND);
         next_round_end = step == 9'd511;
@@ -792,7 +806,7 @@ module sequencer #(
               next_tap_select[SELECT_WIDTH*j +: SELECT_WIDTH] = SELECT_WIDTH'(solve_index);
             end
             next_operand_source[2*j +: 2] = FROM_TAP;
-            next_control[6*j +: 6] = {4'b0000, SHIFT_LAG};
+            next_control[6*j +: 6] = {4'b0000, SHIFT_ROW};
           end
           next_acc.add = 1'b1;
           next_acc.first = issue_slot_cycle == 5'd0;
@@ -1110,8 +1124,16 @@ module sequencer #(
   logic [3:0]   drain_lane;
   logic [4:0]   drain_round;
   logic [3:0]   drain_tasks;
-  logic [24:0]  diagonal_max;
+  logic [23:0]  diagonal_max;
+  logic [12:0]  partial_sum;
+  logic [20:0]  diagonal_load;
+  logic [24:0]  loaded_max;
+  logic [4:0]   base_scale;
+  logic [4:0]   top_shift;
+  logic         top_ones;
   logic [4:0]   scale;
+  logic [15:0]  round_half;
+  logic [21:0]  diagonal_offset;
   logic         drain_select_active;
   logic [3:0]   drain_slot;
 
@@ -1156,14 +1178,18 @@ module sequencer #(
     end
   endfunction
 
+  function automatic logic [9:0] negate10(input logic [9:0] value);
+    negate10 = (value == 10'h200) ? 10'h1ff : -value;
+  endfunction
+
   task_info_t  drain_info;
   logic [7:0]  drain_task;
   logic signed [23:0] drain_real;
   logic signed [23:0] drain_imag;
-  logic signed [24:0] drain_diagonal;
+  logic signed [30:0] raw_real;
+  logic signed [30:0] raw_imag;
   logic [9:0]  drain_diagonal_scaled;
   logic [19:0] drain_entry;
-  logic [19:0] drain_entry_conj;
   logic [43:0] drain_load;
   logic        drain_is_diagonal;
 
@@ -1171,42 +1197,37 @@ module sequencer #(
   assign drain_info = GROUPED ? grouped_task(drain_round, drain_lane[2:0]) : task_info(drain_task);
   assign drain_real = acc_value[23:0];
   assign drain_imag = acc_value[47:24];
-  assign drain_diagonal = 25'(drain_real) + 25'(noise_floor);
   assign drain_is_diagonal = drain_info.kind == KIND_LAG && drain_info.first == drain_info.second && drain_info.lag == 5'sd0;
 
-  // one shift a component serves lags, diagonals and loads; a load is p << (6 - s), taken as
-  // (p << 6) >> s so that it needs no shift of its own
+  // one shift a component serves lags, diagonals and loads, one cycle after the raw sum is
+  // registered; lags and diagonals arrive with half of 2^s added, and a load is p << (6 - s),
+  // taken as (p << 6) >> s so that it needs no shift of its own
   always_comb begin
-    logic signed [30:0] real_wide;
-    logic signed [30:0] imag_wide;
     logic signed [30:0] real_shifted;
     logic signed [30:0] imag_shifted;
-    if (drain_info.kind == KIND_CORRELATION) begin
-      real_wide = 31'($signed({drain_real, 6'd0}));
-      imag_wide = 31'($signed({drain_imag, 6'd0}));
-    end else begin
-      real_wide = 31'(drain_is_diagonal ? drain_diagonal : 25'(drain_real));
-      imag_wide = 31'(drain_imag);
-    end
-    real_shifted = real_wide >>> scale;
-    imag_shifted = imag_wide >>> scale;
+    real_shifted = raw_real >>> scale;
+    imag_shifted = raw_imag >>> scale;
     drain_diagonal_scaled = saturate10(real_shifted);
     drain_entry = {saturate10(imag_shifted), saturate10(real_shifted)};
-    drain_entry_conj = {saturate10((-31'(drain_imag)) >>> scale), saturate10(real_shifted)};
     drain_load = {saturate22(imag_shifted), saturate22(real_shifted)};
   end
 
   // bit length of the largest loaded diagonal
-  logic [4:0] diagonal_bits;
+  logic [4:0] loaded_bits;
 
   always_comb begin
-    diagonal_bits = 5'd0;
+    loaded_bits = 5'd0;
     for (int i = 0; i < 25; i++) begin
-      if (diagonal_max[i]) begin
-        diagonal_bits = 5'(i + 1);
+      if (loaded_max[i]) begin
+        loaded_bits = 5'(i + 1);
       end
     end
   end
+
+  // a loaded maximum that would round up to 512 takes one more shift
+  logic [24:0] loaded_top;
+
+  assign loaded_top = loaded_max >> top_shift;
 
   // table words of a lag: T[b][b2][l] at 32*b + 2*(7 - l) + b2/2, half b2 % 2
   logic [7:0] drain_address;
@@ -1241,8 +1262,18 @@ module sequencer #(
       drain_lane <= 4'd0;
       drain_round <= 5'd0;
       drain_tasks <= 4'd0;
-      diagonal_max <= 25'd0;
+      diagonal_max <= 24'd0;
+      partial_sum <= 13'd0;
+      diagonal_load <= 21'd0;
+      loaded_max <= 25'd0;
+      base_scale <= 5'd0;
+      top_shift <= 5'd0;
+      top_ones <= 1'b0;
       scale <= 5'd0;
+      round_half <= 16'd0;
+      diagonal_offset <= 22'd0;
+      raw_real <= 31'sd0;
+      raw_imag <= 31'sd0;
       entry_second <= 1'b0;
       entry_lag <= 1'b0;
       for (int e = 0; e < 2; e++) begin
@@ -1271,7 +1302,7 @@ module sequencer #(
           if (drain_phase == 4'd4) begin
             drain_phase <= 4'd0;
             drain_state <= (drain_round == 5'd0) ? DR_SCAN : DR_TASKS;
-            diagonal_max <= 25'd0;
+            diagonal_max <= 24'd0;
           end
         end
 
@@ -1279,8 +1310,8 @@ module sequencer #(
           drain_phase <= drain_phase + 4'd1;
           if (drain_phase == 4'd4) begin
             drain_phase <= 4'd0;
-            if (drain_diagonal > $signed(diagonal_max)) begin
-              diagonal_max <= drain_diagonal;
+            if (drain_real > $signed(diagonal_max)) begin
+              diagonal_max <= drain_real;
             end
             drain_lane <= drain_lane + 4'd1;
             if (drain_lane == 4'd3) begin
@@ -1289,10 +1320,33 @@ module sequencer #(
           end
         end
 
+        // load, loaded maximum, shift and rounding terms, a step a cycle
+        // the wide sums take two steps each, low twelve bits first, so that no carry runs the
+        // whole width in one cycle
         DR_SCALE: begin
-          scale <= (diagonal_bits > 5'd9) ? diagonal_bits - 5'd9 : 5'd0;
-          drain_lane <= 4'd0;
-          drain_state <= DR_TASKS;
+          drain_phase <= drain_phase + 4'd1;
+          case (drain_phase)
+            4'd0: partial_sum <= 13'(diagonal_max[14:3]) + 13'd1;
+            4'd1: diagonal_load <= {9'(diagonal_max[23:15]) + 9'(partial_sum[12]), partial_sum[11:0]};
+            4'd2: partial_sum <= 13'(diagonal_max[11:0]) + 13'(diagonal_load[11:0]);
+            4'd3: loaded_max <= {13'(diagonal_max[23:12]) + 13'(diagonal_load[20:12]) + 13'(partial_sum[12]),
+                                 partial_sum[11:0]};
+            4'd4: begin
+              base_scale <= (loaded_bits > 5'd9) ? loaded_bits - 5'd9 : 5'd0;
+              top_shift <= (loaded_bits > 5'd9) ? loaded_bits - 5'd10 : 5'd0;
+            end
+            4'd5: top_ones <= (base_scale != 5'd0) && (loaded_top[9:0] == 10'h3ff);
+            4'd6: scale <= base_scale + 5'(top_ones);
+            4'd7: round_half <= (scale != 5'd0) ? 16'd1 << (scale - 5'd1) : 16'd0;
+            4'd8: partial_sum <= 13'(diagonal_load[11:0]) + 13'(round_half[11:0]);
+            default: begin
+              diagonal_offset <= {10'(diagonal_load[20:12]) + 10'(round_half[15:12]) + 10'(partial_sum[12]),
+                                  partial_sum[11:0]};
+              drain_phase <= 4'd0;
+              drain_lane <= 4'd0;
+              drain_state <= DR_TASKS;
+            end
+          endcase
         end
 
         // a diagonal waits at phase 4 while the reciprocal is busy
@@ -1304,9 +1358,22 @@ module sequencer #(
             entry_lag <= drain_info.kind == KIND_LAG;
             entry_second <= drain_info.kind == KIND_LAG && !drain_is_diagonal;
             entry_address[0] <= drain_address;
-            entry_value[0] <= drain_is_diagonal ? {10'd0, drain_diagonal_scaled} : drain_entry;
             entry_address[1] <= drain_address_conj;
-            entry_value[1] <= drain_entry_conj;
+            if (drain_info.kind == KIND_CORRELATION) begin
+              raw_real <= 31'($signed({drain_real, 6'd0}));
+              raw_imag <= 31'($signed({drain_imag, 6'd0}));
+            end else begin
+              raw_real <= 31'(drain_real) + 31'(drain_is_diagonal ? diagonal_offset : 22'(round_half));
+              raw_imag <= 31'(drain_imag) + 31'(round_half);
+            end
+          end
+          if (drain_phase == 4'd5) begin
+            entry_value[0] <= drain_is_diagonal ? {10'd0, drain_diagonal_scaled} : drain_entry;
+          end
+
+          // the mirrored entry is the conjugate of the rounded one
+          if (drain_phase == 4'd6) begin
+            entry_value[1] <= {negate10(entry_value[0][19:10]), entry_value[0][9:0]};
           end
           if (drain_phase == 4'd9) begin
             drain_phase <= 4'd0;
@@ -1337,7 +1404,8 @@ module sequencer #(
     end
   end
 
-  // reciprocals: the four loaded diagonals during the first drain, the noise floor at the solve
+  // reciprocals: the four normalized diagonals during the first drain, the noise floor at the solve
+  // a diagonal holds at phase 4 until the unit is free, and no other start comes before its phase 6
   always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       recip_start <= 1'b0;
@@ -1345,9 +1413,9 @@ module sequencer #(
       recip_tag <= 3'd0;
     end else begin
       recip_start <= 1'b0;
-      if (drain_state == DR_TASKS && drain_phase == 4'd4 && drain_is_diagonal && !recip_wait) begin
+      if (drain_state == DR_TASKS && drain_phase == 4'd6 && drain_is_diagonal) begin
         recip_start <= 1'b1;
-        recip_value <= {6'd0, drain_diagonal_scaled};
+        recip_value <= {6'd0, entry_value[0][9:0]};
         recip_tag <= {1'b0, drain_info.first};
       end else if (start_solve) begin
         recip_start <= 1'b1;
@@ -1431,13 +1499,14 @@ module sequencer #(
         ts_enable <= 1'b1;
         ts_address <= solve_address;
         read_tag1 <= solve_tag;
-      end else if (drain_state == DR_TASKS && drain_phase == 4'd4) begin
+      end else if (drain_state == DR_TASKS && drain_phase == 4'd4 && drain_info.kind != KIND_CORRELATION) begin
         ts_enable <= 1'b1;
         ts_address <= drain_address;
-        if (drain_info.kind == KIND_CORRELATION) begin
-          ts_write <= 1'b1;
-          write_word <= drain_load;
-        end
+      end else if (drain_state == DR_TASKS && drain_phase == 4'd5 && drain_info.kind == KIND_CORRELATION) begin
+        ts_enable <= 1'b1;
+        ts_write <= 1'b1;
+        ts_address <= drain_address;
+        write_word <= drain_load;
       end else if (drain_state == DR_TASKS && drain_phase == 4'd5 && entry_second) begin
         ts_enable <= 1'b1;
         ts_address <= entry_address[1];

@@ -73,6 +73,11 @@ module shuffle #(
     end
   end
 
+  // floor of half on I and Q
+  function automatic logic [19:0] halved(input logic [19:0] value);
+    halved = {value[19], value[19:11], value[9], value[9:1]};
+  endfunction
+
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     logic [19:0] picked;
     logic [19:0] tap;
@@ -94,10 +99,17 @@ module shuffle #(
     end
     assign column = window_samples[20*(8*column_branch[2*j +: 2] + 7) +: 20];
 
+    // a covariance lag takes both samples halved, so its exact product needs no shift
+    logic        halve;
+    logic [19:0] sample_next;
+
+    assign halve = operand_source[2*j +: 2] == FROM_COLUMN;
+    assign sample_next = halve ? halved(picked) : picked;
+
     always_comb begin
       case (operand_source[2*j +: 2])
         FROM_TAP:    operand_next = tap;
-        FROM_COLUMN: operand_next = column;
+        FROM_COLUMN: operand_next = halved(column);
         default:     operand_next = rebuilt_chip;
       endcase
     end
@@ -110,7 +122,7 @@ module shuffle #(
         lane_conj[2*j +: 2] <= 2'd0;
       end else begin
         lane_valid[j] <= issue_valid[j];
-        lane_sample[20*j +: 20] <= picked;
+        lane_sample[20*j +: 20] <= sample_next;
         lane_operand[20*j +: 20] <= operand_next;
         lane_conj[2*j +: 2] <= {column_conj[j], sample_conj[j]};
       end

@@ -24,6 +24,7 @@ module window (
   localparam logic [2:0] FROM_ROW = 3'd2;
   localparam logic [2:0] FROM_TAIL = 3'd3;
   localparam logic [2:0] FROM_HEAD = 3'd4;
+  localparam logic [2:0] FROM_DISCARD = 3'd5;
 
   localparam int DEPTH = 6;
 
@@ -35,7 +36,7 @@ module window (
   logic [63:0] even_chip;
   logic [63:0] odd_chip;
 
-  assign pop = shift_enable && shift_source == FROM_FIFO;
+  assign pop = shift_enable && (shift_source == FROM_FIFO || shift_source == FROM_DISCARD);
   assign even_chip = block_buffer ? cb2_read_data : cb0_read_data;
   assign odd_chip = block_buffer ? cb3_read_data : cb1_read_data;
 
