@@ -540,7 +540,8 @@ Registers
      - NOISE
      - RW
      - 0x0100
-     - [15:0] noise floor NF, unsigned
+     - [15:0] noise floor NF, unsigned. Sets the scale of the LLRs (see
+       `LLR scale`_).
    * - 0x1
      - SWEEPS
      - RW
@@ -561,6 +562,49 @@ Registers
 
 A write to SWEEPS uses bits [2:0] only. A value of 0 or 5 to 7 in those bits is
 ignored, the register keeps its value, and the write is still acknowledged.
+
+LLR scale
+~~~~~~~~~
+
+NF scales the LLRs of a block and has no other effect. With y the soft value of
+an I or Q component in 16QAM level units (decisions at the levels -3, -1, 1
+and 3), the LLR of its sign bit is close to 8 t y / NF. Here t is the
+mantissa of the slot's threshold T_m, ``T_m >> max(0, bitlen(T_m) - 10)``,
+which lies between 512 and 1023 for T_m >= 512 (Eigg-EQ Specification,
+section LLRs). The
+max-log LLR of the same bit is 2 y / sigma_y^2, where sigma_y^2 is the noise
+variance of y per component, so the LLRs equal the max-log LLRs in nats
+multiplied by 4 t sigma_y^2 / NF. For code slot m,
+
+::
+
+    sigma_y^2 = Ptot / (2 SF_m g_m^2 gamma)
+    Ptot      = gc^2 + sum over enabled slots of 10 g^2
+
+where SF_m and g_m are the spreading factor and gain of the slot and gamma is
+the SINR of the equalized chips. The despreading over SF_m chips and the
+descrambling give the factor 2 SF_m, and Ptot / g_m^2 is the share of the chip
+power that the slot carries. NF = 4 t sigma_y^2 = 2 t Ptot / (SF_m g_m^2 gamma)
+therefore gives LLRs of one LSB per nat.
+
+gamma depends on the noise of the samples through the channel and the
+equalizer. With white noise on the samples and a channel that the eight taps
+per branch resolve, gamma is close to the sum of the SNRs of the four sample
+branches. Residual interference lowers it, and the diagonal load of the solve
+limits it to about 26 to 29 dB on multipath channels without noise. Over the
+settled blocks of the model, gamma is 20.3 to 21.0 dB against a sum of
+21.0 dB on a flat channel at 15 dB per branch, and 22 to 26 dB against 29 dB
+on two four-path two-antenna channels at 23 dB per branch. The measured
+sigma_y^2 is within 5% of the formula on average over the blocks, and within
+-20% and +40% in single blocks.
+
+The rule has three limits that software must allow for. t is not known
+outside the block, so NF = 1448 Ptot / (SF_m g_m^2 gamma), which takes t as
+724, is right within a factor of 1.42 either way. One NF serves both slots of
+a block, so the LLRs of the two slots are in the same unit only when
+SF_m g_m^2 / t is the same for both. The relation holds for Gaussian noise
+and |y| <= 2, and the LLRs saturate at -128 and 127. At NF = 256 the model's
+LLRs on the channels above are 0.07 to 0.55 times the max-log LLRs in nats.
 
 STATUS bits are set in the core. SMP_FRAME and DESC_FRAME mark the framing
 errors of the two input links, and PAIR marks a block or a descriptor dropped

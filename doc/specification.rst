@@ -150,7 +150,8 @@ unless marked unsigned, with I and Q of the same width.
    * - Sample x_b[c]
      - 8-bit I and Q
    * - Lane operand
-     - 10-bit I and Q. Samples are sign-extended without scaling.
+     - 10-bit I and Q. Samples are sign-extended without scaling, and
+       halved for a covariance lag.
    * - Tap w[b][k]
      - 10-bit I and Q. The value 256 is unit gain.
    * - Reduction tree
@@ -170,6 +171,8 @@ unless marked unsigned, with I and Q of the same width.
      - 12-bit I and Q, stored as I in [11:0] and Q in [23:12]
    * - Threshold T_m
      - Unsigned, below 2^35
+   * - Loaded diagonal d_b
+     - Below 2^23
    * - Normalized lag Rn, normalized diagonal dn_b
      - 10-bit I and Q
    * - Accumulator load value Pl
@@ -196,7 +199,7 @@ any of them sets SAT, which then marks a fault.
      - Largest magnitude of I or Q
    * - Equalizer pass, 32 products of a tap and a sample
      - 2^22
-   * - Covariance lag, 512 terms after the shift of 2
+   * - Covariance lag, 512 terms of halved samples, each at most 2 x 64 x 64
      - 2^22
    * - Correlation, 512 terms after the shift of 4
      - 2^22
@@ -391,12 +394,17 @@ Lane tasks
 ----------
 
 A round task sums over the window positions m = -4 to 507, 512 terms each.
-A covariance lag uses a product shift of 2::
+In the rounds, chips 508 to 515 read as zero (`Window loads`_). A covariance
+lag takes both samples halved and forms the exact product::
 
-    C(a, c, l) = sum over m of (x_a[m] * conj(x_c[m + l])) >> 2      l >= 0
-    C(a, c, l) = sum over m of (x_a[m - l] * conj(x_c[m])) >> 2      l < 0
+    x'_b[c]    = x_b[c] >> 1                                       on I and Q
+    C(a, c, l) = sum over m of x'_a[m] * conj(x'_c[m + l])           l >= 0
+    C(a, c, l) = sum over m of x'_a[m - l] * conj(x'_c[m])           l < 0
 
-A correlation of the rebuilt chips with the samples uses a shift of 4::
+The operands are zero outside chips -4 to 507, and every product of two
+non-zero operands falls inside the sum, so each lag is the complete
+correlation of two finite sequences. A correlation of the rebuilt chips with
+the samples uses a product shift of 4::
 
     p(b, k) = sum over m of (r[m + 4] * conj(x_b[m + 7 - k])) >> 4
 
@@ -446,27 +454,58 @@ kinds.
 Covariance matrix and normalization
 -----------------------------------
 
-A lag that is not computed follows from one that is::
+A lag that is not computed follows from one that is, with
+``C(a, c, l) = conj(C(c, a, -l))`` for a > c, or a = c and l < 0. The
+covariance matrix has rows and columns (b, k), with
+``R[(b,k), (b2,k2)] = C(b2, b, k2 - k)``.
 
-    C(a, c, l) = conj(C(c, a, -l))        for a > c, or a = c and l < 0
+The matrix is loaded on its diagonal and normalized by a common shift s, both
+set by the largest of the four diagonals::
 
-The covariance matrix has rows and columns (b, k), with
-``R[(b,k), (b2,k2)] = C(b2, b, k2 - k)``. The noise floor NF is added to each
-diagonal, and a common shift normalizes the matrix::
+    D    = max over b of C(b, b, 0)_I              C(b, b, 0)_Q is 0
+    L    = (D >> 3) + 1
+    d_b  = C(b, b, 0)_I + L
+    D'   = D + L
+    s0   = max(0, bitlen(D') - 9)
+    s    = s0 + 1    when s0 >= 1 and D' >> (s0 - 1) = 1023
+    s    = s0        otherwise
 
-    d_b  = C(b, b, 0)_I + NF                      C(b, b, 0)_Q is 0
-    s    = max(0, bitlen(max over b of d_b) - 9)
-    Rn   = sat_10(C >> s)                         on I and Q
-    dn_b = sat_10(d_b >> s)                       0 to 511
+Lags and diagonals are rounded half up, on I and Q::
 
-A lag that follows from a computed one is formed from the raw 24-bit sum,
-which is conjugated first and then shifted and saturated, so
-``Rn(a, c, l) = sat_10(conj(C(c, a, -l)) >> s)``. The 32 diagonal entries of
-the matrix use dn_b as their real part and 0 as their imaginary part. The
-correlations become accumulator load values, on I and Q::
+    round_s(v) = (v + 2^(s-1)) >> s               s >= 1
+    round_s(v) = v                                s = 0
+    Rn   = sat_10(round_s(C))                     computed lags
+    dn_b = sat_10(round_s(d_b))                   imaginary part 0
+
+A lag that follows from a computed one is the conjugate of the normalized
+entry, ``Rn(a, c, l) = (Rn_I(c, a, -l), sat_10(-Rn_Q(c, a, -l)))``. The 32
+diagonal entries of the matrix are dn_b. The correlations become accumulator
+load values, on I and Q::
 
     Pl(b, k) = sat_22(p(b, k) << (6 - s))         s <= 6
     Pl(b, k) = sat_22(p(b, k) >> (s - 6))         s > 6
+
+The noise floor NF does not enter the matrix. It scales the LLRs alone.
+
+The normalized matrix is Hermitian and positive definite for every input. In
+the proof below, R and L I stand for the 32 x 32 matrices that the lags and
+the load give.
+
+#. The operands of the lags are finite sequences, and R is the Gram matrix of
+   their shifted copies, so R is Hermitian and positive semidefinite. By the
+   Cauchy-Schwarz inequality, ``|C(a, c, l)| <= sqrt(C(a, a, 0) C(c, c, 0))
+   <= D < D'``.
+#. For s0 >= 1 the choice of s gives 255.75 <= D' / 2^s < 511.5, and for
+   s = 0, D' <= 511. Every rounded entry therefore lies within -511 to 511,
+   no entry saturates, and the mirrored entries are exact conjugates.
+#. The normalized matrix is then (R + L I) / 2^s + E, where E is Hermitian,
+   with |E_ij| <= sqrt(2) / 2 off the diagonal and |E_ii| <= 1/2 on it. By
+   the Gershgorin circle theorem the smallest eigenvalue of E is at least
+   -(0.5 + 31 x 0.7071) = -22.42.
+#. L > D / 8 gives L / D' > 1/9, so for s >= 1, L / 2^s > 255.75 / 9 = 28.42,
+   which exceeds 22.42. For s = 0, E is zero and L >= 1.
+
+The sweeps of `Gauss-Seidel`_ therefore run on a positive definite matrix.
 
 Reciprocal
 ----------
@@ -487,8 +526,9 @@ i = 0 to 15. Five reciprocals are taken per block, (m_b, e_b) of dn_b for the
 four branches and (mN, eN) of NF for the LLR scaling.
 
 One reciprocal unit serves all five. Its result comes 22 cycles after it takes
-a start, and it ignores a start while it is busy. A diagonal starts it at step
-4 of its drain in round 0 and waits at that step while the unit is busy. The
+a start, and it ignores a start while it is busy. A diagonal waits at step 4
+of its drain in round 0 while the unit is busy, and starts it at step 6, once
+dn_b is registered. The
 noise floor starts it when the solve starts, more than 10,000 cycles after the
 drain of round 0 (see `Cycle budget`_), so the two kinds of start never meet.
 The value is NF as latched at the block start, so a write to NOISE during a
@@ -505,6 +545,12 @@ Each sweep takes the rows i = (b, k) with b major and k minor. For row i::
 
 The product acc x m_b is exact. All later rows use the updated w[i]. The taps
 left by the last sweep are those of pass 2 and of pass 1 of the next block.
+
+A row update is a relaxation step on Rn w = 4 Pl with a factor dn_b m_b /
+2^e_b close to 1. Because Rn is Hermitian and positive definite
+(`Covariance matrix and normalization`_), the sweeps converge towards that
+solution from any start, up to the rounding of the update and the limits of
+the taps.
 
 LLRs
 ----
@@ -546,8 +592,9 @@ then runs these phases in order.
 #. Done. The chip buffer of the block is freed and the LLR formatter drains
    ``u_ss1`` while the next block runs.
 
-The normalization shift s is known once the four diagonals of round 0 have
-been drained. From then on each drain normalizes its results and writes them
+The load L, the normalization shift s and the rounding term are formed in ten
+steps once the four diagonals of round 0 have been drained. From then on each
+drain normalizes its results and writes them
 to ``u_ts`` while the next round runs. The reciprocals of dn_b are taken
 during the drain of round 0, so no phase is spent on normalization.
 
@@ -715,7 +762,7 @@ tree into the accumulator takes 7 cycles for any value of LANES.
    * - 0
      - Window
    * - 1
-     - Shuffle output (lane operands)
+     - Shuffle output (lane operands, halved for a covariance lag)
    * - 2
      - Three real products of the complex multiplier, reduced to carry-save
        form
@@ -1600,7 +1647,8 @@ Block edges
 ===========
 
 The equalizer of a block reaches 4 chips before it and D = 3 chips after it
-(x_b[-4] to x_b[514]), and the rounds use the same window positions. Chips
+(x_b[-4] to x_b[514]), and the rounds use the same window positions but read
+chips 508 to 515 as zero. Chips
 -4 to -1 and 512 to 514 are the neighbouring chips of the block. Release 1.0
 read them all as zero, which lost the late paths of the last chips and the
 early paths of the first ones (review finding D11). Release 1.1 reads the real
@@ -1624,9 +1672,10 @@ neighbouring chips of block k are:
   no longer follows the chip 511 of the block processed before it.
 
 The rule depends on the stream alone, not on when the core processes block k.
-The same chips are used in pass 1, in every round and in pass 2, and the
-model implements the rule bit for bit. With NEXT clear on every block, the
-LLRs and the timing are exactly those of release 1.0.
+Pass 1, every round and pass 2 use the same chips -4 to -1, and the two
+passes the same chips 512 to 514. The model implements the rule bit for bit.
+With NEXT clear on every block, the chips outside the block read as zero and
+the timing is exactly that of release 1.0.
 
 Head and tail
 -------------
@@ -1686,29 +1735,32 @@ by position.
    :widths: 30 35 35
 
    * - Window shift
-     - Release 1.0
-     - Release 1.1
+     - Block without neighbours
+     - Block with neighbours
    * - Window fill of a pass, first 4 shifts (chips -4 to -1)
      - Zero
      - Tail when taken, else zero
-   * - Pass output or round step n = 508 to 510 (chips 512 to 514)
+   * - Pass output n = 508 to 510 (chips 512 to 514)
      - Zero
      - Head when NEXT is set and the head is valid, else zero
-   * - Pass output or round step 511 (chip 515)
+   * - Pass output 511 (chip 515)
+     - Zero
+     - Zero
+   * - Round step n = 504 to 511 (chips 508 to 515)
      - Zero
      - Zero
    * - Round refill
      - 4 shifts of chips 0 to 3
-     - A block with neighbours: 4 shifts of the tail or zeros, then chips 0
-       to 3. Other blocks as 1.0.
+     - 4 shifts of the tail or zeros, then chips 0 to 3
 
-The 1.0 refill of a round shifts in chips 0 to 3 only, and takes the zeros
-that the last positions of the pass or round before left in the window as
-chips -4 to -1. With the head in use those columns hold chips 512 to 515
-instead, and with the tail valid they must hold the tail (review finding
-D14). A block has neighbours when NEXT is set or it takes the tail, and such a
-block refills each round with 8 shifts. The cycle budget carries the extra
-cycles.
+Round steps 504 to 507 still take chips 508 to 511 from the chip queue, so the
+queue stays in step with the chip reads, and shift zeros in their place. A
+block has neighbours when NEXT is set or it takes the tail. The refill of a
+block without neighbours takes the zeros that the last positions of the pass
+or round before left in the window as chips -4 to -1. After pass 1 of a block
+with NEXT those columns hold the head, and with the tail valid they must hold
+the tail (review finding D14), so a block with neighbours refills each round
+with 8 shifts. The cycle budget carries the extra cycles.
 
 Hold for the head
 -----------------
@@ -1745,9 +1797,9 @@ In the RTL that cycle is decoded from registers alone:
 The shift source is FROM_HEAD only in a block with NEXT, and the issue stage
 holds the shift until the head is valid or absent (`Hold for the head`_). With
 the head absent the shift proceeds in the first cycle that it is issued, so
-the condition is true for exactly one cycle of the block. The rounds shift
-from the head as well, but with the mode at IM_ROUND, and pass 2 has
-``eq_pass`` set, so neither sets the bit again.
+the condition is true for exactly one cycle of the block. The rounds never
+shift from the head, and pass 2 has ``eq_pass`` set, so the bit is not set
+again.
 
 The event is not the level of the head state. The state can turn absent
 before the block's descriptor arrives (an early ``smp_last`` at chip 0 of the
