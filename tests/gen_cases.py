@@ -1241,6 +1241,27 @@ def channels():
     return case
 
 
+def multipath():
+    case = Case("multipath", "the two-antenna multipath channel A of the model's multipath runs at the register "
+                             "defaults, twelve blocks from reset, over which pass 1 settles and stays settled")
+    link = channel.Channel.from_paths(channel.MULTIPATH_A_PATHS)
+    stimulus = channel.simulate(link, convergence.MULTIPATH_BLOCKS, seed=convergence.MULTIPATH_SEED,
+                                snr_db=convergence.MULTIPATH_SNR_DB, transmitter=convergence.default_transmitter())
+    counts = []
+    for k, block in enumerate(stimulus):
+        case.descriptor(block.descriptor_words)
+        case.sample_block(block)
+        result = case.model.outputs[-1].result
+        counts.append(channel.symbol_errors(result.decisions, block.symbols))
+        case.notes.append(f"block {k}: {counts[-1]} first-pass decision errors, "
+                          f"{channel.llr_bit_errors(result.beats, block.symbols)} LLR bit errors, "
+                          f"normalization shift {result.normalized.shift}, diagonal load {result.normalized.load}")
+    late = counts[convergence.MULTIPATH_SETTLED_FROM - 1:]
+    if max(late) > convergence.MULTIPATH_ERROR_LIMIT:
+        raise ValueError(f"multipath: pass 1 does not stay settled ({counts} decision errors per block)")
+    return case
+
+
 def outer_distance(despread_result, descriptor):
     # the rotated symbol part nearest the outer level, and how far |u| lies from the least |u| that
     # reaches it
@@ -1259,7 +1280,7 @@ def outer_distance(despread_result, descriptor):
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
-                                      registers, full_scale, channels, neighbours, head_miss)}
+                                      registers, full_scale, channels, neighbours, head_miss, multipath)}
 
 
 def main():
