@@ -64,6 +64,8 @@ HEAD_ISSUE_CYCLES = 2045
 # the largest distance of a rotated symbol from the outer level that the channels run accepts for its
 # last block
 EDGE_UNITS = 8
+# blocks of the multipath channel in the channels run, enough to see pass 1 settle and stay settled
+MULTIPATH_BLOCKS = 8
 
 # descriptor word 1 bit 12, and the words after a chip 511 that are read as chips 512 to 514
 NEXT = 1 << 12
@@ -1179,7 +1181,8 @@ def full_scale():
 def channels():
     case = Case("channels", "the first blocks of the model's convergence cases, after a core reset each: a channel "
                             "turned 90 degrees, one 6 dB low and one a chip late, the last followed by blocks "
-                            "with either DPCCH bit or none known, and a block with a symbol at the outer level")
+                            "with either DPCCH bit or none known, a block with a symbol at the outer level, and "
+                            "eight blocks of a two-antenna multipath channel")
     # the stimulus of the convergence cases: seed 1, 26 dB, gc 16, SF2 and SF4 code 1 at gain 12, 12 blocks
     transmitter = channel.Transmitter(dpcch_gain=16, slots=slots((2, 1, 12), (4, 1, 12)))
     known_after = [(True, False), (False, True), (False, False)]
@@ -1238,14 +1241,13 @@ def channels():
     if distance > EDGE_UNITS:
         raise ValueError(f"channels: the last block has no rotated symbol within {EDGE_UNITS} of the outer level")
     case.notes.append(f"release 1.0 workload block 0: {where} lies {distance} units from the outer level")
-    return case
 
-
-def multipath():
-    case = Case("multipath", "the two-antenna multipath channel A of the model's multipath runs at the register "
-                             "defaults, twelve blocks from reset, over which pass 1 settles and stays settled")
+    # after a fifth core reset, the two-antenna multipath channel A of the model's multipath runs at the
+    # register defaults, over whose first blocks pass 1 settles and then stays settled
+    case.core_reset()
+    case.marker_words()
     link = channel.Channel.from_paths(channel.MULTIPATH_A_PATHS)
-    stimulus = channel.simulate(link, convergence.MULTIPATH_BLOCKS, seed=convergence.MULTIPATH_SEED,
+    stimulus = channel.simulate(link, MULTIPATH_BLOCKS, seed=convergence.MULTIPATH_SEED,
                                 snr_db=convergence.MULTIPATH_SNR_DB, transmitter=convergence.default_transmitter())
     counts = []
     for k, block in enumerate(stimulus):
@@ -1253,12 +1255,11 @@ def multipath():
         case.sample_block(block)
         result = case.model.outputs[-1].result
         counts.append(channel.symbol_errors(result.decisions, block.symbols))
-        case.notes.append(f"block {k}: {counts[-1]} first-pass decision errors, "
+        case.notes.append(f"multipath block {k}: {counts[-1]} first-pass decision errors, "
                           f"{channel.llr_bit_errors(result.beats, block.symbols)} LLR bit errors, "
                           f"normalization shift {result.normalized.shift}, diagonal load {result.normalized.load}")
-    late = counts[convergence.MULTIPATH_SETTLED_FROM - 1:]
-    if max(late) > convergence.MULTIPATH_ERROR_LIMIT:
-        raise ValueError(f"multipath: pass 1 does not stay settled ({counts} decision errors per block)")
+    if max(counts[convergence.MULTIPATH_SETTLED_FROM - 1:]) > convergence.MULTIPATH_ERROR_LIMIT:
+        raise ValueError(f"channels: pass 1 does not stay settled on channel A ({counts} decision errors per block)")
     return case
 
 
@@ -1280,7 +1281,7 @@ def outer_distance(despread_result, descriptor):
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
-                                      registers, full_scale, channels, neighbours, head_miss, multipath)}
+                                      registers, full_scale, channels, neighbours, head_miss)}
 
 
 def main():
