@@ -31,10 +31,23 @@ python3 scripts/open_equivalence.py $(1)/golden/rtl $(2) $(1)/units $(3) \
   --wall $(OPEN_WALL_S) --jobs $(OPEN_JOBS) --engine '$(OPEN_ENGINE)'
 endef
 
-# the table is data for release-proofs, so an undecided unit passes here; a difference, a broken rule or a failed run fails
+# modules whose function changes on purpose since the golden release, each with its reason
+RELEASE_CHANGES ?= scripts/release_changes.txt
+
+# the table is data for release-proofs, so an undecided unit passes here; a broken rule or a failed run fails, as does
+# a difference, unless the unit stands for a module of RELEASE_CHANGES
+# the script's own exit is not taken, since it refuses every difference; the table is read instead
 .PHONY: open-equivalence bad-open-equivalence
 open-equivalence:
-	@$(call open_equivalence,$(OPEN_EQUIVALENCE_DIR)/candidate,$(OPEN_CANDIDATE),$(if $(filter undefined,$(origin OPEN_UNITS)),--changed,$(OPEN_UNITS)))
+	@$(call open_equivalence,$(OPEN_EQUIVALENCE_DIR)/candidate,$(OPEN_CANDIDATE),$(if $(filter undefined,$(origin OPEN_UNITS)),--changed,$(OPEN_UNITS))) || true
+	@test -s $(OPEN_EQUIVALENCE_DIR)/candidate/units/results.txt || { echo "no table of the open proofs"; exit 1; }
+	@python3 scripts/proof_summary.py --may-differ $(RELEASE_CHANGES) $(OPEN_CANDIDATE) > $(OPEN_EQUIVALENCE_DIR)/candidate/may_differ.txt
+	@! awk -v declared=" $$(xargs < $(OPEN_EQUIVALENCE_DIR)/candidate/may_differ.txt) " \
+	  'NR > 1 && !($$2 == "proved" || $$2 == "undecided" || $$2 == "DIFFERENT" && index(declared, " " $$1 " "))' \
+	  $(OPEN_EQUIVALENCE_DIR)/candidate/units/results.txt | grep . \
+	  || { echo "a difference that is not declared, a broken rule or a failed run, which no other proof clears"; exit 1; }
+	@echo "the table is written, units that may differ by $(RELEASE_CHANGES): $$(xargs < $(OPEN_EQUIVALENCE_DIR)/candidate/may_differ.txt)"; \
+	  echo "make release-proofs weighs it"
 
 # a copy of the candidate with one broken unit must show a difference there and prove nothing, a copy whose
 # respreader breaks the symbol rule must show that, and a copy whose slicer keeps its pipeline gate shut after a setup
@@ -68,17 +81,20 @@ bad-open-equivalence:
 	@grep -q 'a difference of the abstract model' $(OPEN_EQUIVALENCE_DIR)/broken_abstract/units/results.txt || { echo "no difference found in the broken abstracted copy"; exit 1; }
 	@echo "the broken abstracted copy differs from the golden"
 
-# every module changed since the golden release proved from reset by one of the two provers, from the tables that
-# release-equivalence and open-equivalence left; the gate of make signoff for both
+# every module changed since the golden release proved from reset by one of the two provers, or declared in
+# RELEASE_CHANGES and proved by neither, from the tables that release-equivalence and open-equivalence left; the gate
+# of make signoff for both
 .PHONY: release-proofs bad-release-proofs
 release-proofs:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/proof_summary.py $(RELEASE_DIR)/candidate $(OPEN_EQUIVALENCE_DIR)/candidate/units/results.txt \
-	  | tee $(CHECKS_DIR)/release_proofs.txt
+	  --changes $(RELEASE_CHANGES) | tee $(CHECKS_DIR)/release_proofs.txt
 
 # tables made here, so that the bad input stands whatever the real run changed: a copy of the golden whose sequencer
 # differs by a comment, with the rows of both provers undecided, must fail on the sequencer, and a copy with no module
 # changed but sync_bit.sv gone from the candidate must fail on that file
+# the same sequencer declared as changed on purpose passes where both the block and the sequencer differ, and must fail
+# where the equivalence tool or the open prover proves it equal
 BAD_SUMMARY_DIR := $(OPEN_EQUIVALENCE_DIR)/bad_summary
 bad-release-proofs:
 	@rm -rf $(BAD_SUMMARY_DIR)
@@ -103,6 +119,31 @@ bad-release-proofs:
 	@if python3 scripts/proof_summary.py $(BAD_SUMMARY_DIR)/missing $(BAD_SUMMARY_DIR)/missing/open.txt \
 	  > $(BAD_SUMMARY_DIR)/missing/report.txt; then echo "proof_summary passes with sync_bit.sv missing"; exit 1; fi
 	@grep -m1 '^FAIL  sync_bit.sv: ' $(BAD_SUMMARY_DIR)/missing/report.txt
+	@$(call golden_rtl,$(BAD_SUMMARY_DIR)/declared/golden)
+	@mkdir -p $(BAD_SUMMARY_DIR)/declared/candidate
+	@cp -r $(BAD_SUMMARY_DIR)/declared/golden/rtl $(BAD_SUMMARY_DIR)/declared/candidate/
+	@sed -i '1i // a comment that changes no logic' $(BAD_SUMMARY_DIR)/declared/candidate/rtl/sequencer.sv
+	@echo sequencer > $(BAD_SUMMARY_DIR)/declared/changed.txt
+	@echo "sequencer  declared in the bad table" > $(BAD_SUMMARY_DIR)/declared/changes.txt
+	@printf '%-16s %-10s %6s  %s\n' unit verdict seconds detail $(DESIGN) DIFFERENT 900 "bad table" sequencer DIFFERENT 900 "bad table" \
+	  > $(BAD_SUMMARY_DIR)/declared/results.txt
+	@printf '%-24s %-10s %6s  %s\n' unit verdict seconds detail sequencer undecided 1200 "bad table" > $(BAD_SUMMARY_DIR)/declared/open.txt
+	@python3 scripts/proof_summary.py $(BAD_SUMMARY_DIR)/declared $(BAD_SUMMARY_DIR)/declared/open.txt \
+	  --changes $(BAD_SUMMARY_DIR)/declared/changes.txt > $(BAD_SUMMARY_DIR)/declared/report_different.txt \
+	  || { cat $(BAD_SUMMARY_DIR)/declared/report_different.txt; echo "proof_summary fails a declared sequencer that differs"; exit 1; }
+	@grep -m1 '^PASS  sequencer: changed on purpose' $(BAD_SUMMARY_DIR)/declared/report_different.txt
+	@printf '%-24s %-10s %6s  %s\n' unit verdict seconds detail sequencer proved 1200 "bad table" > $(BAD_SUMMARY_DIR)/declared/open.txt
+	@if python3 scripts/proof_summary.py $(BAD_SUMMARY_DIR)/declared $(BAD_SUMMARY_DIR)/declared/open.txt \
+	  --changes $(BAD_SUMMARY_DIR)/declared/changes.txt > $(BAD_SUMMARY_DIR)/declared/report_open.txt; then \
+	  echo "proof_summary passes a declared sequencer that the open prover proves equal"; exit 1; fi
+	@grep -m1 '^FAIL  sequencer: declared to change .* proved equal by the open prover' $(BAD_SUMMARY_DIR)/declared/report_open.txt
+	@printf '%-16s %-10s %6s  %s\n' unit verdict seconds detail $(DESIGN) undecided 900 "bad table" sequencer proved 900 "bad table" \
+	  > $(BAD_SUMMARY_DIR)/declared/results.txt
+	@printf '%-24s %-10s %6s  %s\n' unit verdict seconds detail sequencer undecided 1200 "bad table" > $(BAD_SUMMARY_DIR)/declared/open.txt
+	@if python3 scripts/proof_summary.py $(BAD_SUMMARY_DIR)/declared $(BAD_SUMMARY_DIR)/declared/open.txt \
+	  --changes $(BAD_SUMMARY_DIR)/declared/changes.txt > $(BAD_SUMMARY_DIR)/declared/report_release.txt; then \
+	  echo "proof_summary passes a declared sequencer that the equivalence tool proves equal"; exit 1; fi
+	@grep -m1 '^FAIL  sequencer: declared to change .* proved by the equivalence tool' $(BAD_SUMMARY_DIR)/declared/report_release.txt
 
 # declared differences of the trace comparison, each against the working tree's own commit, so that only the patch of
 # the bad input differs whatever the release changed
