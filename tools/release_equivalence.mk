@@ -55,15 +55,20 @@ endef
 # a failed run fails the target, as does a difference, which no other proof can clear; a module of
 # RELEASE_ALONE_MAY_DIFFER is the exception, since it differs alone with its inputs free while the block drives them
 # by a rule that the open proofs check
+# a module of RELEASE_CHANGES, its units and the block around it may differ too, since their difference and its waves
+# are the evidence of the declared change; release-proofs fails any of them that is proved equal
 define release_table
 awk 'NR == 1 && $$1 != "unit" || NR > 1 && (NF < 4 || $$2 !~ /^(proved|undecided|DIFFERENT|failed)$$/ || $$3 !~ /^[0-9]+$$/) \
   { print "a row that does not parse: " $$0; bad = 1 } END { exit bad }' $(1)/results.txt
 for unit in $(DESIGN) $$(grep -vx $(DESIGN) $(1)/units.txt); do \
   test $$(awk -v unit=$$unit 'NR > 1 && $$1 == unit' $(1)/results.txt | wc -l) = 1 || { echo "no single row for $$unit"; exit 1; }; \
 done
-! awk -v alone=' $(RELEASE_ALONE_MAY_DIFFER) ' 'NR > 1 && ($$2 == "failed" || $$2 == "DIFFERENT" && !index(alone, " " $$1 " "))' \
-  $(1)/results.txt | grep . || { echo "a proof above failed or found a difference"; exit 1; }
-echo "the table is written, $$(grep -c . $(1)/changed.txt) modules changed; make release-proofs weighs it"
+python3 scripts/proof_summary.py --may-differ $(RELEASE_CHANGES) $(1)/candidate/rtl > $(1)/may_differ.txt
+! awk -v alone=' $(RELEASE_ALONE_MAY_DIFFER) ' -v declared=" $$(xargs < $(1)/may_differ.txt) " \
+  'NR > 1 && ($$2 == "failed" || $$2 == "DIFFERENT" && !index(alone, " " $$1 " ") && !index(declared, " " $$1 " "))' \
+  $(1)/results.txt | grep . || { echo "a proof above failed or found a difference that is not declared"; exit 1; }
+echo "the table is written, $$(grep -c . $(1)/changed.txt) modules changed, $$(grep -c . $(1)/may_differ.txt) rows may differ" \
+  "by $(RELEASE_CHANGES); make release-proofs weighs it"
 endef
 
 # the former rule, kept out of make signoff: the block's proof decides alone, and otherwise every changed module must
