@@ -382,10 +382,13 @@ bad-broken-rtl:
 TRACE_DIR := $(BUILD)/trace
 TRACE_RTL ?= rtl
 TRACE_BAD_PATCH := tests/trace/llr_last_held.patch
+# the runs whose outputs differ from the reference release on purpose, each with its reason
+TRACE_DIFFERENCES ?= tests/trace/differences.txt
 .PHONY: trace-compare bad-trace-compare sram-access
 trace-compare:
 	mkdir -p $(TRACE_DIR)
-	python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --work $(TRACE_DIR)/compare | tee $(TRACE_DIR)/compare.txt
+	python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --differences $(TRACE_DIFFERENCES) --work $(TRACE_DIR)/compare \
+	  | tee $(TRACE_DIR)/compare.txt
 	python3 scripts/sram_access.py $(TRACE_DIR)/compare/candidate/workload.sram $(TRACE_DIR)/compare/candidate/workload.log \
 	  --rtl $(TRACE_DIR)/compare/candidate/rtl --tsv $(TRACE_DIR)/sram_access.tsv
 
@@ -396,9 +399,42 @@ sram-access:
 
 bad-trace-compare:
 	mkdir -p $(TRACE_DIR)
-	if python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --patch $(TRACE_BAD_PATCH) --work $(TRACE_DIR)/bad \
-	  > $(TRACE_DIR)/bad.txt 2>&1; then echo "trace_compare passes on the bad input"; exit 1; fi
+	: > $(TRACE_DIR)/bad_differences.txt
+	if python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --patch $(TRACE_BAD_PATCH) --reference $(TRACE_SELF_REFERENCE) \
+	  --differences $(TRACE_DIR)/bad_differences.txt --work $(TRACE_DIR)/bad > $(TRACE_DIR)/bad.txt 2>&1; then \
+	  echo "trace_compare passes on the bad input"; exit 1; fi
 	grep -m1 '^FAIL  workload: first difference at [a-z_]* cycle [0-9]*: llr_last reference 0 candidate 1$$' $(TRACE_DIR)/bad.txt
+
+# declared differences of the trace comparison, each against the working tree's own commit, so that only the patch of
+# the bad input differs whatever the release changed
+# the held llr_last with workload declared must pass workload and fail every other run on llr_last, since it changes
+# them all, and an unpatched copy with registers declared must fail registers alone, which is equal
+TRACE_SELF_REFERENCE ?= HEAD
+.PHONY: bad-trace-undeclared bad-trace-stale
+bad-trace-compare: bad-trace-undeclared bad-trace-stale
+
+bad-trace-undeclared:
+	mkdir -p $(TRACE_DIR)/undeclared
+	echo "workload  llr_last held after the last beat of each block" > $(TRACE_DIR)/undeclared/differences.txt
+	if python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --patch $(TRACE_BAD_PATCH) --reference $(TRACE_SELF_REFERENCE) \
+	  --differences $(TRACE_DIR)/undeclared/differences.txt --work $(TRACE_DIR)/undeclared > $(TRACE_DIR)/undeclared.txt 2>&1; then \
+	  echo "trace_compare passes with differences that are not declared"; exit 1; fi
+	grep -m1 '^PASS  workload: differs as declared, first difference at [a-z_]* cycle [0-9]*: llr_last reference 0 candidate 1$$' \
+	  $(TRACE_DIR)/undeclared.txt
+	failed=$$(grep -c '^FAIL' $(TRACE_DIR)/undeclared.txt); \
+	test $$failed -gt 0 && test $$(grep -c '^      not declared to differ$$' $(TRACE_DIR)/undeclared.txt) = $$failed \
+	  && test $$(grep -c '^FAIL  [a-z_0-9]*: first difference at [a-z_]* cycle [0-9]*: llr_last reference 0 candidate 1$$' \
+	  $(TRACE_DIR)/undeclared.txt) = $$failed || { echo "the runs that fail do not all fail on an undeclared llr_last"; exit 1; }
+	grep -m1 '^trace compare: 0 of [0-9]* runs equal, 1 differ as declared, .*FAIL$$' $(TRACE_DIR)/undeclared.txt
+
+bad-trace-stale:
+	mkdir -p $(TRACE_DIR)/stale
+	echo "registers  declared though nothing changed" > $(TRACE_DIR)/stale/differences.txt
+	if python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --reference $(TRACE_SELF_REFERENCE) \
+	  --differences $(TRACE_DIR)/stale/differences.txt --work $(TRACE_DIR)/stale > $(TRACE_DIR)/stale.txt 2>&1; then \
+	  echo "trace_compare passes with an equal run declared to differ"; exit 1; fi
+	grep -m1 '^FAIL  registers: declared to differ, but [0-9]* clk, [0-9]* ctrl_clk cycles compared, equal$$' $(TRACE_DIR)/stale.txt
+	test $$(grep -c '^FAIL' $(TRACE_DIR)/stale.txt) = 1 || { echo "other runs fail besides registers"; exit 1; }
 
 # pins of the abstract against the abstract of another release, from a build of its tag
 .PHONY: abstract-compare
