@@ -853,23 +853,21 @@ class _Framer:
         self.words = []
 
     def push(self, word, last):
+        # returns the complete frame or None, and the words of a frame dropped with this word or None.
+        # Only the discard after a reset leaves a frame out without reporting it
         if self.discarding:
             if last:
                 self.discarding = False
-            return None, False
+            return None, None
         self.words.append(word)
         count = len(self.words)
-        if last and count != self.length:
-            self.words = []
-            return None, True
-        if count == self.length and not last:
-            self.words = []
-            self.discarding = True
-            return None, True
+        if last != (count == self.length):
+            dropped, self.words = self.words, []
+            return None, dropped
         if count == self.length:
             complete, self.words = self.words, []
-            return complete, False
-        return None, False
+            return complete, None
+        return None, None
 
 
 class StreamModel:
@@ -884,6 +882,8 @@ class StreamModel:
         self.waiting = []
         self.settled = 0
         self.completed = 0
+        self.drop_block = set()
+        self.drop_descriptor = set()
         self.frame_follows = None
         self.last_end = None
         self.watched = None
@@ -902,10 +902,12 @@ class StreamModel:
             self.sample_tag = tag
             self.frame_follows = self.last_end
         self._watch_head(data, last, tag)
-        block, error = self.samples.push(data, last)
+        block, dropped = self.samples.push(data, last)
         self.last_end = None
-        if error:
+        if dropped is not None:
             self.core_status |= STATUS_SMP_FRAME
+            self._lost("block", self.sample_tag)
+            self._start_blocks()
         if block is not None:
             self.completed += 1
             record = SampleBlock(number=self.completed, tag=self.sample_tag,
@@ -934,26 +936,54 @@ class StreamModel:
 
     def descriptor_word(self, data, last):
         check_unsigned(data, 32, "descriptor word")
-        words, error = self.descriptors.push(data, last)
-        if error:
+        words, dropped = self.descriptors.push(data, last)
+        if dropped is not None:
             self.core_status |= STATUS_DESC_FRAME
+            self._lost("descriptor", (dropped[0] >> 30) & 3)
+            self._start_blocks()
         if words is not None:
             self.descriptor_queue.append(words)
             self._start_blocks()
 
+    def _lost(self, link, tag):
+        # a frame lost on one link leaves its partner with the same tag to be dropped, unless a frame
+        # with that tag was lost on the other link first
+        partners, others = ((self.drop_descriptor, self.drop_block) if link == "block"
+                            else (self.drop_block, self.drop_descriptor))
+        if tag in others:
+            others.discard(tag)
+        else:
+            partners.add(tag)
+
     def _start_blocks(self):
-        while self.block_queue and self.descriptor_queue:
+        while self._pair_once():
+            pass
+        self._process_waiting()
+
+    def _pair_once(self):
+        # one decision of the pairing: pending drops first, each without a partner, then the tags
+        if self.block_queue and self.block_queue[0].tag in self.drop_block:
+            self.drop_block.discard(self.block_queue[0].tag)
+            self.block_queue.pop(0)
+            self.core_status |= STATUS_PAIR
+            return True
+        if self.descriptor_queue and (self.descriptor_queue[0][0] >> 30) & 3 in self.drop_descriptor:
+            self.drop_descriptor.discard((self.descriptor_queue[0][0] >> 30) & 3)
+            self.descriptor_queue.pop(0)
+            self.core_status |= STATUS_PAIR
+            return True
+        if self.block_queue and self.descriptor_queue:
             block = self.block_queue[0]
             words = self.descriptor_queue[0]
             difference = (block.tag - ((words[0] >> 30) & 3)) % 4
             if difference in (1, 2):
                 self.descriptor_queue.pop(0)
                 self.core_status |= STATUS_PAIR
-                continue
+                return True
             if difference == 3:
                 self.block_queue.pop(0)
                 self.core_status |= STATUS_PAIR
-                continue
+                return True
             self.block_queue.pop(0)
             self.descriptor_queue.pop(0)
 
@@ -975,7 +1005,8 @@ class StreamModel:
                                  next_block=next_block, tail=tail)
             self.outputs.append(output)
             self.waiting.append(output)
-        self._process_waiting()
+            return True
+        return False
 
     def _process_waiting(self):
         # a block with NEXT waits for its head to be seen or shown absent, and the blocks paired
@@ -1062,6 +1093,8 @@ class StreamModel:
         self.descriptors.reset()
         self.block_queue = []
         self.descriptor_queue = []
+        self.drop_block = set()
+        self.drop_descriptor = set()
         self.frame_follows = None
         self.last_end = None
         self.watched = None

@@ -593,6 +593,166 @@ def test_stream_core_reset():
     expect(not stream.outputs[1].at_risk, "block after the reset is certain")
 
 
+# framing losses and pending drops
+
+def lost_sample_block(stream, block, tag, way):
+    # a block cut by smp_last on its word 99 or sent without smp_last on chip 511
+    count = 100 if way == "early" else 512
+    for n in range(count):
+        stream.sample_word(model.pack_sample_word(block.samples[n]), way == "early" and n == count - 1,
+                           tag if n == 0 else (tag + 2) % 4)
+
+
+def lost_descriptor(stream, words, way):
+    # a descriptor cut by desc_last on its word 1 or sent without desc_last on word 3
+    for w in range(2 if way == "early" else 4):
+        stream.descriptor_word(words[w], way == "early" and w == 1)
+
+
+def paired(stream, blocks):
+    # for each paired block, the numbers of its samples and of its descriptor among blocks
+    chips = [block.samples for block in blocks]
+    words = [block.descriptor_words for block in blocks]
+    return [(chips.index(output.block.chips), words.index(output.descriptor_words)) for output in stream.outputs]
+
+
+def test_stream_resync_after_missing_last():
+    # chip 511 without smp_last and word 3 without desc_last: the next word starts a frame at once, and
+    # the two losses with the same tag leave nothing to drop
+    blocks = channel.simulate(flat_channel(), 2, seed=12, snr_db=30)
+    for descriptors_first in (False, True):
+        stream = started_stream()
+        if descriptors_first:
+            lost_descriptor(stream, blocks[0].descriptor_words, "missing")
+            send_descriptor(stream, blocks[1].descriptor_words)
+        lost_sample_block(stream, blocks[0], 0, "missing")
+        expect_equal(stream.status & model.STATUS_SMP_FRAME, model.STATUS_SMP_FRAME, "chip 511 without smp_last")
+        send_samples(stream, blocks[1], 1)
+        if not descriptors_first:
+            lost_descriptor(stream, blocks[0].descriptor_words, "missing")
+            send_descriptor(stream, blocks[1].descriptor_words)
+        expect_equal(paired(stream, blocks), [(1, 1)], f"after the losses, descriptors first: {descriptors_first}")
+        expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_DESC_FRAME, "no PAIR")
+
+
+def test_stream_lost_blocks_in_a_row():
+    # 1 to 5 blocks in a row lost to framing errors, each with its descriptor sent: the pairing drops
+    # those descriptors and every whole block goes with its own, whichever link runs ahead
+    blocks = channel.simulate(flat_channel(), 7, seed=13, snr_db=30)
+    pending = []
+    for lost in range(1, 6):
+        way = "early" if lost % 2 else "missing"
+        for ahead in ("samples", "descriptors"):
+            stream = started_stream()
+            for k in range(lost + 2):
+                if ahead == "descriptors":
+                    send_descriptor(stream, blocks[k].descriptor_words)
+                if k < lost:
+                    lost_sample_block(stream, blocks[k], k % 4, way)
+                else:
+                    send_samples(stream, blocks[k], k % 4)
+                if ahead == "samples":
+                    send_descriptor(stream, blocks[k].descriptor_words)
+            what = f"{lost} blocks lost ({way} smp_last), {ahead} ahead"
+            expect_equal(paired(stream, blocks), [(lost, lost), (lost + 1, lost + 1)], what)
+            expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_PAIR, what)
+            pending.append(stream)
+    for stream in pending:
+        expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "nothing left pending")
+
+
+def test_stream_lost_descriptors_in_a_row():
+    # 1 to 5 descriptors in a row lost to framing errors, each block sent whole: the pairing drops those
+    # blocks without waiting for a descriptor, and every later block goes with its own
+    blocks = channel.simulate(flat_channel(), 7, seed=14, snr_db=30)
+    pending = []
+    for lost in range(1, 6):
+        way = "early" if lost % 2 else "missing"
+        for ahead in ("samples", "descriptors"):
+            stream = started_stream()
+            for k in range(lost + 2):
+                if ahead == "descriptors":
+                    if k < lost:
+                        lost_descriptor(stream, blocks[k].descriptor_words, way)
+                    else:
+                        send_descriptor(stream, blocks[k].descriptor_words)
+                send_samples(stream, blocks[k], k % 4)
+                if ahead == "samples":
+                    if k < lost:
+                        lost_descriptor(stream, blocks[k].descriptor_words, way)
+                    else:
+                        send_descriptor(stream, blocks[k].descriptor_words)
+            what = f"{lost} descriptors lost ({way} desc_last), {ahead} ahead"
+            expect_equal(paired(stream, blocks), [(lost, lost), (lost + 1, lost + 1)], what)
+            expect_equal(stream.status, model.STATUS_DESC_FRAME | model.STATUS_PAIR, what)
+            pending.append(stream)
+    for stream in pending:
+        expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "nothing left pending")
+
+
+def test_stream_mixed_losses():
+    # block 1 and descriptor 2 lost, then block 3 and descriptor 3 lost, which cancel, then descriptor 4
+    # and block 5 lost: blocks 0 and 6 and 7 go with their own descriptors
+    blocks = channel.simulate(flat_channel(), 8, seed=15, snr_db=30)
+    stream = started_stream()
+    for k in range(8):
+        if k in (2, 3, 4):
+            lost_descriptor(stream, blocks[k].descriptor_words, "early" if k % 2 else "missing")
+        else:
+            send_descriptor(stream, blocks[k].descriptor_words)
+        if k in (1, 3, 5):
+            lost_sample_block(stream, blocks[k], k % 4, "missing" if k % 2 else "early")
+        else:
+            send_samples(stream, blocks[k], k % 4)
+    expect_equal(paired(stream, blocks), [(0, 0), (6, 6), (7, 7)], "mixed losses")
+    expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_DESC_FRAME | model.STATUS_PAIR, "mixed")
+
+    # a block and a descriptor with the same tag lost together leave nothing to drop
+    stream = started_stream()
+    lost_sample_block(stream, blocks[0], 0, "early")
+    lost_descriptor(stream, blocks[0].descriptor_words, "missing")
+    stream_block(stream, blocks[1], 1)
+    expect_equal(paired(stream, blocks), [(1, 1)], "block 1 after two cancelling losses")
+    expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "losses with one tag cancel")
+
+
+def test_stream_pending_drop_without_partner():
+    # block 1 is lost and its descriptor is never sent: the pending drop waits for the next descriptor
+    # with tag 1, descriptor 5, and the tag rule then drops block 5 as older than descriptor 6
+    blocks = channel.simulate(flat_channel(), 7, seed=16, snr_db=30)
+    stream = started_stream()
+    for k in range(7):
+        if k != 1:
+            send_descriptor(stream, blocks[k].descriptor_words)
+        if k == 1:
+            lost_sample_block(stream, blocks[k], 1, "early")
+        else:
+            send_samples(stream, blocks[k], k % 4)
+        if k == 4:
+            waiting = set(stream.drop_descriptor) if hasattr(stream, "drop_descriptor") else None
+    expect_equal(paired(stream, blocks), [(0, 0), (2, 2), (3, 3), (4, 4), (6, 6)], "partner lost outright")
+    expect_equal(waiting, {1}, "the drop stays pending over blocks 2 to 4")
+
+
+def test_stream_pending_drops_cleared_by_core_reset():
+    # descriptor 0 lost drops block 0 at once, descriptor 1 lost leaves a drop pending, and the core
+    # reset clears it, so block 1 after the reset goes with its descriptor
+    blocks = channel.simulate(flat_channel(), 2, seed=17, snr_db=30)
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    lost_descriptor(stream, blocks[0].descriptor_words, "missing")
+    expect_equal((stream.status, len(stream.block_queue)), (model.STATUS_DESC_FRAME | model.STATUS_PAIR, 0),
+                 "block 0 dropped without a descriptor")
+    lost_descriptor(stream, blocks[1].descriptor_words, "early")
+    expect_equal((stream.drop_block, stream.drop_descriptor), ({1}, set()), "pending before the reset")
+    stream.core_reset()
+    stream.sample_word(0, True, 0)
+    stream.descriptor_word(0, True)
+    stream_block(stream, blocks[1], 1)
+    expect_equal(paired(stream, blocks), [(1, 1)], "block 1 after the reset")
+    expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "cleared by the reset")
+
+
 # neighbouring blocks on the stream
 
 def contiguous_blocks(count, seed):
@@ -716,9 +876,11 @@ def test_next_framing_error_in_head():
     send_samples(stream, blocks[0], 0)
     send_descriptor(stream, words_with(blocks[0], 0, True))
 
-    # chips 0 and 1 of the next block, the second with smp_last
+    # chips 0 and 1 of the next block, the second with smp_last. The pairing drops the descriptor of
+    # the cut block, and the sender then repeats the block with its tag
     send_samples(stream, blocks[1], 1, count=2)
     expect(not stream.outputs[0].waiting, "block 0 released by the early smp_last")
+    send_descriptor(stream, words_with(blocks[1], 1, True))
     send_samples(stream, blocks[2], 1)
     send_descriptor(stream, words_with(blocks[2], 1, True))
     send_samples(stream, blocks[3], 2)
@@ -727,7 +889,8 @@ def test_next_framing_error_in_head():
                             (blocks[2].samples, words_with(blocks[2], 1, True), None, blocks[3].samples[:3]),
                             (blocks[3].samples, words_with(blocks[3], 2, False), blocks[2].samples[508:], None)],
                    "framing error among chips 0..2")
-    expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_HEAD_MISS, "SMP_FRAME and HEAD_MISS")
+    expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_PAIR | model.STATUS_HEAD_MISS,
+                 "SMP_FRAME, PAIR for the descriptor of the cut block, and HEAD_MISS")
     expect_equal([output.head_miss for output in stream.outputs], [True, False, False], "block 0 misses its head")
 
 
@@ -737,6 +900,7 @@ def test_next_framing_error_after_head():
     send_samples(stream, blocks[0], 0)
     send_descriptor(stream, words_with(blocks[0], 0, True))
     send_samples(stream, blocks[1], 1, count=100)
+    send_descriptor(stream, words_with(blocks[1], 1, False))
     send_samples(stream, blocks[2], 1)
     send_descriptor(stream, words_with(blocks[2], 1, False))
     expect_outputs(stream, [(blocks[0].samples, words_with(blocks[0], 0, True), None, blocks[1].samples[:3]),
@@ -887,10 +1051,12 @@ def test_head_miss_kept_clear():
     expect_equal(stream.status, model.STATUS_SMP_FRAME | model.STATUS_PAIR, "next block dropped by the pairing")
     expect_equal([output.head_miss for output in stream.outputs], [False, False], "no head miss")
 
-    # a sample block dropped by the pairing after its head was shown absent
+    # a sample block dropped by the pairing after its head was shown absent. The word with smp_last
+    # is a cut block, whose descriptor the pairing drops first
     stream = started_stream()
     send_samples(stream, blocks[0], 0)
     stream.sample_word(0, True, 1)
+    send_descriptor(stream, words_with(blocks[1], 1, False))
     send_samples(stream, blocks[1], 1)
     send_descriptor(stream, words_with(blocks[1], 1, False))
     expect_equal(len(stream.outputs), 1, "block 0 dropped")

@@ -12,7 +12,8 @@ module desc_store (
   output logic [127:0] stored_words,
   input  logic         stored_pop,
 
-  output logic         status_desc_frame
+  output logic         status_desc_frame,
+  output logic [1:0]   lost_tag
 );
 
   logic        running;
@@ -72,8 +73,6 @@ module desc_store (
 
       if (accept & discarding) begin
         discarding <= ~desc_last;
-      end else if (missing_last) begin
-        discarding <= 1'b1;
       end
 
       if (early_last | (take_word & word_last)) begin
@@ -81,6 +80,15 @@ module desc_store (
       end else if (take_word) begin
         word_index <= word_index + 2'd1;
       end
+    end
+  end
+
+  // tag of a dropped descriptor for the pairing, valid with status_desc_frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_tag <= 2'd0;
+    end else if (early_last | missing_last) begin
+      lost_tag <= (word_index == 2'd0) ? desc_data[31:30] : word0[31:30];
     end
   end
 

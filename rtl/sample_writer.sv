@@ -39,7 +39,9 @@ module sample_writer (
   output logic [7:0]  cb3_address,
   output logic [63:0] cb3_write_data,
 
-  output logic        status_smp_frame
+  output logic        status_smp_frame,
+  output logic        block_lost,
+  output logic [1:0]  block_lost_tag
 );
 
   logic        running;
@@ -56,6 +58,7 @@ module sample_writer (
   logic        keep_word;
   logic        early_last;
   logic        missing_last;
+  logic [1:0]  frame_tag;
 
   logic        write_valid;
   logic        write_buffer;
@@ -97,8 +100,6 @@ module sample_writer (
 
       if (accept & discarding) begin
         discarding <= ~smp_last;
-      end else if (missing_last) begin
-        discarding <= 1'b1;
       end
 
       if (early_last | missing_last) begin
@@ -125,6 +126,25 @@ module sample_writer (
         after_end <= keep_word & chip_last;
       end else if (release_valid & (read_buffer != fill_buffer)) begin
         after_end <= 1'b0;
+      end
+    end
+  end
+
+  // framing drops for the pairing
+  // the event comes a cycle after the status bit, as a block's hand-over comes after its last write,
+  // so a drop that it causes is decided at the edge at which a block ending with that word would start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_tag <= 2'd0;
+      block_lost <= 1'b0;
+      block_lost_tag <= 2'd0;
+    end else begin
+      if (early_last | missing_last) begin
+        frame_tag <= (chip == 9'd0) ? smp_tag : (fill_buffer ? tag_b : tag_a);
+      end
+      block_lost <= status_smp_frame;
+      if (status_smp_frame) begin
+        block_lost_tag <= frame_tag;
       end
     end
   end

@@ -11,6 +11,8 @@ module sequencer #(
   input  logic                block_follows,
   input  logic                head_ready,
   input  logic                head_absent,
+  input  logic                block_lost,
+  input  logic [1:0]          block_lost_tag,
   output logic                block_release,
   output logic                chip_read,
   output logic [7:0]          chip_pair,
@@ -18,6 +20,8 @@ module sequencer #(
   input  logic                stored_valid,
   input  logic [127:0]        stored_words,
   output logic                stored_pop,
+  input  logic                descriptor_lost,
+  input  logic [1:0]          descriptor_lost_tag,
 
   input  logic [15:0]         cfg_noise,
   input  logic [2:0]          cfg_sweeps,
@@ -313,8 +317,49 @@ module sequencer #(
   assign next_block = blk_desc[44];
   assign neighbours = next_block || use_tail;
 
-  assign tag_difference = block_tag - stored_words[31:30];
-  assign block_accept = state == ST_IDLE && wait_count == 4'd0 && block_ready && stored_valid && tag_difference == 2'd0;
+  // pending drops by tag
+  // a frame lost to framing leaves its partner on the other link to be dropped, unless that partner
+  // was lost first, and two losses with one tag in the same cycle cancel
+  logic [3:0]   drop_block;
+  logic [3:0]   drop_descriptor;
+  logic [3:0]   block_lost_only;
+  logic [3:0]   descriptor_lost_only;
+  logic [3:0]   pending_block;
+  logic [3:0]   pending_descriptor;
+  logic [1:0]   stored_tag;
+  logic         drop_waiting_block;
+  logic         drop_waiting_descriptor;
+  logic         pairing;
+  logic         consume_block;
+  logic         consume_descriptor;
+
+  assign block_lost_only = (block_lost ? 4'd1 << block_lost_tag : 4'd0)
+                         & ~(descriptor_lost ? 4'd1 << descriptor_lost_tag : 4'd0);
+  assign descriptor_lost_only = (descriptor_lost ? 4'd1 << descriptor_lost_tag : 4'd0)
+                              & ~(block_lost ? 4'd1 << block_lost_tag : 4'd0);
+  assign pending_block = (drop_block & ~block_lost_only) | (descriptor_lost_only & ~drop_descriptor);
+  assign pending_descriptor = (drop_descriptor & ~descriptor_lost_only) | (block_lost_only & ~drop_block);
+
+  assign stored_tag = stored_words[31:30];
+  assign drop_waiting_block = block_ready && pending_block[block_tag];
+  assign drop_waiting_descriptor = stored_valid && pending_descriptor[stored_tag];
+  assign pairing = state == ST_IDLE && wait_count == 4'd0;
+  assign consume_block = pairing && drop_waiting_block;
+  assign consume_descriptor = pairing && !drop_waiting_block && drop_waiting_descriptor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_block <= 4'd0;
+      drop_descriptor <= 4'd0;
+    end else begin
+      drop_block <= pending_block & ~(consume_block ? 4'd1 << block_tag : 4'd0);
+      drop_descriptor <= pending_descriptor & ~(consume_descriptor ? 4'd1 << stored_tag : 4'd0);
+    end
+  end
+
+  assign tag_difference = block_tag - stored_tag;
+  assign block_accept = pairing && block_ready && stored_valid && tag_difference == 2'd0
+                        && !drop_waiting_block && !drop_waiting_descriptor;
 
   // the block's descriptor and settings, held until the next block starts
   clock_gate u_desc_gate (
@@ -366,8 +411,18 @@ module sequencer #(
       end
 
       case (state)
+        // pending drops go before the tag rule and need no partner
         ST_IDLE: begin
-          if (wait_count == 4'd0 && block_ready && stored_valid) begin
+          if (consume_block) begin
+            block_release <= 1'b1;
+            status_pair <= 1'b1;
+            wait_count <= 4'd3;
+            tail_valid <= 1'b0;
+          end else if (consume_descriptor) begin
+            stored_pop <= 1'b1;
+            status_pair <= 1'b1;
+            wait_count <= 4'd3;
+          end else if (wait_count == 4'd0 && block_ready && stored_valid) begin
             if (tag_difference == 2'd0) begin
               state <= ST_SEEK;
               wait_count <= 4'd3;

@@ -105,7 +105,8 @@ class TimedModel(model.StreamModel):
     # notes for each started block the word counts at which its samples and its descriptor were
     # complete, whether the engine went to it straight from the block before, the pairs that the
     # pairing dropped a block or descriptor from since then, and the count of the sample word that
-    # settles its head (the third word after its chip 511, or the one that shows the head absent)
+    # settles its head (the third word after its chip 511, or the one that shows the head absent).
+    # A pending drop stands in for the missing partner with the word count of the word that lost it
     def __init__(self):
         super().__init__()
         self.sample_count = 0
@@ -114,6 +115,7 @@ class TimedModel(model.StreamModel):
         self.descriptor_marks = []
         self.head_marks = []
         self.head_watch = None
+        self.lost_marks = {}
         self.drops = []
         self.running = False
         self.holding = False
@@ -153,33 +155,42 @@ class TimedModel(model.StreamModel):
             self.descriptor_marks.append(self.descriptor_count)
         self._start_blocks()
 
-    def _start_blocks(self):
+    def _lost(self, link, tag):
+        pending = self.drop_descriptor if link == "block" else self.drop_block
+        others = self.drop_block if link == "block" else self.drop_descriptor
+        if tag not in pending and tag not in others:
+            self.lost_marks[link, tag] = self.sample_count if link == "block" else self.descriptor_count
+        super()._lost(link, tag)
+
+    def _pair_once(self):
         # one pairing decision at a time, so that each drop is seen with the pair it was made on
         if self.holding:
-            return
-        while self.block_queue and self.descriptor_queue:
-            blocks, descriptors = self.block_queue[1:], self.descriptor_queue[1:]
-            self.block_queue, self.descriptor_queue = self.block_queue[:1], self.descriptor_queue[:1]
-            outputs = len(self.outputs)
+            return False
+        if self.block_queue and self.block_queue[0].tag in self.drop_block:
+            marks = (self.sample_marks[0], self.lost_marks["descriptor", self.block_queue[0].tag])
+        elif self.descriptor_queue and (self.descriptor_queue[0][0] >> 30) & 3 in self.drop_descriptor:
+            marks = (self.lost_marks["block", (self.descriptor_queue[0][0] >> 30) & 3], self.descriptor_marks[0])
+        elif self.block_queue and self.descriptor_queue:
             marks = (self.sample_marks[0], self.descriptor_marks[0])
-            head = self.head_marks[0]
-            super()._start_blocks()
-            if not self.block_queue:
-                self.sample_marks.pop(0)
-                self.head_marks.pop(0)
-            if not self.descriptor_queue:
-                self.descriptor_marks.pop(0)
-            paired = not self.block_queue and not self.descriptor_queue
-            self.block_queue += blocks
-            self.descriptor_queue += descriptors
-            if not paired:
-                self.drops.append(marks)
-                continue
-            if len(self.outputs) != outputs + 1:
-                raise RuntimeError("the model did not note a paired block at its pairing")
-            self.outputs[-1].timing = marks + (self.running, self.drops, head)
-            self.drops = []
-            self.running = True
+        else:
+            return False
+        head = self.head_marks[0] if self.head_marks else None
+        queued = (len(self.block_queue), len(self.descriptor_queue), len(self.outputs))
+        super()._pair_once()
+        if len(self.block_queue) < queued[0]:
+            self.sample_marks.pop(0)
+            self.head_marks.pop(0)
+        if len(self.descriptor_queue) < queued[1]:
+            self.descriptor_marks.pop(0)
+        if len(self.outputs) == queued[2]:
+            self.drops.append(marks)
+            return True
+        if len(self.outputs) != queued[2] + 1:
+            raise RuntimeError("the model did not note a paired block at its pairing")
+        self.outputs[-1].timing = marks + (self.running, self.drops, head)
+        self.drops = []
+        self.running = True
+        return True
 
     def core_reset(self):
         super().core_reset()
@@ -187,6 +198,7 @@ class TimedModel(model.StreamModel):
         self.descriptor_marks = []
         self.head_marks = []
         self.head_watch = None
+        self.lost_marks = {}
         self.drops = []
         self.running = False
 
@@ -316,6 +328,12 @@ class Case:
         count = len(words) - first if count is None else count
         for w in range(first, first + count):
             self.descriptor_word(words[w], w == last_at, gaps[w] if gaps else 0)
+
+    def cut_descriptor(self, words):
+        # the descriptor of a block cut by a framing error, which the pairing drops with it. It is
+        # offered once the cut block has ended, so that the design and the model see the loss first
+        self.wait("desc", "smp", self.smp_words)
+        self.descriptor(words)
 
     # registers
 
@@ -704,12 +722,15 @@ def neighbours():
 
     # smp_last on chip 1 of the block after block 0 leaves block 0 without a head. Block 1 starts
     # after that error, so it takes no tail, and its head is chips 0 to 2 of a block cut after chip 99
+    # after each cut block the sender repeats that block and its descriptor on both links
     case.descriptor(with_next(blocks[0]).descriptor_words)
     case.sample_words(words[0], tags[0])
     case.sample_words(words[1], tags[1], last_at=1, count=2)
+    case.cut_descriptor(with_next(blocks[1]).descriptor_words)
     case.descriptor(with_next(blocks[1]).descriptor_words)
     case.sample_words(words[1], tags[1])
     case.sample_words(words[2], tags[2], last_at=99, count=100)
+    case.cut_descriptor(with_next(blocks[2]).descriptor_words)
 
     # block 3 follows block 2 with tag 0 instead of 3, so block 2 has no head and block 3 its tail
     case.descriptor(with_next(blocks[2]).descriptor_words)
@@ -763,6 +784,23 @@ def neighbours():
     early[0] = (early[0] & 0x3FFFFFFF) | (((tags[13] + 1) % 4) << 30)
     case.descriptor(early)
     case.descriptor(retag(blocks[14], 3).descriptor_words)
+
+    # block 15 with NEXT is followed by block 16, lost at its chip 511 for want of smp_last, and block 17
+    # starts with the next word. Block 15 keeps chips 0 to 2 of block 16 as its head, the descriptor of
+    # block 16 goes with it, and block 17 takes no tail
+    late = [one_block(channel.nominal_channel(), 102 + k, k, channel.Transmitter(first_block=30 + k))
+            for k in range(3)]
+    case.quiesce("smp")
+    case.descriptor(with_next(late[0]).descriptor_words)
+    case.sample_block(late[0])
+    case.sample_block(late[1], last_at=-1)
+    case.cut_descriptor(late[1].descriptor_words)
+    case.descriptor(late[2].descriptor_words)
+    case.sample_block(late[2])
+    first, last = case.model.outputs[-2:]
+    if first.head != late[1].samples[:3] or last.tail is not None:
+        raise ValueError("neighbours: a block lost at chip 511 must give its chips 0 to 2 as the head before it "
+                         "and no tail after it")
     return case
 
 
@@ -778,6 +816,10 @@ def head_miss():
     def descriptor(index, tag, next_block=False):
         block = retag(blocks[index], tag)
         case.descriptor((with_next(block) if next_block else block).descriptor_words)
+
+    # the descriptor of a cut block, which the sender then repeats on both links
+    def cut(index, tag):
+        case.cut_descriptor(retag(blocks[index], tag).descriptor_words)
 
     def newest():
         return len(case.model.outputs) - 1
@@ -825,6 +867,7 @@ def head_miss():
     output = newest()
     first_beat("smp", output - 1)
     case.sample_word(words[2][0], True, 2)
+    cut(2, 2)
     read_after(output, "smp_last right after chip 511 sets HEAD_MISS")
     clear(0x000F, "a write of 0x0F leaves HEAD_MISS")
     clear(model.STATUS_HEAD_MISS, "a write of 0x10 alone clears HEAD_MISS")
@@ -846,6 +889,7 @@ def head_miss():
     case.wait("smp", *mark)
     for n in range(HEAD_WORDS):
         case.sample_word(words[4][n], n == HEAD_WORDS - 1, 1 if n == 0 else 0)
+    cut(4, 1)
     read_after(after, "smp_last on chip 2 of the next block sets HEAD_MISS")
     clear(model.STATUS_HEAD_MISS | model.STATUS_SMP_FRAME, "cleared")
     mark = case.reg_mark()
@@ -856,6 +900,7 @@ def head_miss():
     output = newest()
     case.wait("smp", *mark)
     case.sample_words(words[5], 2, last_at=99, count=100)
+    cut(5, 2)
     read_after(output, "a framing error after chip 2 of the next block leaves HEAD_MISS clear")
     clear(model.STATUS_SMP_FRAME, "cleared")
 
@@ -884,7 +929,7 @@ def head_miss():
     case.sample_words(words[9], 3, first=1)
     case.wait("smp", *mark)
     case.sample_word(words[10][0], True, 0)
-    case.wait("desc", "smp", case.smp_words)
+    cut(10, 0)
     descriptor(9, 3, True)
     output = newest()
     read_after(output, "the head absent before the descriptor, NEXT set: HEAD_MISS")
@@ -1012,11 +1057,12 @@ def framing():
     case.descriptor(descriptors[1])
     case.sample_words(words[1], 1, junk=rng)
 
-    # chip 511 and word 3 without their markers; both links discard up to the next marker
+    # chip 511 and word 3 without their markers, each followed at once by a new block or descriptor
+    # that ends early. The four losses carry tags 2 and 3 on both links, so they cancel in pairs
     case.sample_words(junk, 2, last_at=-1, count=512, junk=rng)
     case.sample_words(junk[512:], 3, last_at=39, count=40, junk=rng)
-    case.descriptor([0x12345678, 0x9ABCDEF0, 0x0FEDCBA9, 0x87654321], last_at=-1)
-    case.descriptor([0x0BADF00D, 0x0C0FFEE0, 0x0DEFACED], last_at=2)
+    case.descriptor([0x92345678, 0x9ABCDEF0, 0x0FEDCBA9, 0x87654321], last_at=-1)
+    case.descriptor([0xCBADF00D, 0x0C0FFEE0, 0x0DEFACED], last_at=2)
     case.descriptor(descriptors[2])
     case.sample_words(words[2], 2, junk=rng)
 
@@ -1030,6 +1076,25 @@ def framing():
     case.descriptor(descriptors[4])
     case.sample_words(words[4], 0, junk=rng)
 
+    # block 5 and its descriptor both end on their first word, whose tags cancel, and both links then
+    # repeat it whole
+    repeated = one_block(channel.nominal_channel(), 72, 1, channel.Transmitter(first_block=10))
+    case.descriptor(repeated.descriptor_words, last_at=0, count=1)
+    case.sample_words(junk, 1, last_at=0, count=1)
+    case.descriptor(repeated.descriptor_words)
+    case.sample_block(repeated, junk=rng)
+
+    # once both links are idle, block 6 is cut by smp_last on its word 2 and its descriptor by desc_last
+    # on word 1 in the same core cycle, which must cancel as well, and both are then repeated whole
+    case.quiesce("smp")
+    case.quiesce("desc")
+    again = one_block(channel.nominal_channel(), 73, 2, channel.Transmitter(first_block=11))
+    case.wait("desc", "smp", case.smp_words + 1)
+    case.sample_words(junk, 2, last_at=2, count=3)
+    case.descriptor(again.descriptor_words, last_at=1, count=2)
+    case.descriptor(again.descriptor_words)
+    case.sample_block(again, junk=rng)
+
     case.quiesce()
     case.reg_read(model.REG_STATUS)
     case.reg_write(model.REG_STATUS, model.STATUS_SMP_FRAME)
@@ -1038,6 +1103,77 @@ def framing():
     case.reg_write(model.REG_STATUS, model.STATUS_DESC_FRAME | model.STATUS_PAIR)
     case.sleep("reg", SYNC_SLEEP)
     case.reg_read(model.REG_STATUS)
+    return case
+
+
+def flat_channel():
+    return channel.Channel(branch_taps=[[(0, 1.0)], [(0, 0.9)], [(0, 0.7j)], [(0, 0.6j)]])
+
+
+def status_reads(case):
+    # the status after the last block, then its clear
+    case.quiesce()
+    case.reg_read(model.REG_STATUS)
+    case.reg_write(model.REG_STATUS, model.STATUS_SMP_FRAME | model.STATUS_DESC_FRAME | model.STATUS_PAIR)
+    case.sleep("reg", SYNC_SLEEP)
+    case.reg_read(model.REG_STATUS)
+
+
+def frame_descriptor():
+    case = Case("frame_descriptor", "descriptor 1 without desc_last on all four words among blocks sent back to "
+                                    "back: the store drops it alone, the pairing drops block 1, and every later "
+                                    "block goes with its own descriptor; then descriptors 7 to 9 lost in a row")
+    blocks = channel.simulate(flat_channel(), 12, seed=141, snr_db=SNR_DB,
+                              transmitter=channel.Transmitter(first_block=50))
+    words = [[model.pack_sample_word(chip) for chip in block.samples] for block in blocks]
+    descriptors = [block.descriptor_words for block in blocks]
+
+    # block 0 and its descriptor go through, then descriptor 1 is lost at its word 3
+    case.descriptor(descriptors[0])
+    case.sample_words(words[0], 0)
+    case.descriptor(descriptors[1], last_at=-1)
+
+    # blocks 1 to 11 back to back, descriptor k offered once the last word of block k - 2 is in.
+    # Descriptors 7 to 9 are lost in a row, at word 3 without desc_last, and by desc_last on word 1
+    # and on word 0, which the tag rule alone would resolve against descriptor 10
+    ends = [case.smp_words]
+    for k in range(1, 12):
+        if k >= 2:
+            case.wait("desc", "smp", ends[k - 2])
+            case.descriptor(descriptors[k], last_at={7: -1, 8: 1, 9: 0}.get(k, 3),
+                            count={8: 2, 9: 1}.get(k, 4))
+        case.sample_words(words[k], k % 4)
+        ends.append(case.smp_words)
+    paired = [output.descriptor_words for output in case.model.outputs]
+    if paired != [descriptors[k] for k in (0, 2, 3, 4, 5, 6, 10, 11)]:
+        raise ValueError("frame_descriptor: every block whose descriptor is whole must go with it")
+    status_reads(case)
+    return case
+
+
+def frame_blocks():
+    case = Case("frame_blocks", "blocks 3, 4 and 5 cut by smp_last on their word 99 among twelve blocks sent back "
+                                "to back: the pairing drops descriptors 3 to 5, and every later block goes with "
+                                "its own descriptor")
+    blocks = channel.simulate(flat_channel(), 12, seed=151, snr_db=SNR_DB,
+                              transmitter=channel.Transmitter(first_block=60))
+    words = [[model.pack_sample_word(chip) for chip in block.samples] for block in blocks]
+
+    # descriptor k is offered once the last word of block k - 2 has been accepted, cut or not
+    ends = []
+    for k, block in enumerate(blocks):
+        if k >= 2:
+            case.wait("desc", "smp", ends[k - 2])
+        case.descriptor(block.descriptor_words)
+        if 3 <= k <= 5:
+            case.sample_words(words[k], k % 4, last_at=99, count=100)
+        else:
+            case.sample_words(words[k], k % 4)
+        ends.append(case.smp_words)
+    paired = [output.descriptor_words for output in case.model.outputs]
+    if paired != [blocks[k].descriptor_words for k in (0, 1, 2, 6, 7, 8, 9, 10, 11)]:
+        raise ValueError("frame_blocks: every whole block must go with its own descriptor")
+    status_reads(case)
     return case
 
 
@@ -1259,7 +1395,8 @@ def outer_distance(despread_result, descriptor):
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
-                                      registers, full_scale, channels, neighbours, head_miss)}
+                                      frame_descriptor, frame_blocks, registers, full_scale, channels, neighbours,
+                                      head_miss)}
 
 
 def main():
