@@ -268,7 +268,12 @@ Blocks follow each other without a gap in the numbering. A sender can leave
 free. There are two buffers. A buffer is free again once the block in it has
 been processed or dropped, so while one block is processed and the next one is
 complete in the other buffer, ``smp_ready`` stays low until the first block is
-done.
+done. It is then sampled high from the edge 3 cycles before the end of the
+period of the processed block. The end of the period is the block's start
+plus its period T, which is the edge at which the next block starts when it is
+waiting (Eigg-EQ Specification, sections Cycle budget and Block timing at the
+ports). After a block dropped by the pairing, ``smp_ready`` is sampled high
+from the edge after the drop.
 
 Framing errors
 --------------
@@ -279,8 +284,12 @@ The input writer counts the chips and checks ``smp_last`` against the count.
   block is dropped, with the word that carries ``smp_last``, and the next word
   is chip 0 of a new block.
 * Chip 511 without ``smp_last`` sets SMP_FRAME. The partial block is dropped
-  with that word, and the writer discards words up to and including the next
-  word with ``smp_last``.
+  with that word, and the next word is chip 0 of a new block.
+
+A block lost in this way keeps its number, so the next block carries the next
+tag. The writer hands the tag that it took with chip 0 of the lost block to the
+pairing, which drops the descriptor with that tag (see `Pairing`_). A sender
+that repeats a lost block must therefore send its descriptor again as well.
 
 After every core reset, power-up included, the writer discards words up to
 and including the next word with ``smp_last``. A sender that starts at a block
@@ -383,8 +392,9 @@ gain measurement. Descriptors should use codes 1 to SF - 1.
 
 The descriptor store holds two complete descriptors in order. A third one is
 received up to its word 2, and ``desc_ready`` stays low on its word 3 until a
-block start removes the oldest descriptor. ``desc_ready`` is also low while
-the core is in reset.
+block start or a drop by the pairing removes the oldest descriptor. The
+waiting word 3 can be accepted from the edge after that start or drop.
+``desc_ready`` is also low while the core is in reset.
 
 The store checks ``desc_last`` in the same way as the writer checks the
 samples.
@@ -392,8 +402,10 @@ samples.
 * ``desc_last`` on a word other than word 3 sets DESC_FRAME. The partial
   descriptor is dropped with that word, and the next word is word 0.
 * Word 3 without ``desc_last`` sets DESC_FRAME. The partial descriptor is
-  dropped with that word, and the store discards words up to and including
-  the next word with ``desc_last``.
+  dropped with that word, and the next word is word 0.
+
+The store hands the tag of a lost descriptor, bits [31:30] of its word 0, to
+the pairing, which drops the sample block with that tag.
 
 After every core reset, power-up included, the store discards words up to and
 including the next word with ``desc_last``, so the first descriptor after the
@@ -404,31 +416,66 @@ Pairing
 =======
 
 When a block can start (Eigg-EQ Specification, section Block schedule), the
-sequencer compares the tag of the oldest sample block with the tag of the
-oldest descriptor, as diff = (block tag - descriptor tag) modulo 4.
+sequencer takes one decision on the oldest complete sample block and the
+oldest stored descriptor. It first settles the blocks and descriptors whose
+partners were lost to framing errors, and then compares the tags.
+
+Each block or descriptor lost to a framing error leaves a pending drop for the
+item with its tag on the other link. There is one pending drop for each tag
+and link. A loss with a tag whose item on the other link was lost before
+clears that pending drop instead, because both items are then gone, and a
+block and a descriptor lost with the same tag in the same cycle leave nothing
+pending. A core reset clears every pending drop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 8 42 50
 
-   * - diff
+   * - Order
+     - Condition
      - Outcome
-   * - 0
-     - The block and the descriptor are paired and the block starts.
-   * - 1 or 2
-     - The descriptor is older. It is dropped, PAIR is set, and the
-       comparison is made again.
+   * - 1
+     - A pending drop for the tag of the oldest sample block
+     - The block is dropped, its buffer is freed, PAIR is set and the
+       pending drop is cleared. No descriptor is needed.
+   * - 2
+     - A pending drop for the tag of the oldest descriptor
+     - The descriptor is dropped, PAIR is set and the pending drop is
+       cleared. No sample block is needed.
    * - 3
-     - The sample block is older. It is dropped, its buffer is freed, PAIR is
-       set, and the comparison is made again.
+     - A sample block and a descriptor, with diff = (block tag - descriptor
+       tag) modulo 4 equal to 0
+     - The block and the descriptor are paired and the block starts.
+   * - 3
+     - diff 1 or 2
+     - The descriptor is older. It is dropped and PAIR is set.
+   * - 3
+     - diff 3
+     - The sample block is older. It is dropped, its buffer is freed and
+       PAIR is set.
+
+After a drop the decision is taken again. Each decision is made at the edge
+that the start rule of the Eigg-EQ Specification, section Block timing at the
+ports, gives, and the next one comes no earlier than 4 cycles later. For a
+pending drop, the word that lost the partner counts as the partner's last
+sample word or its word 3.
+
+A pending drop that finds no partner stays until an item with its tag comes.
+A sender that loses a block to a framing error and never sends its
+descriptor, or the reverse, therefore also loses the item with the same tag
+four blocks later, and the tag rule then drops the partner of that item as
+older.
 
 A dropped block gives no LLRs. The tags resolve the pairing only while the
 descriptor link stays close to the sample stream. Let N be the block of the
-next sample word to be offered and M the block of the next descriptor word.
-Pairing recovers after a core reset when N - 2 <= M <= N + 1 at the reset. The
-neighbours must hold this at all times, because a reset can come at any time.
-With M = N + 2, the first blocks after the reset are paired with descriptors
-four blocks later, and the offset stays.
+next sample word to be offered and M the block of the next descriptor word,
+both counted with the blocks and descriptors lost to framing errors. Pairing
+recovers after a core reset when N - 2 <= M <= N + 1 at the reset, and the
+pending drops keep it right across framing errors, however many come in a
+row, as long as this holds at all times. The neighbours must hold it at all
+times, because a reset can come at any time. With M = N + 2, the first blocks
+after the reset are paired with descriptors four blocks later, and the offset
+stays.
 
 LLR stream
 ==========
@@ -708,9 +755,9 @@ Concurrent requests
      - It is accepted and stored. The block in processing keeps its copy
        of its descriptor from its start. Word 3 of a third stored descriptor
        waits for the next block start.
-   * - Word 3 of a descriptor in the cycle in which a block start frees a
-       place in the store
-     - The word is accepted in the next cycle.
+   * - Word 3 of a descriptor in the cycle in which a block start or a drop
+       by the pairing frees a place in the store
+     - The word can be accepted from the edge after that start or drop.
    * - Back-pressure on the LLR stream against pass 2 of the next block
      - Pass 2 waits until the formatter has read all symbols of the previous
        block and they have passed the stages that use that block's

@@ -527,8 +527,10 @@ Block schedule
 ==============
 
 A block starts when the previous block is done, a complete sample block is
-buffered and a descriptor is stored. The sequencer pairs them by their tags as
-the Eigg-EQ Interface, section Pairing specifies. At the start it latches the
+buffered and a descriptor is stored. The sequencer pairs them by their tags,
+and drops a block or a descriptor whose partner was lost to a framing error
+without waiting for the other link, as the Eigg-EQ Interface, section Pairing
+specifies. At the start it latches the
 descriptor and the core copy of NF and S, and the scrambler seeks. The block
 then runs these phases in order.
 
@@ -1620,8 +1622,14 @@ neighbouring chips of block k are:
   when that block's descriptor had NEXT, chip 0 of block k is the word that
   followed that block's chip 511 on the stream and no core reset came between.
   Otherwise they read as zero. The tags play no part in this rule, but a block
-  dropped by the pairing in between breaks it, because chip 0 of block k then
-  no longer follows the chip 511 of the block processed before it.
+  dropped by the pairing or lost to a framing error in between breaks it,
+  because chip 0 of block k then no longer follows the chip 511 of the block
+  processed before it.
+
+A block lost because its chip 511 has no ``smp_last`` is a framing error after
+its chip 2. The block processed before it keeps chips 0 to 2 of the lost block
+as its chips 512 to 514, and the block whose chip 0 is the word after the lost
+chip 511 reads its chips -4 to -1 as zero, because that chip 511 ends no block.
 
 The rule depends on the stream alone, not on when the core processes block k.
 The same chips are used in pass 1, in every round and in pass 2, and the
