@@ -88,6 +88,10 @@ write_aiger -zinit -map proof.aim proof.aig
 """
 
 
+class InterfaceError(Exception):
+    pass
+
+
 class UnitError(Exception):
     pass
 
@@ -296,6 +300,11 @@ def harness(gold, gate, rule=False, products=0):
     for name in ("clk", "rst_n"):
         if gold.get(name) != ("input", 1):
             problems.append(f"no input {name}")
+    # ports that one side lacks or gives another width make the sides different whatever their logic
+    interface = [problem for problem in problems if "lacks" in problem or "no value in function" in problem
+                 or " in the candidate and " in problem]
+    if problems and len(interface) == len(problems):
+        raise InterfaceError("the interfaces differ, " + ", ".join(problems))
     if problems:
         raise UnitError(", ".join(problems))
 
@@ -427,6 +436,8 @@ def prove(unit, golden, candidate, out, wall, engine):
         (folder / "proof.ys").write_text(PROOF_SCRIPT)
         if run(["yosys", "proof.ys"], folder, "model.log") != 0:
             raise UnitError("yosys did not build the model, see model.log")
+    except InterfaceError as problem:
+        return verdict("DIFFERENT", str(problem))
     except UnitError as problem:
         return verdict("failed", str(problem))
     notes[0:0] = [f"{name} tied to 0" for name in tied]
