@@ -69,19 +69,19 @@ if [ -z "$netlist" ]; then
   name_of() { awk '{print $NF}' "$1" | sort; }
   missing=$(comm -23 <(name_of golden_ports.txt) <(name_of candidate_ports.txt) | xargs)
   if [ -n "$missing" ]; then
-    verdict failed "ports of the golden that the candidate lacks: $missing"
+    verdict DIFFERENT "the interfaces differ, ports of the golden that the candidate lacks: $missing"
     exit 2
   fi
   new_ports=$(comm -13 <(name_of golden_ports.txt) <(name_of candidate_ports.txt) | xargs)
   for port in $new_ports; do
     case "$(grep " $port\$" candidate_ports.txt)" in
       "input $port") ;;
-      *) verdict failed "a new port of the candidate with no value in function: $(grep " $port\$" candidate_ports.txt)"
+      *) verdict DIFFERENT "the interfaces differ, a new port of the candidate with no value in function: $(grep " $port\$" candidate_ports.txt)"
          exit 2 ;;
     esac
     case $port in
       scan_en | test_mode) ;;
-      *) verdict failed "a new input of the candidate with no value in function: $port"
+      *) verdict DIFFERENT "the interfaces differ, a new input of the candidate with no value in function: $port"
          exit 2 ;;
     esac
   done
