@@ -55,7 +55,11 @@ them.
        the inputs, the clock-to-output arcs of the outputs and the insertion
        delay of each clock, without source latency. Early and late
        clock-to-output delays stand in separate arcs, the early ones marked
-       by an ``sdf_cond`` of ``1'b1``.
+       by an ``sdf_cond`` of ``1'b1``. Combinational arcs from ``rst_n`` to
+       ``smp_ready``, ``desc_ready``, ``llr_valid``, ``llr_last`` and
+       ``llr_data``, and from ``ctrl_rst_n`` to ``reg_ack`` and
+       ``reg_rdata``, give the asynchronous clear through the reset
+       synchronizer and the cleared registers (see `Resets`_).
      - One each
      - Built without input drivers and derates, which the top sets for
        itself. Exceptions with ``-to`` or ``-through`` (the bounds between
@@ -670,7 +674,10 @@ cleared, and the front-end or the descriptor source can see ``smp_ready`` or
 ``desc_ready`` fall in its setup window. While the neighbours' streams run,
 ``rst_n`` must therefore be asserted synchronously to ``clk``, and the chip
 times the path from its reset register through ``rst_n`` to these outputs
-with the block's timing views.
+with the block's timing views. ``ctrl_rst_n`` clears ``reg_ack`` and
+``reg_rdata`` in the same way, so it must be asserted synchronously to
+``ctrl_clk`` while the register master runs, and the views carry that path
+too.
 
 Each reset can be applied alone, and the Eigg-EQ Interface, section Resets,
 specifies what each one does. While ``test_mode`` is high the synchronizers
