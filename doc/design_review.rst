@@ -13,7 +13,8 @@ specification and RTL. D17 and D18 come from a review of the plan for release
 release 1.1. D19 to D22 come from a review of the plan for release 1.3, a new
 layout of the release 1.2 function that draws less power. D23 to D27 come
 from a review of the plan for release 1.4, the 166.7 MHz grade, first planned
-at 175 MHz; their fixes moved the grade to 6.0 ns.
+at 175 MHz; their fixes moved the grade to 6.0 ns. D28 to D30 were found on
+release 1.4 at its ports and in its model, and release 1.5 fixes them.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +361,55 @@ at 175 MHz; their fixes moved the grade to 6.0 ns.
        +0.684 ns (LLR inputs) at slow, so none is short.
      - The locked bench's ``llr_stall`` and ``input_stall`` runs at 6.0 ns
        and the port timing at 6.0 ns (run 019)
+   * - D28
+     - The matrix that the Gauss-Seidel sweeps solve is indefinite. Each lag
+       sums over window positions -4 to 507 while its second operand reaches
+       chip 514, each product is floored by its shift of 2, each entry is
+       floored by the normalization, and a mirrored entry is not the
+       conjugate of the stored one. On two-antenna channels with four paths
+       over at most 4 chips, the smallest eigenvalue is -2 to -15 LSB after
+       normalization, and pass 1 settles at 5 symbol errors by block 6 and
+       then climbs to 258 by block 12 (S = 4, NF = 256). NF is the only
+       diagonal load and also the LLRs' noise floor.
+     - High
+     - The lags take both operands halved and exact products, and the
+       rounds read chips 508 to 515 as zero, so the lags form a Gram
+       matrix. The diagonals carry a load of one eighth of the largest, the
+       shift leaves every entry within -511 to 511, entries are rounded,
+       and mirrored entries are exact conjugates. The specification proves
+       the normalized matrix positive definite for every input. NF scales
+       the LLRs alone, and the interface gives its unit.
+     - The model's self-test (positive definite on random and multipath
+       inputs), ``python3 model/convergence.py --multipath``, and eight
+       blocks of multipath channel A in the ``channels`` run (run 020)
+   * - D29
+     - A framing drop on one link is not matched on the other, so each drop
+       moves the oldest block and the oldest descriptor one further apart,
+       and the tag difference then resolves the offset the wrong way. One
+       descriptor without ``desc_last`` also discards the next descriptor,
+       and the block then stalls both buffers until a core reset. Three
+       blocks cut after 100 words pair every later block with the
+       descriptor of another block.
+     - High
+     - Both links take the word after a missing marker as a new first word,
+       so one error loses one item. Each framing drop reports the tag of
+       the lost item, and the pairing keeps a pending drop for each tag,
+       which takes the item of the same tag on the other link before the
+       tag rule is applied. Two losses of one tag cancel.
+     - The ``framing`` run, with a descriptor lost among blocks sent back to
+       back, descriptors 7 to 9 lost in a row and blocks 3 to 5 cut, broken
+       copies 30 to 35 and the model's self-test (run 020)
+   * - D30
+     - ``smp_ready``, ``desc_ready`` and the ``llr_*`` outputs fall as
+       ``rst_n`` falls, at any point of a ``clk`` cycle, while the timing
+       views carry no arc from ``rst_n``. A chip that asserts the reset while
+       the neighbours run cannot time that edge at their inputs.
+     - Medium
+     - The timing views carry the asynchronous clear paths from ``rst_n``
+       and ``ctrl_rst_n`` to the outputs that they clear, and the
+       integration notes ask for both resets to be asserted synchronously
+       to their clocks while the neighbours run.
+     - The reset arcs of the views of run 020
 
 Convergence after a core reset
 ==============================
@@ -449,6 +499,62 @@ and the rows without it from ``python3 model/convergence.py``.
      -
      -
      - cb02947
+   * - 90 degree phase, release 1.5 solve
+     - clear
+     - 10
+     - 4
+     - 1
+     - 1
+     - 0804909
+   * - 90 degree phase, release 1.5 solve
+     - set
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0804909
+   * - Level 6 dB low, release 1.5 solve
+     - clear
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0804909
+   * - Level 6 dB low, release 1.5 solve
+     - set
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0804909
+   * - One chip late, release 1.5 solve
+     - clear
+     - never
+     - 5
+     - 8
+     - 13
+     - 0804909
+   * - One chip late, release 1.5 solve
+     - set
+     - never
+     - 5
+     - 2
+     - 2
+     - 0804909
+   * - Nominal, release 1.5 solve
+     - clear
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0804909
+   * - Nominal, release 1.5 solve
+     - set
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0804909
 
 The fallback is taken on the first block of the one-chip case only. Without
 NEXT, symbols near the block ends keep some errors in every case, which is
@@ -459,6 +565,15 @@ the only block whose next block is never sent, so its late path still falls
 outside the stream. At a chip SNR of 23 dB over 24 blocks
 (``--blocks 24 --snr 23``), the level and nominal cases go from clean at block
 21 to clean at block 4 with NEXT, and the 90 degree case from never to 15.
+
+The rows of commit 0804909 come from the solve of release 1.5 (finding D28).
+Its diagonal load makes the level and nominal cases clean from block 4 even
+without NEXT. The one-chip case keeps a few errors near the block ends, as
+before. ``python3 model/convergence.py --multipath`` runs two channels of two
+antennas with four paths each over 12 blocks at a chip SNR of 23 dB per
+branch. On that commit every block from block 6 on has at most one pass 1
+symbol error at S = 4 and at S = 2, where the solve of release 1.4 climbed
+back to 258 errors by block 12 at S = 4 on channel A.
 
 Status of the checks
 ====================

@@ -1175,6 +1175,28 @@ Run 019 built release 1.4 at 72.54 mW on the workload run, within the goal
 of 75.0 mW, with setup at +0.127 ns at slow and hold at +0.040 ns in shift
 mode at fast, the least of any mode and corner.
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of the function found on release 1.4 at its
+ports (review findings D28 and D29), and keeps the 6.0 ns grade, the outline,
+the macros and the pins. The tap solve works on a matrix that is positive
+definite for every input (sections `Lane tasks`_ and `Covariance matrix and
+normalization`_), and NF scales the LLRs alone. A framing error on either
+link loses only its own block or descriptor, and the pairing matches each
+loss by its tag (Eigg-EQ Interface, sections Framing errors and Pairing).
+The timing views carry the paths from the reset pins through the
+asynchronous clears to the outputs (review finding D30).
+
+Six modules change: ``sequencer``, ``shuffle``, ``window``, ``desc_store``,
+``sample_writer`` and the top, which wires the lost tags to the sequencer.
+No port of the top changes. The drain of round 0 takes ten more cycles for
+the load, the shift and the rounding term, within the time of the round
+after it, so the block time stays 16,212 cycles, the window-to-accumulator
+latency 7 cycles and the Gauss-Seidel row 10 cycles. Every bench run differs
+from release 1.3 in its LLRs, and the release comparisons declare each
+changed module and each run with its reason.
+
 Cells by unit
 -------------
 
