@@ -10,7 +10,8 @@ ports and registers in the Eigg-EQ Interface.
 
 Every figure below is taken from the layout of run 011 (release 1.0) by the script or make
 target named with it, so the notes follow the layout when those are run
-again. Release 1.1 keeps the outline, the macros and every pin of release
+again, except the power grid's drop and current density, which come from
+run 020 (release 1.5), the release that these notes hand off. Release 1.1 keeps the outline, the macros and every pin of release
 1.0. What it changes for the top is given in `Contiguous blocks`_, and its
 figures are in the record of its release run (run 012). Release 1.2 changes
 only wires of the release 1.1 layout, and what it changes for the top is
@@ -632,27 +633,27 @@ the chip's grid down to the feed points together (Eigg-EQ Specification,
 section Power grid). The drops of the two levels add, so the chip's grid
 must drop less than 36 mV minus the block's drop on the same net.
 
-.. list-table:: Static IR drop, sign-off run 019 (release 1.4), typical corner
+.. list-table:: Static IR drop, sign-off run 020 (release 1.5), typical corner
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 24 24 36
 
    * - Net
      - Block's static drop
      - Left to the chip's grid
-     - Worst instance
+     - Worst point
    * - VDD
-     - 2.18 mV (0.182%)
-     - 33.82 mV (2.818%)
-     - ``clkbuf_0__000457_``
+     - 2.08 mV (0.174%)
+     - 33.92 mV (2.827%)
+     - ``_068891_`` at (2201.07, 475.95) um
    * - VSS
-     - 2.05 mV (0.171%)
-     - 33.95 mV (2.829%)
-     - ``_051943_``
+     - 2.03 mV (0.169%)
+     - 33.97 mV (2.831%)
+     - ``_083049_`` at (2554.61, 502.92) um
 
 DC current density stays within the limits of the technology LEF on every
-layer. The worst segment is a VDD Metal1 segment at 34.7% of its limit, and the
-TopMetal1 straps carry at most 1.6% of theirs next to the feed points
-(``scripts/electromigration.py`` on the sign-off currents of run 011).
+layer. The worst segment is a VSS Metal1 segment at 35.4% of its limit, and the
+TopMetal1 straps carry at most 1.7% of theirs next to the feed points
+(``scripts/electromigration.py`` on the sign-off currents of run 020).
 
 Resets
 ======

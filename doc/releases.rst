@@ -2,8 +2,8 @@
 Eigg-EQ Releases
 ================
 
-Eigg-EQ has been released five times as a flat macro on IHP SG13G2, four
-times at 140 MHz and once, release 1.4, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
+Eigg-EQ has been released six times as a flat macro on IHP SG13G2, four
+times at 140 MHz and twice, releases 1.4 and 1.5, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
 that commit with an empty build folder rebuilds it and runs its sign-off. No
 release is signed off. Every release run ends in SIGNOFF OPEN with the
 mutant score as its only open check, and in SIGNOFF FAIL under the release
@@ -19,7 +19,40 @@ Release  Commit      Run  Content
                           clock gates, for less power
 1.4      119ddad     019  The release 1.3 function closed at 6.0 ns, with
                           the SRAM clocks ahead of the registers
+1.5      0804909     020  The tap solve on a positive definite matrix,
+                          framing losses matched by tag in the pairing,
+                          reset arcs in the timing views
 =======  ==========  ===  ==================================================
+
+Release 1.5
+===========
+
+Release 1.5 is commit 0804909. It mends two faults of the function that
+release 1.4 shows at its ports, keeps the 6.0 ns grade, the outline, the
+macros and the pins, and is laid out anew. The Gauss-Seidel sweeps of
+releases 1.0 to 1.4 solve an indefinite matrix, so on two-antenna multipath
+channels the taps settle and then diverge. The lags now take halved
+operands and exact products over a zero-padded window, the diagonals carry a
+load of an eighth of the largest, and the normalization rounds and mirrors
+exactly, so the matrix is positive definite for every input (Eigg-EQ
+Specification, section Covariance matrix and normalization). NF scales the
+LLRs alone. A framing error on either link loses only its own block or
+descriptor, and the pairing drops the matching item of the other link by its
+tag, so losses in a row no longer pair blocks with the wrong descriptors.
+The timing views carry the paths from ``rst_n`` and ``ctrl_rst_n`` through
+the asynchronous clears to the outputs. Six modules change, and every case
+file of the bench is written again from the mended model.
+
+Run 020 built the release from a fresh clone. ``make signoff`` ended in
+SIGNOFF OPEN with 28 checks passed and only the mutant score open, at 25 of
+30. Both goals pass: the period of 6.0 ns and 72.13 mW against at most
+75.0 mW. Setup is +0.182 ns at slow and hold +0.060 ns in func mode at fast.
+The project's routed clock check fails one bound: the registers of ``clk``
+arrive at 2.037 to 2.172 ns and those of ``ctrl_clk`` at 2.176 to 2.182 ns at
+slow, against at most 2.1 ns, while the sign-off timing passes with the
+tree as it is. The trace comparison finds every bench run different from
+release 1.3 as declared, and the proofs find the six declared modules
+different and every other file equal.
 
 Release 1.4
 ===========

@@ -58,6 +58,13 @@ set_clock_latency -source 0 [all_clocks]
 # the resets clear the stream and register outputs asynchronously, and the chip times those paths from its reset
 # registers, so the model carries them as arcs from rst_n and ctrl_rst_n
 set sta_preset_clear_arcs_enabled 1
+# a synchronizer's clock edge only releases its reset, and a release passes no clear arc, so the synchronizers'
+# clock-to-output arcs are disabled to keep that edge out of the outputs' clock-to-output arcs
+set reset_stages [get_cells {u_core_reset.second_stage* u_ctrl_reset.second_stage*}]
+if {[llength $reset_stages] != 2} {
+  error "the two reset synchronizers' second stages are not found"
+}
+set_disable_timing -from CLK -to Q $reset_stages
 write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
 
 if {$corner ne "slow"} {

@@ -8,79 +8,84 @@ and the second pass produces the LLRs. The block is a flat macro on IHP SG13G2
 at 166.7 MHz (140 MHz up to release 1.3) with seven single-port SRAMs, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Final placement of release 1.4](runs/placed.png)
+![Final placement of release 1.5](runs/placed.png)
 
-The final placement of release 1.4 (run 019), 3313.44 x 963.90 um, with the
+The final placement of release 1.5 (run 020), 3313.44 x 963.90 um, with the
 SRAM macros along the north and south edges and the units in colour (key in
 [doc/releases.rst](doc/releases.rst)).
 
 ## Targets and results
 
-Release 1.4 is the 166.7 MHz grade of the macro: the release 1.3 function,
-cycle for cycle, closed with the core clock at 6.0 ns. Chips of the 140 MHz
-grade keep release 1.3.
+Release 1.5 is the 166.7 MHz grade with a tap solve that converges on
+multipath channels and a pairing that recovers from framing errors on
+either link. It keeps the outline, macros and pins of releases 1.3 and 1.4.
 
-| target | limit | measured (run 019, release 1.4) |
+| target | limit | measured (run 020, release 1.5) |
 |---|---|---|
-| clock | 6.0 ns (goal), 7.142 ns at most | setup slack +0.127 ns (func, slow), the read of `u_ts` |
-| power, workload run | at most 75.0 mW (goal of release 1.4) | 72.54 mW, 13.56 mW of it in the clock trees (72.16 mW for release 1.3 at 6.0 ns) |
-| hold, every mode and corner | at least 0 | +0.047 ns (func, fast), +0.040 ns (shift, fast) |
+| clock | 6.0 ns (goal), 7.142 ns at most | setup slack +0.182 ns (func, slow) |
+| power, workload run | at most 75.0 mW (goal) | 72.13 mW, 13.37 mW of it in the clock trees |
+| hold, every mode and corner | at least 0 | +0.060 ns (func, fast), +0.062 ns (shift, fast) |
 | block time at S = 4 | under 16,500 cycles | 16,212 cycles, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
-| function against release 1.3 | every output equal in every cycle | 12 of 12 bench runs equal; RTL equal file for file; the block proved equal from reset |
-| coverage | 90% of lines and branches | 99.12% of lines, 98.24% of branches |
-| mutants caught | 26 of 30 | 23 of 30 (open), 18 of 20 in control logic |
+| tap solve on multipath channels | settled and staying settled | every block from the sixth on at most 1 pass 1 symbol error on two four-path channels (model), 8 multipath blocks in the `channels` run |
+| framing losses | each loses only its own block or descriptor | descriptors and blocks lost in a row in the `framing` run, every later block with its own descriptor |
+| coverage | 90% of lines and branches | PORT_COV |
+| mutants caught | 26 of 30 | 25 of 30 (open), 18 of 20 in control logic |
 | DRC | no violation | 0 markers |
 | antenna | no violation | 0 nets over the rule |
 | LVS | clean | 0 opens, 0 shorts |
-| static IR drop | 3% per rail | 0.182% VDD, 0.171% VSS |
-| DC current density | technology LEF limits | 41.9% of the Metal1 limit at worst |
-| core clock skew (own bound) | 0.15 ns | 0.146 ns at slow, 0.100 ns at fast |
-| core clock insertion (own bound) | at most 2.1 ns | 1.882 to 2.028 ns at slow |
-| SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.362 to 0.637 ns at slow (bound 0.292 to 0.777 ns) |
-| port timing against the budgets | at least 0 at 6.0 ns | smallest margin +0.090 ns (hold of `llr_*` outputs, fast) |
-| scan | 8 balanced chains, all registers | 8 chains of 1,028 or 1,029, flush passes, all registers |
+| static IR drop | 3% per rail | 0.174% VDD, 0.169% VSS |
+| DC current density | technology LEF limits | 35.4% of the Metal1 limit at worst |
+| core clock skew (own bound) | 0.15 ns | 0.135 ns at slow, 0.082 ns at fast |
+| clock insertion (own bound) | at most 2.1 ns | **2.037 to 2.172 ns (`clk`) and 2.176 to 2.182 ns (`ctrl_clk`) at slow, over the bound** |
+| SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.424 to 0.708 ns at slow (bound 0.317 to 0.845 ns) |
+| port timing against the budgets | at least 0 at 6.0 ns | PORT_MARGIN |
+| reset paths in the timing views | arcs from `rst_n` and `ctrl_rst_n` to the outputs they clear | RESET_ARCS |
+| scan | 8 balanced chains, all registers | SCAN |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
-| pins | those of release 1.3 | 202 pins, 0 differences in size, layers or positions |
-| utilization (own bound) | at most 56% routed | 54.4% routed |
-| cells | about 32,000 (estimate), at most 64,000 | 58,173 synthesized, 67,657 placed |
-| spare cells | | 744 gates and 279 tie cells in 93 clusters |
-| stricter antenna deck (`make strict-antenna`) | no item | 0 items (run 019) |
-| density, kit's rules (`make density`) | global minimum per layer | not run on release 1.4; not met without fill on release 1.3 (run 016), left to the chip's fill |
+| pins | those of release 1.3 | ABSTRACT |
+| utilization (own bound) | at most 56% routed | 54.9% routed |
+| cells | about 32,000 (estimate), at most 64,000 | 59,010 synthesized, PLACED placed |
+| stricter antenna deck (`make strict-antenna`) | no item | STRICT |
+| density, kit's rules (`make density`) | global minimum per layer | not run on release 1.5; not met without fill on release 1.3 (run 016), left to the chip's fill |
 
-The record of run 019 gives the worst paths, the clock trees, the memory
-reads with their clock lead and the power breakdown, and the record of run
-018 the baseline at 6.0 ns and the trials of the clock fixes. The Eigg-EQ
-Specification derives the clock lead and the routed clock bounds (section
-Clock tree) and describes the release (section Release 1.4).
+The record of run 020 gives the changes of the release, the comparison with
+release 1.3, the worst paths, the clock trees and the memory reads. The
+Eigg-EQ Specification describes the release (section Release 1.5), and the
+Eigg-EQ Interface gives the unit of NF (section LLR scale).
 
 ## What is closed and what is open
 
-**The design is not signed off.** Run 019 ends in SIGNOFF OPEN with 28
+**The design is not signed off.** Run 020 ends in SIGNOFF OPEN with 28
 checks passed, both goals among them, and only the mutant score open. The
-release check on the same build ends in SIGNOFF FAIL with 29 checks passed and mutants its only failed check.
+release check on the same build ends in RELEASE_VERDICT.
 
-Every other sign-off check and every project check of `make signoff`
-passes. The trace comparison and the proofs from reset show the function
-equal to that of release 1.3.
+Every other sign-off check passes. Of the project's checks in `make
+signoff`, the routed clock check fails its insertion bound of 2.1 ns at slow
+by up to 0.08 ns on both clocks, while setup, hold and skew pass in
+sign-off. Every other project check passes. The trace comparison and the
+proofs against release 1.3 find the declared changes and nothing else.
 
 Open, the only row of `tb/pending`:
 
-- Mutants, 23 of 30 against 26. No legal input can show any of the seven
+- Mutants, 25 of 30 against 26. No legal input can show any of the seven
   survivors at an output (Testbench, section Surviving mutants), so no
   further test can catch them. The project's mutant proofs were not run on
-  the release 1.3 RTL, which release 1.4 keeps.
+  this RTL.
 
-Also unchecked or weak:
+Also open, unchecked or weak:
 
+- The routed clock insertion at slow, over the bound of the Eigg-EQ
+  Specification, section Clock tree, on both clocks (run 020).
+- The bench's runs take about 41 to 46 s together, over the sign-off
+  command's guide of 40 s, since the multipath blocks and the framing
+  sequences joined the `channels` and `framing` runs.
 - The block carries no metal fill, so the kit's density rules fail on it
-  (run 016, not run on release 1.4) and the chip's fill must bring every
+  (run 016, not run on release 1.5) and the chip's fill must bring every
   layer to its minimum. The sign-off DRC does not check density.
-- The core clock skew at slow (0.146 ns) is within 4 ps of its bound, and
-  the read of `u_ts` has the least setup slack (+0.121 ns in the routed
-  check), with the smallest clock lead.
-- The register comparison rests partly on random runs. The project's own
-  equivalence check proves the placed netlist equal to the RTL from reset.
+- The register comparison rests partly on random runs (263 of 27,088
+  points). The project's own equivalence check proves the placed netlist
+  equal to the RTL from reset.
 - The corner parasitics are estimates (Eigg-EQ Integration Notes, section
   Parasitics).
 - The locked bench leaves gaps, those of the clock gates among them
@@ -104,8 +109,10 @@ the layout target check and the netlist checks.
 `floorplan`, `place`, `cts`, `grt`, `route`, `clock-trim`, `final`, `gds`
 and `views`, each redone only where its inputs changed). It then runs the
 whole sign-off, the project's routed checks, port timing, the abstract
-against release 1.3, the trace comparison, the proofs against release 1.3
-and their summary, the power breakdown, `make bad-inputs` and `make record`.
+against release 1.3, the trace comparison and the proofs against release
+1.3 with the differences and changed modules that the release declares
+(`tests/trace/differences.txt`, `scripts/release_changes.txt`), the power
+breakdown, `make bad-inputs` and `make record`.
 
 These targets stay outside CI:
 
@@ -123,8 +130,8 @@ These targets stay outside CI:
 
 ## Releases
 
-No release is signed off. Release 1.4 is the 166.7 MHz grade (6.0 ns), and
-releases 1.0 to 1.3 run at 140 MHz.
+No release is signed off. Releases 1.4 and 1.5 are the 166.7 MHz grade
+(6.0 ns), and releases 1.0 to 1.3 run at 140 MHz.
 
 | release | commit | run | `make signoff` | release check |
 |---|---|---|---|---|
@@ -133,6 +140,7 @@ releases 1.0 to 1.3 run at 140 MHz.
 | 1.2 | 4c7505a | 013 | SIGNOFF OPEN, 29 passed, mutants 23 of 30, project scan balance failed | SIGNOFF FAIL, 30 passed |
 | 1.3 | 1a6f3b5 | 017 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
 | 1.4 | 119ddad | 019 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
+| 1.5 | 0804909 | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | RELEASE_ROW |
 
 A release is rebuilt by `make signoff` in a fresh clone of its commit. Commit 4c7505a builds release 1.1 first and applies the ECO
 of release 1.2 to it, so it rebuilds both.
