@@ -15,7 +15,9 @@ run 020 (release 1.5), the release that these notes hand off. Release 1.1 keeps 
 1.0. What it changes for the top is given in `Contiguous blocks`_, and its
 figures are in the record of its release run (run 012). Release 1.2 changes
 only wires of the release 1.1 layout, and what it changes for the top is
-given in `Release 1.2`_, with figures of run 013.
+given in `Release 1.2`_, with figures of run 013. Releases 1.3 to 1.5 are
+given in sections of their own at the end, with the figures of their
+release runs.
 
 Hand-off views
 ==============
@@ -971,6 +973,39 @@ below come from run 019. For the baseband top it changes the following.
   must be generated again from the new netlist.
 * Fill: as for release 1.3, the block carries no metal fill, and the chip's
   fill must bring every layer to its density minimum.
+
+Release 1.5
+===========
+
+Release 1.5 keeps the 6.0 ns grade and mends the tap solve and the pairing
+(Eigg-EQ Specification, section Release 1.5). The figures below come from
+run 020. For the baseband top it changes the following.
+
+* Function: the LLRs of every block differ from release 1.4 from the pass 2
+  of the first block after a reset on, because the taps come from the
+  mended solve. NF only scales the LLRs, and the Eigg-EQ Interface, section
+  LLR scale, gives its unit, so software that set NOISE high to steady the
+  solve must set it again for the LLRs alone. A framing error on either
+  link now loses only its own block or descriptor, and the pairing drops
+  the matching item of the other link. A sender that repeats a lost block
+  must repeat its descriptor too.
+* Power: 72.13 mW on the workload run at 6.0 ns and the typical corner, of
+  which 13.37 mW is in the clock trees and 7.15 mW in the SRAM macros.
+* Outline, macros, pins and supplies are those of release 1.3. The abstract
+  of run 020 has 202 pins with 0 differences in size, pins, layers or
+  positions against the abstract of release 1.3.
+* Port timing: every group stays within its budget at both corners, the
+  smallest margin +0.112 ns on the hold of ``llr_data[3]`` at fast. The
+  timing views carry the arcs of the resets to the outputs that they clear
+  (see `Resets`_).
+* Clocks: the registers of ``clk`` arrive at 2.037 to 2.172 ns and those of
+  ``ctrl_clk`` at 2.176 to 2.182 ns at slow, over the 2.1 ns that the
+  specification allows for an unshared tree. The sign-off timing passes
+  with these trees, and a top that balances its own tree to the block
+  must allow for them.
+* Scan: eight chains of 1,051 or 1,052 registers, stitched anew, so every
+  test pattern must be generated again from the new netlist.
+* Fill: the block carries no metal fill, as before.
 
 Block time
 ==========

@@ -19,7 +19,7 @@ Release  Commit      Run  Content
                           clock gates, for less power
 1.4      119ddad     019  The release 1.3 function closed at 6.0 ns, with
                           the SRAM clocks ahead of the registers
-1.5      0804909     020  The tap solve on a positive definite matrix,
+1.5      c94b89b     020  The tap solve on a positive definite matrix,
                           framing losses matched by tag in the pairing,
                           reset arcs in the timing views
 =======  ==========  ===  ==================================================
@@ -27,7 +27,7 @@ Release  Commit      Run  Content
 Release 1.5
 ===========
 
-Release 1.5 is commit 0804909. It mends two faults of the function that
+Release 1.5 is commit c94b89b. It mends two faults of the function that
 release 1.4 shows at its ports, keeps the 6.0 ns grade, the outline, the
 macros and the pins, and is laid out anew. The Gauss-Seidel sweeps of
 releases 1.0 to 1.4 solve an indefinite matrix, so on two-antenna multipath
@@ -43,7 +43,10 @@ The timing views carry the paths from ``rst_n`` and ``ctrl_rst_n`` through
 the asynchronous clears to the outputs. Six modules change, and every case
 file of the bench is written again from the mended model.
 
-Run 020 built the release from a fresh clone. ``make signoff`` ended in
+Run 020 built commit 0804909 from a fresh clone, which differs from the
+release only in the views session, and wrote the views again at c94b89b on
+the same build, after the first views had given ``smp_ready`` a false
+clock-to-output arc through a reset synchronizer. ``make signoff`` ended in
 SIGNOFF OPEN with 28 checks passed and only the mutant score open, at 25 of
 30. Both goals pass: the period of 6.0 ns and 72.13 mW against at most
 75.0 mW. Setup is +0.182 ns at slow and hold +0.060 ns in func mode at fast.

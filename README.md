@@ -16,9 +16,11 @@ SRAM macros along the north and south edges and the units in colour (key in
 
 ## Targets and results
 
-Release 1.5 is the 166.7 MHz grade with a tap solve that converges on
-multipath channels and a pairing that recovers from framing errors on
-either link. It keeps the outline, macros and pins of releases 1.3 and 1.4.
+Release 1.5 (commit c94b89b) is the 166.7 MHz grade with a tap solve that
+converges on multipath channels and a pairing that recovers from framing
+errors on either link. It keeps the outline, macros and pins of releases
+1.3 and 1.4. Run 020 built commit 0804909, which differs only in the views
+script, and wrote the views again at c94b89b on the same build.
 
 | target | limit | measured (run 020, release 1.5) |
 |---|---|---|
@@ -29,7 +31,7 @@ either link. It keeps the outline, macros and pins of releases 1.3 and 1.4.
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
 | tap solve on multipath channels | settled and staying settled | every block from the sixth on at most 1 pass 1 symbol error on two four-path channels (model), 8 multipath blocks in the `channels` run |
 | framing losses | each loses only its own block or descriptor | descriptors and blocks lost in a row in the `framing` run, every later block with its own descriptor |
-| coverage | 90% of lines and branches | PORT_COV |
+| coverage | 90% of lines and branches | 99.02% of lines, 97.79% of branches |
 | mutants caught | 26 of 30 | 25 of 30 (open), 18 of 20 in control logic |
 | DRC | no violation | 0 markers |
 | antenna | no violation | 0 nets over the rule |
@@ -39,14 +41,14 @@ either link. It keeps the outline, macros and pins of releases 1.3 and 1.4.
 | core clock skew (own bound) | 0.15 ns | 0.135 ns at slow, 0.082 ns at fast |
 | clock insertion (own bound) | at most 2.1 ns | **2.037 to 2.172 ns (`clk`) and 2.176 to 2.182 ns (`ctrl_clk`) at slow, over the bound** |
 | SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.424 to 0.708 ns at slow (bound 0.317 to 0.845 ns) |
-| port timing against the budgets | at least 0 at 6.0 ns | PORT_MARGIN |
-| reset paths in the timing views | arcs from `rst_n` and `ctrl_rst_n` to the outputs they clear | RESET_ARCS |
-| scan | 8 balanced chains, all registers | SCAN |
+| port timing against the budgets | at least 0 at 6.0 ns | smallest margin +0.112 ns (hold of `llr_data[3]`, fast) |
+| reset paths in the timing views | arcs from `rst_n` and `ctrl_rst_n` to the outputs they clear | 92 arcs from `rst_n` in each corner's view, and the arcs from `ctrl_rst_n` |
+| scan | 8 balanced chains, all registers | 8 chains of 1,051 or 1,052, flush passes, all registers |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
-| pins | those of release 1.3 | ABSTRACT |
+| pins | those of release 1.3 | 202 pins, 0 differences in size, layers or positions |
 | utilization (own bound) | at most 56% routed | 54.9% routed |
-| cells | about 32,000 (estimate), at most 64,000 | 59,010 synthesized, PLACED placed |
-| stricter antenna deck (`make strict-antenna`) | no item | STRICT |
+| cells | about 32,000 (estimate), at most 64,000 | 59,010 synthesized, 68,585 placed |
+| stricter antenna deck (`make strict-antenna`) | no item | 0 items (run 020) |
 | density, kit's rules (`make density`) | global minimum per layer | not run on release 1.5; not met without fill on release 1.3 (run 016), left to the chip's fill |
 
 The record of run 020 gives the changes of the release, the comparison with
@@ -58,12 +60,14 @@ Eigg-EQ Interface gives the unit of NF (section LLR scale).
 
 **The design is not signed off.** Run 020 ends in SIGNOFF OPEN with 28
 checks passed, both goals among them, and only the mutant score open. The
-release check on the same build ends in RELEASE_VERDICT.
+release check on the same build had not ended when this README was written.
 
 Every other sign-off check passes. Of the project's checks in `make
 signoff`, the routed clock check fails its insertion bound of 2.1 ns at slow
 by up to 0.08 ns on both clocks, while setup, hold and skew pass in
-sign-off. Every other project check passes. The trace comparison and the
+sign-off. The port timing failed in the run on a false clock-to-output arc
+of the first views and passed on the views of c94b89b. Every other project
+check passes. The trace comparison and the
 proofs against release 1.3 find the declared changes and nothing else.
 
 Open, the only row of `tb/pending`:
@@ -140,7 +144,7 @@ No release is signed off. Releases 1.4 and 1.5 are the 166.7 MHz grade
 | 1.2 | 4c7505a | 013 | SIGNOFF OPEN, 29 passed, mutants 23 of 30, project scan balance failed | SIGNOFF FAIL, 30 passed |
 | 1.3 | 1a6f3b5 | 017 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
 | 1.4 | 119ddad | 019 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
-| 1.5 | 0804909 | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | RELEASE_ROW |
+| 1.5 | c94b89b | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | not finished |
 
 A release is rebuilt by `make signoff` in a fresh clone of its commit. Commit 4c7505a builds release 1.1 first and applies the ECO
 of release 1.2 to it, so it rebuilds both.
