@@ -803,7 +803,7 @@ Concurrent requests
    * - A descriptor for the next block while one is processed
      - It is accepted and stored. The block in processing keeps its copy
        of its descriptor from its start. Word 3 of a third stored descriptor
-       waits for the next block start.
+       waits for the next block start or drop by the pairing.
    * - Word 3 of a descriptor in the cycle in which a block start or a drop
        by the pairing frees a place in the store
      - The word can be accepted from the edge after that start or drop.

@@ -690,7 +690,11 @@ of these edges:
 
 When the tags of the waiting block and descriptor differ, the pairing drops
 one of them at the edge that this rule gives for a start, and the next start
-or drop comes no earlier than 4 cycles later.
+or drop comes no earlier than 4 cycles later. An item with a pending drop
+(Eigg-EQ Interface, section Pairing) is dropped by the same rule without an
+item on the other link. The edge that accepts the lost word of the other
+link then counts in its place, as its last sample word for the first point
+or as word 3 of its descriptor for the second.
 
 A beat is offered at the first rising edge of ``clk`` that samples
 ``llr_valid`` high for it, and taken at the first edge from then on that
