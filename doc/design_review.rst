@@ -637,3 +637,14 @@ release 1.3 in 14 s and ``make release-proofs`` found every file equal
 (D26). The ``llr_stall`` and ``input_stall`` runs passed at 6.0 ns, the
 trace comparison found all twelve runs equal to release 1.3, and every port
 group stayed within its budget at 6.0 ns, the least margin +0.090 ns (D27).
+
+Run 020, the release run of 1.5, passed the locked bench with eight blocks
+of multipath channel A in ``channels``, pass 1 at most one error a block
+from the sixth on, and the model's self-test found the normalized matrix
+positive definite on random and multipath inputs (D28). The ``framing`` run
+passed with a descriptor lost among blocks sent back to back, three
+descriptors lost in a row and three blocks cut, and broken copies 30 to 35
+each failed it (D29). The views of commit c94b89b carry 92 arcs from
+``rst_n`` in each corner, and the port timing passed on them with a least
+margin of +0.112 ns (D30). The routed clock check failed its insertion bound
+of 2.1 ns at slow on both clocks, by up to 0.08 ns.
