@@ -2072,6 +2072,10 @@ Other measures
 Open items
 ==========
 
+* The routed insertion at slow exceeds the bound of section `Clock tree`_ on
+  both clocks in release 1.5, 2.172 ns for ``clk`` and 2.182 ns for
+  ``ctrl_clk`` against 2.1 ns (run 020), while the sign-off timing passes.
+
 * Chips outside the block still read as zero where the neighbouring block is
   absent or not contiguous, for the first block after a reset and for a block
   whose sender leaves NEXT clear (`Block edges`_).
