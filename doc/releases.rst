@@ -48,7 +48,9 @@ release only in the views session, and wrote the views again at c94b89b on
 the same build, after the first views had given ``smp_ready`` a false
 clock-to-output arc through a reset synchronizer. ``make signoff`` ended in
 SIGNOFF OPEN with 28 checks passed and only the mutant score open, at 25 of
-30. Both goals pass: the period of 6.0 ns and 72.13 mW against at most
+30. The release check on the same build ended in SIGNOFF FAIL with 28
+passed, failed on the mutants and on the record, which it read from a
+``runs/signoff.csv`` that still held run 019's figures. Both goals pass: the period of 6.0 ns and 72.13 mW against at most
 75.0 mW. Setup is +0.182 ns at slow and hold +0.060 ns in func mode at fast.
 The project's routed clock check fails one bound: the registers of ``clk``
 arrive at 2.037 to 2.172 ns and those of ``ctrl_clk`` at 2.176 to 2.182 ns at

@@ -16,7 +16,17 @@ Verdicts::
 
     make signoff:  SIGNOFF OPEN eigg_eq (not signed off): 28 passed; open: mutants;
                    not applicable: frozen, rebuilt, levels, faults, record
-    --release:     not finished when this record was written
+    --release:     SIGNOFF FAIL eigg_eq (not signed off): 28 passed; failed: mutants, record;
+                   not applicable: frozen, rebuilt, levels, faults
+
+``signoff run --release`` ran on the same build afterwards, in 56
+minutes. Its record check compared the run with the ``runs/signoff.csv`` of
+that clone, which still held run 019's figures, because the file written by
+this run had been set aside there before the views were rewritten. It failed
+on two of them: 49,915 timed endpoints against 48,811 recorded, and 15,582
+excepted endpoints against 15,214. The committed ``runs/signoff.csv`` holds
+this run's 49,915 and 15,582, but the release check was not run again
+against it, so its verdict stands as given.
 
 The goals pass: ``period_ns`` 6.0 (at most 6.0) and ``power_mw`` 72.13 (at
 most 75.0). The locked bench ran its sixteen items at 6.0 ns in 42 s, over

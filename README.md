@@ -60,7 +60,9 @@ Eigg-EQ Interface gives the unit of NF (section LLR scale).
 
 **The design is not signed off.** Run 020 ends in SIGNOFF OPEN with 28
 checks passed, both goals among them, and only the mutant score open. The
-release check on the same build had not ended when this README was written.
+release check on the same build ends in SIGNOFF FAIL with 28 checks passed,
+failed on mutants and on the record check, which read run 019's figures from
+the clone's `runs/signoff.csv` (run 020's record).
 
 Every other sign-off check passes. Of the project's checks in `make
 signoff`, the routed clock check fails its insertion bound of 2.1 ns at slow
@@ -144,7 +146,7 @@ No release is signed off. Releases 1.4 and 1.5 are the 166.7 MHz grade
 | 1.2 | 4c7505a | 013 | SIGNOFF OPEN, 29 passed, mutants 23 of 30, project scan balance failed | SIGNOFF FAIL, 30 passed |
 | 1.3 | 1a6f3b5 | 017 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
 | 1.4 | 119ddad | 019 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
-| 1.5 | c94b89b | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | not finished |
+| 1.5 | c94b89b | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | SIGNOFF FAIL, 28 passed, mutants and record failed |
 
 A release is rebuilt by `make signoff` in a fresh clone of its commit. Commit 4c7505a builds release 1.1 first and applies the ECO
 of release 1.2 to it, so it rebuilds both.
