@@ -19,7 +19,7 @@ Verdicts::
     --release:     SIGNOFF FAIL eigg_eq (not signed off): 28 passed; failed: mutants, record;
                    not applicable: frozen, rebuilt, levels, faults
 
-``signoff run --release`` ran on the same build afterwards, in 56
+``signoff run --release`` ran on the same build afterwards, in 48
 minutes. Its record check compared the run with the ``runs/signoff.csv`` of
 that clone, which still held run 019's figures, because the file written by
 this run had been set aside there before the views were rewritten. It failed

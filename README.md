@@ -62,7 +62,7 @@ Eigg-EQ Interface gives the unit of NF (section LLR scale).
 checks passed, both goals among them, and only the mutant score open. The
 release check on the same build ends in SIGNOFF FAIL with 28 checks passed,
 failed on mutants and on the record check, which read run 019's figures from
-the clone's `runs/signoff.csv` (run 020's record).
+that clone's `runs/signoff.csv` (see the record of run 020).
 
 Every other sign-off check passes. Of the project's checks in `make
 signoff`, the routed clock check fails its insertion bound of 2.1 ns at slow
