@@ -291,6 +291,11 @@ tag. The writer hands the tag that it took with chip 0 of the lost block to the
 pairing, which drops the descriptor with that tag (see `Pairing`_). A sender
 that repeats a lost block must therefore send its descriptor again as well.
 
+A stray word is therefore taken as chip 0 of a block of its own, which is lost
+with the tag that the word carries, and the pairing drops the descriptor with
+that tag. One stray word can so cost up to two good blocks besides the one
+that it breaks.
+
 After every core reset, power-up included, the writer discards words up to
 and including the next word with ``smp_last``. A sender that starts at a block
 boundary therefore loses its first block. Discarded words are accepted, with
@@ -405,7 +410,8 @@ samples.
   dropped with that word, and the next word is word 0.
 
 The store hands the tag of a lost descriptor, bits [31:30] of its word 0, to
-the pairing, which drops the sample block with that tag.
+the pairing, which drops the sample block with that tag. A stray word starts a
+descriptor of its own in the same way and can cost up to two good blocks.
 
 After every core reset, power-up included, the store discards words up to and
 including the next word with ``desc_last``, so the first descriptor after the

@@ -1186,9 +1186,11 @@ Release 1.5 mends two faults of the function found on release 1.4 at its
 ports (review findings D28 and D29), and keeps the 6.0 ns grade, the outline,
 the macros and the pins. The tap solve works on a matrix that is positive
 definite for every input (sections `Lane tasks`_ and `Covariance matrix and
-normalization`_), and NF scales the LLRs alone. A framing error on either
-link loses only its own block or descriptor, and the pairing matches each
-loss by its tag (Eigg-EQ Interface, sections Framing errors and Pairing).
+normalization`_), and NF scales the LLRs alone. A missing or misplaced
+marker on either link loses only its own block or descriptor, and the pairing
+matches each loss by its tag. A stray word is taken as the first word of a
+block or descriptor of its own and can cost up to two more blocks (Eigg-EQ
+Interface, sections Framing errors and Pairing).
 The timing views carry the paths from the reset pins through the
 asynchronous clears to the outputs (review finding D30).
 
