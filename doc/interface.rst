@@ -656,7 +656,7 @@ outside the block, so NF = 1448 Ptot / (SF_m g_m^2 gamma), which takes t as
 724, is right within a factor of 1.42 either way. One NF serves both slots of
 a block, so the LLRs of the two slots are in the same unit only when
 SF_m g_m^2 / t is the same for both. The relation holds for Gaussian noise
-and |y| <= 2, and the LLRs saturate at -128 and 127. At NF = 256 the model's
+and \|y\| <= 2, and the LLRs saturate at -128 and 127. At NF = 256 the model's
 LLRs on the channels above are 0.07 to 0.55 times the max-log LLRs in nats.
 
 STATUS bits are set in the core. SMP_FRAME and DESC_FRAME mark the framing

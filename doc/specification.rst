@@ -498,7 +498,7 @@ the load give.
    s = 0, D' <= 511. Every rounded entry therefore lies within -511 to 511,
    no entry saturates, and the mirrored entries are exact conjugates.
 #. The normalized matrix is then (R + L I) / 2^s + E, where E is Hermitian,
-   with |E_ij| <= sqrt(2) / 2 off the diagonal and |E_ii| <= 1/2 on it. By
+   with \|E_ij\| <= sqrt(2) / 2 off the diagonal and \|E_ii\| <= 1/2 on it. By
    the Gershgorin circle theorem the smallest eigenvalue of E is at least
    -(0.5 + 31 x 0.7071) = -22.42.
 #. L > D / 8 gives L / D' > 1/9, so for s >= 1, L / 2^s > 255.75 / 9 = 28.42,
