@@ -14,7 +14,8 @@ release 1.1. D19 to D22 come from a review of the plan for release 1.3, a new
 layout of the release 1.2 function that draws less power. D23 to D27 come
 from a review of the plan for release 1.4, the 166.7 MHz grade, first planned
 at 175 MHz; their fixes moved the grade to 6.0 ns. D28 to D30 were found on
-release 1.4 at its ports and in its model, and release 1.5 fixes them.
+release 1.4 at its ports and in its model, and release 1.5 fixes them. D31
+was found on release 1.5 in its model and has no fix.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +393,10 @@ release 1.4 at its ports and in its model, and release 1.5 fixes them.
        descriptor of another block.
      - High
      - Both links take the word after a missing marker as a new first word,
-       so one error loses one item. Each framing drop reports the tag of
-       the lost item, and the pairing keeps a pending drop for each tag,
-       which takes the item of the same tag on the other link before the
-       tag rule is applied. Two losses of one tag cancel.
+       so one missing or misplaced marker loses one item. Each framing drop
+       reports the tag of the lost item, and the pairing keeps a pending
+       drop for each tag, which takes the item of the same tag on the other
+       link before the tag rule is applied. Two losses of one tag cancel.
      - The ``framing`` run, with a descriptor lost among blocks sent back to
        back, descriptors 7 to 9 lost in a row and blocks 3 to 5 cut, broken
        copies 30 to 35 and the model's self-test (run 020)
@@ -410,6 +411,22 @@ release 1.4 at its ports and in its model, and release 1.5 fixes them.
        integration notes ask for both resets to be asserted synchronously
        to their clocks while the neighbours run.
      - The reset arcs of the views of run 020
+   * - D31
+     - A stray word without ``smp_last`` comes before block 2 with tag 1,
+       and chip 511 of block 2 carries tag 0. The two lost frames carry
+       tags 1 and 0, so the pairing drops descriptors 4 and 5. Block 4 then
+       meets descriptor 6, with diff 2, the tag rule drops descriptors 6 and
+       7 as older, and block 4 goes with descriptor 8 and every later block
+       with the descriptor four blocks on, until a core reset. A sender
+       that offers descriptor k only once block k - 2 is accepted stalls
+       both links instead, with the sample buffers full.
+     - Medium
+     - None in release 1.5. A stray word cannot in general be told from the
+       first word of the next block. SMP_FRAME and PAIR are set, and a core
+       reset recovers. The Eigg-EQ Interface, section Framing errors, states
+       the cost of a stray word on each link.
+     - The model's self-test, stray words at the end of and between blocks
+       and descriptors with every pair of tags
 
 Convergence after a core reset
 ==============================

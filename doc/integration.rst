@@ -989,8 +989,10 @@ run 020. For the baseband top it changes the following.
   on either link now loses only its own block or descriptor, and the pairing
   drops the matching item of the other link. A stray word is taken as the
   first word of a block or descriptor of its own and can cost up to two more
-  blocks (Eigg-EQ Interface, section Framing errors). A sender that repeats
-  a lost block must repeat its descriptor too.
+  blocks, and a stray word between two blocks can put the pairing four
+  blocks out until a core reset (Eigg-EQ Interface, section Framing
+  errors). A sender that repeats a lost block must repeat its descriptor
+  too.
 * Power: 72.13 mW on the workload run at 6.0 ns and the typical corner, of
   which 13.37 mW is in the clock trees and 7.15 mW in the SRAM macros.
 * Outline, macros, pins and supplies are those of release 1.3. The abstract

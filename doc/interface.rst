@@ -293,8 +293,17 @@ that repeats a lost block must therefore send its descriptor again as well.
 
 A stray word is therefore taken as chip 0 of a block of its own, which is lost
 with the tag that the word carries, and the pairing drops the descriptor with
-that tag. One stray word can so cost up to two good blocks besides the one
-that it breaks.
+that tag. A stray word after chip 511 of a block, with ``smp_last``, costs at
+most one good block besides the one that it breaks. A stray word between two
+blocks splits the next block into two lost frames, with the tag of the stray
+word and the tag of that block's chip 511, and can cost two good blocks
+besides. Where those two tags are the tags of the next two blocks still to
+come, the pairing drops both their descriptors, the first of the two blocks
+meets the descriptor two blocks on, and the tag rule drops that descriptor as
+older (see `Pairing`_). The pairing then stays four blocks out until a core
+reset: each later block goes with the descriptor of the block four on, or,
+where the sender offers a descriptor only once earlier blocks are accepted,
+both links stop with the sample buffers full.
 
 After every core reset, power-up included, the writer discards words up to
 and including the next word with ``smp_last``. A sender that starts at a block
@@ -411,7 +420,11 @@ samples.
 
 The store hands the tag of a lost descriptor, bits [31:30] of its word 0, to
 the pairing, which drops the sample block with that tag. A stray word starts a
-descriptor of its own in the same way and can cost up to two good blocks.
+descriptor of its own in the same way. After word 3 it costs at most one good
+block besides the descriptor that it breaks, and between two descriptors up
+to two. In every such case that the model's self-test runs, the tag rule
+then drops the descriptors of the blocks dropped in this way as older, and no
+block goes with the descriptor of another.
 
 After every core reset, power-up included, the store discards words up to and
 including the next word with ``desc_last``, so the first descriptor after the
@@ -477,8 +490,9 @@ descriptor link stays close to the sample stream. Let N be the block of the
 next sample word to be offered and M the block of the next descriptor word,
 both counted with the blocks and descriptors lost to framing errors. Pairing
 recovers after a core reset when N - 2 <= M <= N + 1 at the reset, and the
-pending drops keep it right across framing errors, however many come in a
-row, as long as this holds at all times. The neighbours must hold it at all
+pending drops keep it right across missing and misplaced markers, however many
+come in a row, as long as this holds at all times. A stray word on the sample
+link can put it four blocks out until a core reset (see `Framing errors`_). The neighbours must hold it at all
 times, because a reset can come at any time. With M = N + 2, the first blocks
 after the reset are paired with descriptors four blocks later, and the offset
 stays.

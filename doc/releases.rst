@@ -40,8 +40,9 @@ LLRs alone. A missing or misplaced marker on either link loses only its own
 block or descriptor, and the pairing drops the matching item of the other
 link by its tag, so losses in a row no longer pair blocks with the wrong
 descriptors. A stray word is taken as the first word of a block or
-descriptor of its own and can cost up to two more blocks (Eigg-EQ Interface,
-section Framing errors).
+descriptor of its own and can cost up to two more blocks, and one between two
+blocks can put the pairing four blocks out until a core reset (Eigg-EQ
+Interface, section Framing errors).
 The timing views carry the paths from ``rst_n`` and ``ctrl_rst_n`` through
 the asynchronous clears to the outputs. Six modules change, and every case
 file of the bench is written again from the mended model.

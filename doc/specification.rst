@@ -1189,8 +1189,9 @@ definite for every input (sections `Lane tasks`_ and `Covariance matrix and
 normalization`_), and NF scales the LLRs alone. A missing or misplaced
 marker on either link loses only its own block or descriptor, and the pairing
 matches each loss by its tag. A stray word is taken as the first word of a
-block or descriptor of its own and can cost up to two more blocks (Eigg-EQ
-Interface, sections Framing errors and Pairing).
+block or descriptor of its own and can cost up to two more blocks, and one
+between two blocks can put the pairing four blocks out until a core reset
+(Eigg-EQ Interface, sections Framing errors and Pairing).
 The timing views carry the paths from the reset pins through the
 asynchronous clears to the outputs (review finding D30).
 
@@ -2077,6 +2078,9 @@ Open items
 * The routed insertion at slow exceeds the bound of section `Clock tree`_ on
   both clocks in release 1.5, 2.172 ns for ``clk`` and 2.182 ns for
   ``ctrl_clk`` against 2.1 ns (run 020), while the sign-off timing passes.
+* A stray word between two sample blocks can put the pairing four blocks out
+  until a core reset (Eigg-EQ Interface, section Framing errors; review
+  finding D31). The rules of release 1.5 have no mend for it.
 
 * Chips outside the block still read as zero where the neighbouring block is
   absent or not contiguous, for the first block after a reset and for a block

@@ -826,6 +826,79 @@ def test_stream_pending_drops_cleared_by_core_reset():
     expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "cleared by the reset")
 
 
+def stray_word_run(blocks, where, stray_tag, end_tag):
+    # blocks 0 to 11 with descriptor k offered once the samples of block k - 2 are in, and one stray word:
+    # "block end" a 513th word with smp_last after chip 511 of block 1, "between blocks" a word without
+    # smp_last before block 2, "descriptor end" a fifth word with desc_last after word 3 of descriptor 3,
+    # "between descriptors" a word before descriptor 3. stray_tag is the tag that the stray word carries
+    # (bits [31:30] on the descriptor link), end_tag the tag of every later word of the broken block, or
+    # bits [31:30] of word 3 of the broken descriptor.
+    # Returns the good blocks lost besides the broken one, and the pairs of a block with another's
+    # descriptor
+    descriptors = [block.descriptor_words for block in blocks]
+
+    def tagged(word, tag):
+        return (word & 0x3FFFFFFF) | (tag << 30)
+
+    stream = started_stream()
+    send_descriptor(stream, descriptors[0])
+    send_descriptor(stream, descriptors[1])
+    broken = {"block end": 1, "between blocks": 2, "descriptor end": 3, "between descriptors": 3}[where]
+    for k in range(len(blocks)):
+        words = [model.pack_sample_word(chip) for chip in blocks[k].samples]
+        if where == "block end" and k == broken:
+            for n in range(512):
+                stream.sample_word(words[n], False, k % 4 if n == 0 else end_tag)
+            stream.sample_word(words[3], True, stray_tag)
+        elif where == "between blocks" and k == broken:
+            stream.sample_word(words[3], False, stray_tag)
+            for n in range(512):
+                stream.sample_word(words[n], n == 511, k % 4 if n == 0 else (end_tag if n == 511 else 0))
+        else:
+            send_samples(stream, blocks[k], k % 4)
+        j = k + 2
+        if j >= len(blocks):
+            continue
+        if where == "descriptor end" and j == broken:
+            for w in range(4):
+                stream.descriptor_word(descriptors[j][w], False)
+            stream.descriptor_word(tagged(descriptors[j][3], stray_tag), True)
+        elif where == "between descriptors" and j == broken:
+            stream.descriptor_word(tagged(descriptors[j][1], stray_tag), False)
+            for w in range(4):
+                stream.descriptor_word(tagged(descriptors[j][3], end_tag) if w == 3 else descriptors[j][w], w == 3)
+        else:
+            send_descriptor(stream, descriptors[j])
+    pairs = paired(stream, blocks)
+    kept = {block for block, descriptor in pairs if block == descriptor}
+    lost = sorted(set(range(len(blocks))) - kept - {broken})
+    return lost, [(block, descriptor) for block, descriptor in pairs if block != descriptor]
+
+
+def test_stream_stray_words():
+    # a stray word is taken as the first word of a frame of its own (Eigg-EQ Interface, section Framing
+    # errors). At the end of a block or descriptor it costs at most one more good block. Between two
+    # descriptors it can cost two. Between two blocks it splits the next block into two lost frames, and
+    # where their tags are those of the next two blocks still to come (3 and 0, or 0 and 1, for block 2
+    # broken), both descriptors are dropped, the first of those blocks meets the descriptor two blocks
+    # on, the tag rule drops that as older, and every later block goes with the descriptor four on
+    blocks = channel.simulate(flat_channel(), 12, seed=18, snr_db=30)
+    worst = {}
+    for where in ("block end", "between blocks", "descriptor end", "between descriptors"):
+        for stray_tag in range(4):
+            for end_tag in range(4):
+                lost, wrong = stray_word_run(blocks, where, stray_tag, end_tag)
+                what = f"stray word at {where}, tag {stray_tag}, end tag {end_tag}"
+                if where == "between blocks" and {stray_tag, end_tag} in ({0, 3}, {0, 1}):
+                    first = 3 if 3 in {stray_tag, end_tag} else 4
+                    expect_equal(wrong, [(k, k + 4) for k in range(first, 8)], f"{what}: slip by four blocks")
+                    continue
+                expect_equal(wrong, [], what)
+                worst[where] = max(worst.get(where, 0), len(lost))
+    expect_equal(worst, {"block end": 1, "between blocks": 2, "descriptor end": 1, "between descriptors": 2},
+                 "good blocks lost besides the broken one")
+
+
 # neighbouring blocks on the stream
 
 def contiguous_blocks(count, seed):

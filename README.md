@@ -30,7 +30,7 @@ script, and wrote the views again at c94b89b on the same build.
 | block time at S = 4 | under 16,500 cycles | 16,212 cycles, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
 | tap solve on multipath channels | settled and staying settled | every block from the sixth on at most 1 pass 1 symbol error on two four-path channels (model), 8 multipath blocks in the `channels` run |
-| framing losses | a missing or misplaced marker loses only its own block or descriptor, and a stray word up to two more blocks | descriptors and blocks lost in a row in the `framing` run, every later block with its own descriptor |
+| framing losses | a missing or misplaced marker loses only its own block or descriptor, and a stray word up to two more blocks | descriptors and blocks lost in a row in the `framing` run, every later block with its own descriptor; the model's self-test shows that a stray word between two blocks can put the pairing four blocks out until a core reset (open) |
 | coverage | 90% of lines and branches | 99.02% of lines, 97.79% of branches |
 | mutants caught | 26 of 30 | 25 of 30 (open), 18 of 20 in control logic |
 | DRC | no violation | 0 markers |
