@@ -293,11 +293,12 @@ that repeats a lost block must therefore send its descriptor again as well.
 
 A stray word is therefore taken as chip 0 of a block of its own, which is lost
 with the tag that the word carries, and the pairing drops the descriptor with
-that tag. A stray word after chip 511 of a block, with ``smp_last``, costs at
-most one good block besides the one that it breaks. A stray word between two
-blocks splits the next block into two lost frames, with the tag of the stray
-word and the tag of that block's chip 511, and can cost two good blocks
-besides. Where those two tags are the tags of the next two blocks still to
+that tag. A stray word after chip 511 of a block, with ``smp_last`` moved
+from chip 511 onto it, or a stray word with ``smp_last`` between two blocks,
+costs at most one good block besides any block that it breaks. A stray word
+without ``smp_last`` between two blocks splits the next block into two lost
+frames, with the tag of the stray word and the tag of that block's chip 511,
+and can cost two good blocks besides. Where those two tags are the tags of the next two blocks still to
 come, the pairing drops both their descriptors, the first of the two blocks
 meets the descriptor two blocks on, and the tag rule drops that descriptor as
 older (see `Pairing`_). The pairing then stays four blocks out until a core

@@ -829,8 +829,9 @@ def test_stream_pending_drops_cleared_by_core_reset():
 def stray_word_run(blocks, where, stray_tag, end_tag):
     # blocks 0 to 11 with descriptor k offered once the samples of block k - 2 are in, and one stray word:
     # "block end" a 513th word with smp_last after chip 511 of block 1, "between blocks" a word without
-    # smp_last before block 2, "descriptor end" a fifth word with desc_last after word 3 of descriptor 3,
-    # "between descriptors" a word before descriptor 3. stray_tag is the tag that the stray word carries
+    # smp_last before block 2, "marked between blocks" a word with smp_last before block 2, which breaks
+    # no block, "descriptor end" a fifth word with desc_last after word 3 of descriptor 3, "between
+    # descriptors" a word before descriptor 3. stray_tag is the tag that the stray word carries
     # (bits [31:30] on the descriptor link), end_tag the tag of every later word of the broken block, or
     # bits [31:30] of word 3 of the broken descriptor.
     # Returns the good blocks lost besides the broken one, and the pairs of a block with another's
@@ -843,13 +844,17 @@ def stray_word_run(blocks, where, stray_tag, end_tag):
     stream = started_stream()
     send_descriptor(stream, descriptors[0])
     send_descriptor(stream, descriptors[1])
-    broken = {"block end": 1, "between blocks": 2, "descriptor end": 3, "between descriptors": 3}[where]
+    broken = {"block end": 1, "between blocks": 2, "marked between blocks": None, "descriptor end": 3,
+              "between descriptors": 3}[where]
     for k in range(len(blocks)):
         words = [model.pack_sample_word(chip) for chip in blocks[k].samples]
         if where == "block end" and k == broken:
             for n in range(512):
                 stream.sample_word(words[n], False, k % 4 if n == 0 else end_tag)
             stream.sample_word(words[3], True, stray_tag)
+        elif where == "marked between blocks" and k == 2:
+            stream.sample_word(words[3], True, stray_tag)
+            send_samples(stream, blocks[k], k % 4)
         elif where == "between blocks" and k == broken:
             stream.sample_word(words[3], False, stray_tag)
             for n in range(512):
@@ -884,7 +889,7 @@ def test_stream_stray_words():
     # on, the tag rule drops that as older, and every later block goes with the descriptor four on
     blocks = channel.simulate(flat_channel(), 12, seed=18, snr_db=30)
     worst = {}
-    for where in ("block end", "between blocks", "descriptor end", "between descriptors"):
+    for where in ("block end", "between blocks", "marked between blocks", "descriptor end", "between descriptors"):
         for stray_tag in range(4):
             for end_tag in range(4):
                 lost, wrong = stray_word_run(blocks, where, stray_tag, end_tag)
@@ -895,8 +900,8 @@ def test_stream_stray_words():
                     continue
                 expect_equal(wrong, [], what)
                 worst[where] = max(worst.get(where, 0), len(lost))
-    expect_equal(worst, {"block end": 1, "between blocks": 2, "descriptor end": 1, "between descriptors": 2},
-                 "good blocks lost besides the broken one")
+    expect_equal(worst, {"block end": 1, "between blocks": 2, "marked between blocks": 1, "descriptor end": 1,
+                         "between descriptors": 2}, "good blocks lost besides the broken one")
 
 
 # neighbouring blocks on the stream
