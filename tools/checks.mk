@@ -9,6 +9,10 @@ NETLIST_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # the check scripts fill in {files}, a list of the netlist and its harness, and {top}
 NETLIST_SIMULATION = $(SIMULATOR_EXE) sim -nospecify --threads $(NUM_CORES) --seed 1 $(NETLIST_MODELS) -f {files} --top {top}
 
+# the project's own runs of the testbench on the RTL, with the same models; scripts/bench_runs.sh adds the sources,
+# the top and the plusargs
+BENCH_SIMULATION = $(SIMULATOR_EXE) sim -nospecify --threads 4 --seed 1 -DFUNCTIONAL $(NETLIST_MODELS)
+
 # netlists under check, results in one folder per check and netlist
 CHECKS_DIR ?= build/checks
 SCAN_NETLISTS ?= $(PLACE_DIR)/placed.v

@@ -1,8 +1,8 @@
-# proofs from reset of the working tree's RTL against release 1.3, outside CI
+# proofs from reset of the working tree's RTL against release 1.5, outside CI
 # the golden is rtl/ of the release commit, with the commit's eco/rtl.patch applied where it has one, as release 1.2's
 # commit 4c7505a does
 RELEASE_DIR ?= $(BUILD)/release_equivalence
-RELEASE_GOLDEN_COMMIT ?= 1a6f3b5
+RELEASE_GOLDEN_COMMIT ?= c94b89b
 RELEASE_CANDIDATE ?= rtl
 RELEASE_BROKEN_PATCH ?= tests/broken/14_no_clear_of_bit4.patch
 RELEASE_BLOCK_WALL_S ?= 900
