@@ -235,7 +235,7 @@ check-layout: $(PLACE_DIR)/placed.def
 	python3 scripts/check_layout.py $(PLACE_DIR)/placed.def $(NETLIST)
 
 # every check that CI runs on a landing
-ci: model-check function ci-flow
+ci: model-check function bench-runs ci-flow
 	$(MAKE) --no-print-directory netlist-checks XCHECK_NETLISTS=$(PLACE_DIR)/placed.v LATENCY_NETLISTS=$(PLACE_DIR)/placed.v
 
 model-check:
@@ -244,6 +244,26 @@ model-check:
 # bench, coverage and mutants on the RTL, with the lock compared
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# the runs of the testbench that the sign-off command does not make, since its bench holds twelve runs at most: the
+# stray words on both links (Eigg-EQ Interface, section Framing errors), on the RTL
+BENCH_RUNS := stray_pairs stray_places
+BENCH_RUNS_DIR := $(BUILD)/bench_runs
+.PHONY: bench-runs bad-bench-runs
+bench-runs:
+	scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/rtl $(BENCH_RUNS)
+
+# the same runs on the RTL of release 1.5 (commit c94b89b), which must fail both, and a run whose case file does not
+# exist, which must fail
+bad-inputs: bad-bench-runs
+bad-bench-runs:
+	rm -rf $(BENCH_RUNS_DIR)/release_1_5 && mkdir -p $(BENCH_RUNS_DIR)/release_1_5
+	git archive c94b89b rtl | tar -x -C $(BENCH_RUNS_DIR)/release_1_5
+	if scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/release_1_5/runs \
+	  --rtl $(BENCH_RUNS_DIR)/release_1_5/rtl $(BENCH_RUNS); then echo "the release 1.5 RTL passes the stray-word runs"; exit 1; fi
+	test $$(grep -c '^FAIL' $(BENCH_RUNS_DIR)/release_1_5/runs/verdicts.txt) -eq $(words $(BENCH_RUNS))
+	if scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/missing no_such_case; then \
+	  echo "a run without its case file passes"; exit 1; fi
 
 # the flow that CI runs, from synthesis through global placement, then its three checks side by side
 ci-flow: place
@@ -377,18 +397,19 @@ bad-broken-rtl:
 	if scripts/broken_rtl.sh tests/broken/control/comment_only.patch $(BROKEN_DIR)/control; then \
 	  echo "broken_rtl passes a copy that changes no logic"; exit 1; fi
 
-# every output of the top in every cycle of every bench run, against release 1.3 taken from its commit,
+# every output of the top in every cycle of every bench run, against release 1.5 taken from its commit,
 # then the SRAM accesses of the traced workload run; outside CI
 TRACE_DIR := $(BUILD)/trace
 TRACE_RTL ?= rtl
+TRACE_REFERENCE ?= c94b89b
 TRACE_BAD_PATCH := tests/trace/llr_last_held.patch
 # the runs whose outputs differ from the reference release on purpose, each with its reason
 TRACE_DIFFERENCES ?= tests/trace/differences.txt
 .PHONY: trace-compare bad-trace-compare sram-access
 trace-compare:
 	mkdir -p $(TRACE_DIR)
-	python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --differences $(TRACE_DIFFERENCES) --work $(TRACE_DIR)/compare \
-	  | tee $(TRACE_DIR)/compare.txt
+	python3 scripts/trace_compare.py --rtl $(TRACE_RTL) --reference $(TRACE_REFERENCE) --differences $(TRACE_DIFFERENCES) \
+	  --work $(TRACE_DIR)/compare | tee $(TRACE_DIR)/compare.txt
 	python3 scripts/sram_access.py $(TRACE_DIR)/compare/candidate/workload.sram $(TRACE_DIR)/compare/candidate/workload.log \
 	  --rtl $(TRACE_DIR)/compare/candidate/rtl --tsv $(TRACE_DIR)/sram_access.tsv
 

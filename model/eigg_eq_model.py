@@ -899,6 +899,53 @@ class _Framer:
         return None, None
 
 
+class _TagTurn:
+    # the tag that the next block or descriptor of a link should carry. A frame lost to a framing error is
+    # handed to the pairing as a lost block or descriptor only when its tag is that one. A frame that
+    # begins with a stray word, or with the rest of a block or descriptor that a stray word broke, seldom
+    # carries it, and the tag rule then settles its partner.
+    # Until a frame has been taken whole or handed since the core reset, no tag is due. A lost frame is
+    # then held, and so is each frame after it that is lost at its first word and carries the same tag
+    # or the next. The held frames are handed together at the first word of the next frame that is not
+    # lost at that word, if it carries the tag of the last held frame or the next; otherwise they are
+    # given up
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.due = None
+        self.held = []
+
+    def _continues(self, tag):
+        return bool(self.held) and tag in (self.held[-1], (self.held[-1] + 1) % 4)
+
+    def first_word(self, tag, alone):
+        # alone: the word carries the marker, so its frame is lost with it
+        if self.due is not None or alone or not self.held:
+            return []
+        continues = self._continues(tag)
+        held, self.held = self.held, []
+        if not continues:
+            return []
+        self.due = tag
+        return sorted(set(held))
+
+    def lost(self, tag, alone):
+        if self.due is None:
+            if alone and self._continues(tag):
+                self.held.append(tag)
+            else:
+                self.held = [tag]
+            return []
+        if tag != self.due:
+            return []
+        self.due = (tag + 1) % 4
+        return [tag]
+
+    def whole(self, tag):
+        self.due = (tag + 1) % 4
+
+
 class StreamModel:
     def __init__(self):
         self.equalizer = BlockEqualizer()
@@ -913,6 +960,8 @@ class StreamModel:
         self.completed = 0
         self.drop_block = set()
         self.drop_descriptor = set()
+        self.sample_turn = _TagTurn()
+        self.descriptor_turn = _TagTurn()
         self.frame_follows = None
         self.last_end = None
         self.watched = None
@@ -926,18 +975,24 @@ class StreamModel:
     # sample and descriptor links
 
     def sample_word(self, data, last, tag=0):
+        handed = []
         if not self.samples.discarding and not self.samples.words:
             check_unsigned(tag, 2, "sample tag")
             self.sample_tag = tag
             self.frame_follows = self.last_end
+            handed += self.sample_turn.first_word(tag, last)
         self._watch_head(data, last, tag)
         block, dropped = self.samples.push(data, last)
         self.last_end = None
         if dropped is not None:
             self.core_status |= STATUS_SMP_FRAME
-            self._lost("block", self.sample_tag)
+            handed += self.sample_turn.lost(self.sample_tag, len(dropped) == 1)
+        for lost_tag in handed:
+            self._lost("block", lost_tag)
+        if handed or dropped is not None:
             self._start_blocks()
         if block is not None:
+            self.sample_turn.whole(self.sample_tag)
             self.completed += 1
             record = SampleBlock(number=self.completed, tag=self.sample_tag,
                                  chips=[unpack_sample_word(word) for word in block],
@@ -965,12 +1020,19 @@ class StreamModel:
 
     def descriptor_word(self, data, last):
         check_unsigned(data, 32, "descriptor word")
+        handed = []
+        if not self.descriptors.discarding and not self.descriptors.words:
+            handed += self.descriptor_turn.first_word((data >> 30) & 3, last)
         words, dropped = self.descriptors.push(data, last)
         if dropped is not None:
             self.core_status |= STATUS_DESC_FRAME
-            self._lost("descriptor", (dropped[0] >> 30) & 3)
+            handed += self.descriptor_turn.lost((dropped[0] >> 30) & 3, len(dropped) == 1)
+        for lost_tag in handed:
+            self._lost("descriptor", lost_tag)
+        if handed or dropped is not None:
             self._start_blocks()
         if words is not None:
+            self.descriptor_turn.whole((words[0] >> 30) & 3)
             self.descriptor_queue.append(words)
             self._start_blocks()
 
@@ -1124,6 +1186,8 @@ class StreamModel:
         self.descriptor_queue = []
         self.drop_block = set()
         self.drop_descriptor = set()
+        self.sample_turn.reset()
+        self.descriptor_turn.reset()
         self.frame_follows = None
         self.last_end = None
         self.watched = None

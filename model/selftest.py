@@ -808,21 +808,22 @@ def test_stream_pending_drop_without_partner():
 
 
 def test_stream_pending_drops_cleared_by_core_reset():
-    # descriptor 0 lost drops block 0 at once, descriptor 1 lost leaves a drop pending, and the core
-    # reset clears it, so block 1 after the reset goes with its descriptor
-    blocks = channel.simulate(flat_channel(), 2, seed=17, snr_db=30)
+    # descriptor 1 lost drops block 1 at once, descriptor 2 lost leaves a drop pending, and the core
+    # reset clears it, so block 2 after the reset goes with its descriptor
+    blocks = channel.simulate(flat_channel(), 3, seed=17, snr_db=30)
     stream = started_stream()
-    send_samples(stream, blocks[0], 0)
-    lost_descriptor(stream, blocks[0].descriptor_words, "missing")
+    stream_block(stream, blocks[0], 0)
+    send_samples(stream, blocks[1], 1)
+    lost_descriptor(stream, blocks[1].descriptor_words, "missing")
     expect_equal((stream.status, len(stream.block_queue)), (model.STATUS_DESC_FRAME | model.STATUS_PAIR, 0),
-                 "block 0 dropped without a descriptor")
-    lost_descriptor(stream, blocks[1].descriptor_words, "early")
-    expect_equal((stream.drop_block, stream.drop_descriptor), ({1}, set()), "pending before the reset")
+                 "block 1 dropped without a descriptor")
+    lost_descriptor(stream, blocks[2].descriptor_words, "early")
+    expect_equal((stream.drop_block, stream.drop_descriptor), ({2}, set()), "pending before the reset")
     stream.core_reset()
     stream.sample_word(0, True, 0)
     stream.descriptor_word(0, True)
-    stream_block(stream, blocks[1], 1)
-    expect_equal(paired(stream, blocks), [(1, 1)], "block 1 after the reset")
+    stream_block(stream, blocks[2], 2)
+    expect_equal(paired(stream, blocks), [(0, 0), (2, 2)], "block 2 after the reset")
     expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "cleared by the reset")
 
 
@@ -830,10 +831,11 @@ def stray_word_run(blocks, where, stray_tag, end_tag):
     # blocks 0 to 11 with descriptor k offered once the samples of block k - 2 are in, and one stray word:
     # "block end" a 513th word with smp_last after chip 511 of block 1, "between blocks" a word without
     # smp_last before block 2, "marked between blocks" a word with smp_last before block 2, which breaks
-    # no block, "descriptor end" a fifth word with desc_last after word 3 of descriptor 3, "between
-    # descriptors" a word before descriptor 3. stray_tag is the tag that the stray word carries
-    # (bits [31:30] on the descriptor link), end_tag the tag of every later word of the broken block, or
-    # bits [31:30] of word 3 of the broken descriptor.
+    # no block, "first block" a word without smp_last right after the discard, before block 0,
+    # "descriptor end" a fifth word with desc_last after word 3 of descriptor 3, "between descriptors" a
+    # word before descriptor 3, "first descriptor" a word right after the discard, before descriptor 0.
+    # stray_tag is the tag that the stray word carries (bits [31:30] on the descriptor link), end_tag the
+    # tag of every later word of the broken block, or bits [31:30] of word 3 of the broken descriptor.
     # Returns the good blocks lost besides the broken one, and the pairs of a block with another's
     # descriptor
     descriptors = [block.descriptor_words for block in blocks]
@@ -841,11 +843,19 @@ def stray_word_run(blocks, where, stray_tag, end_tag):
     def tagged(word, tag):
         return (word & 0x3FFFFFFF) | (tag << 30)
 
+    def broken_descriptor(j):
+        stream.descriptor_word(tagged(descriptors[j][1], stray_tag), False)
+        for w in range(4):
+            stream.descriptor_word(tagged(descriptors[j][3], end_tag) if w == 3 else descriptors[j][w], w == 3)
+
     stream = started_stream()
-    send_descriptor(stream, descriptors[0])
+    broken = {"block end": 1, "between blocks": 2, "marked between blocks": None, "first block": 0,
+              "descriptor end": 3, "between descriptors": 3, "first descriptor": 0}[where]
+    if where == "first descriptor":
+        broken_descriptor(0)
+    else:
+        send_descriptor(stream, descriptors[0])
     send_descriptor(stream, descriptors[1])
-    broken = {"block end": 1, "between blocks": 2, "marked between blocks": None, "descriptor end": 3,
-              "between descriptors": 3}[where]
     for k in range(len(blocks)):
         words = [model.pack_sample_word(chip) for chip in blocks[k].samples]
         if where == "block end" and k == broken:
@@ -855,7 +865,7 @@ def stray_word_run(blocks, where, stray_tag, end_tag):
         elif where == "marked between blocks" and k == 2:
             stream.sample_word(words[3], True, stray_tag)
             send_samples(stream, blocks[k], k % 4)
-        elif where == "between blocks" and k == broken:
+        elif where in ("between blocks", "first block") and k == broken:
             stream.sample_word(words[3], False, stray_tag)
             for n in range(512):
                 stream.sample_word(words[n], n == 511, k % 4 if n == 0 else (end_tag if n == 511 else 0))
@@ -869,9 +879,7 @@ def stray_word_run(blocks, where, stray_tag, end_tag):
                 stream.descriptor_word(descriptors[j][w], False)
             stream.descriptor_word(tagged(descriptors[j][3], stray_tag), True)
         elif where == "between descriptors" and j == broken:
-            stream.descriptor_word(tagged(descriptors[j][1], stray_tag), False)
-            for w in range(4):
-                stream.descriptor_word(tagged(descriptors[j][3], end_tag) if w == 3 else descriptors[j][w], w == 3)
+            broken_descriptor(j)
         else:
             send_descriptor(stream, descriptors[j])
     pairs = paired(stream, blocks)
@@ -881,27 +889,85 @@ def stray_word_run(blocks, where, stray_tag, end_tag):
 
 
 def test_stream_stray_words():
-    # a stray word is taken as the first word of a frame of its own (Eigg-EQ Interface, section Framing
-    # errors). At the end of a block or descriptor it costs at most one more good block. Between two
-    # descriptors it can cost two. Between two blocks it splits the next block into two lost frames, and
-    # where their tags are those of the next two blocks still to come (3 and 0, or 0 and 1, for block 2
-    # broken), both descriptors are dropped, the first of those blocks meets the descriptor two blocks
-    # on, the tag rule drops that as older, and every later block goes with the descriptor four on
+    # a stray word is taken as the first word of a frame of its own, and a lost frame counts as a lost
+    # block or descriptor only where its tag follows that of the last one on its link (Eigg-EQ Interface,
+    # section Framing errors). One stray word anywhere on either link then costs the block or descriptor
+    # that it breaks and, only where a frame that it starts or leaves behind carries the tag in turn, the
+    # next good block. No block goes with another block's descriptor. Right after the discard no tag is
+    # due yet, the lost frames are held, and one good block at most is lost in the same way
     blocks = channel.simulate(flat_channel(), 12, seed=18, snr_db=30)
-    worst = {}
-    for where in ("block end", "between blocks", "marked between blocks", "descriptor end", "between descriptors"):
+    for where in ("block end", "between blocks", "marked between blocks", "first block", "descriptor end",
+                  "between descriptors", "first descriptor"):
         for stray_tag in range(4):
             for end_tag in range(4):
                 lost, wrong = stray_word_run(blocks, where, stray_tag, end_tag)
                 what = f"stray word at {where}, tag {stray_tag}, end tag {end_tag}"
-                if where == "between blocks" and {stray_tag, end_tag} in ({0, 3}, {0, 1}):
-                    first = 3 if 3 in {stray_tag, end_tag} else 4
-                    expect_equal(wrong, [(k, k + 4) for k in range(first, 8)], f"{what}: slip by four blocks")
-                    continue
-                expect_equal(wrong, [], what)
-                worst[where] = max(worst.get(where, 0), len(lost))
-    expect_equal(worst, {"block end": 1, "between blocks": 2, "marked between blocks": 1, "descriptor end": 1,
-                         "between descriptors": 2}, "good blocks lost besides the broken one")
+                expected = {
+                    "block end": [2] if stray_tag == 2 else [],
+                    "between blocks": [3] if (stray_tag, end_tag) == (2, 3) else [],
+                    "marked between blocks": [2] if stray_tag == 2 else [],
+                    "first block": [3] if (stray_tag, end_tag) == (3, 0) else [1] if end_tag == 1 else [],
+                    "descriptor end": [4] if stray_tag == 0 else [],
+                    "between descriptors": [4] if (stray_tag, end_tag) == (3, 0) else [],
+                    "first descriptor": [3] if (stray_tag, end_tag) == (3, 0) else [1] if end_tag == 1 else [],
+                }[where]
+                expect_equal(wrong, [], f"{what}: every block with its own descriptor")
+                expect_equal(lost, expected, f"{what}: good blocks lost besides the broken one")
+
+
+def test_stream_lost_frame_out_of_sequence():
+    # the first block lost after a reset is held until the first word of the next frame, which hands it to
+    # the pairing only when it carries the next tag; once a tag is due, a lost frame with another tag, here
+    # the repeat of a lost block lost again, leaves nothing pending, and the tag rule drops its descriptor
+    # as older than the next block
+    blocks = channel.simulate(flat_channel(), 4, seed=19, snr_db=30)
+    stream = started_stream()
+    send_descriptor(stream, blocks[0].descriptor_words)
+    lost_sample_block(stream, blocks[0], 0, "early")
+    expect_equal((stream.drop_block, stream.drop_descriptor, len(stream.descriptor_queue)), (set(), set(), 1),
+                 "the first lost block is held")
+    words = [model.pack_sample_word(chip) for chip in blocks[1].samples]
+    stream.sample_word(words[0], False, 1)
+    expect_equal((stream.drop_descriptor, len(stream.descriptor_queue)), (set(), 0),
+                 "handed at chip 0 of block 1, and descriptor 0 dropped")
+    for n in range(1, 512):
+        stream.sample_word(words[n], n == 511, 3)
+    send_descriptor(stream, blocks[1].descriptor_words)
+    lost_sample_block(stream, blocks[2], 2, "missing")
+    expect_equal(stream.drop_descriptor, {2}, "block 2 lost in turn")
+    send_descriptor(stream, blocks[2].descriptor_words)
+    send_descriptor(stream, blocks[2].descriptor_words)
+    lost_sample_block(stream, blocks[2], 2, "early")
+    expect_equal(stream.drop_descriptor, set(), "the repeat of block 2 lost again")
+    send_samples(stream, blocks[3], 3)
+    send_descriptor(stream, blocks[3].descriptor_words)
+    expect_equal(paired(stream, blocks), [(1, 1), (3, 3)], "blocks 1 and 3 with their own descriptors")
+
+    # a first lost block is handed at the first word of its repeat, which carries the same tag, and the repeat
+    # goes with the descriptor sent again; one followed by a block two tags on is given up, and the tag rule
+    # drops its descriptor as older than that block
+    stream = started_stream()
+    send_descriptor(stream, blocks[0].descriptor_words)
+    lost_sample_block(stream, blocks[0], 0, "missing")
+    send_descriptor(stream, blocks[0].descriptor_words)
+    send_samples(stream, blocks[0], 0)
+    expect_equal((paired(stream, blocks), len(stream.descriptor_queue)), ([(0, 0)], 0), "the repeat with its resent descriptor")
+    stream = started_stream()
+    send_descriptor(stream, blocks[0].descriptor_words)
+    lost_sample_block(stream, blocks[0], 0, "missing")
+    send_descriptor(stream, blocks[2].descriptor_words)
+    send_samples(stream, blocks[2], 2)
+    expect_equal((stream.drop_block, stream.drop_descriptor), (set(), set()), "a held loss given up")
+    expect_equal((paired(stream, blocks), stream.status & model.STATUS_PAIR), ([(2, 2)], model.STATUS_PAIR),
+                 "block 2 with its descriptor, descriptor 0 dropped by the tag rule")
+
+    # the same on the descriptor link: the first lost descriptor is handed at word 0 of the next one
+    stream = started_stream()
+    send_samples(stream, blocks[0], 0)
+    lost_descriptor(stream, blocks[0].descriptor_words, "early")
+    expect_equal((stream.drop_block, len(stream.block_queue)), (set(), 1), "the first lost descriptor is held")
+    stream.descriptor_word(blocks[1].descriptor_words[0], False)
+    expect_equal((stream.drop_block, len(stream.block_queue)), (set(), 0), "handed at word 0, block 0 dropped")
 
 
 # neighbouring blocks on the stream

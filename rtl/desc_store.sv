@@ -13,7 +13,7 @@ module desc_store (
   input  logic         stored_pop,
 
   output logic         status_desc_frame,
-  output logic [1:0]   lost_tag
+  output logic [3:0]   lost
 );
 
   logic        running;
@@ -83,12 +83,64 @@ module desc_store (
     end
   end
 
-  // tag of a dropped descriptor for the pairing, valid with status_desc_frame
+  // framing losses for the pairing, one bit per tag, with status_desc_frame
+  // a lost frame counts as a lost descriptor only when its tag is the one due, the tag after that of the
+  // last descriptor stored or counted as lost. Until a tag is due after a core reset, a lost frame is
+  // held, and so is each later frame lost at its word 0 with the tag of the last held frame or the next.
+  // The held frames are counted together at word 0 of the next frame that goes on, if it carries one of
+  // those two tags, and given up otherwise
+  logic        turn_known;
+  logic [1:0]  turn_tag;
+  logic        held;
+  logic [3:0]  held_mask;
+  logic [1:0]  held_tag;
+  logic        first_word;
+  logic        continues;
+  logic        frame_lost;
+  logic [1:0]  frame_tag;
+  logic        confirm;
+  logic        due_known;
+  logic [1:0]  due_tag;
+  logic        lost_in_turn;
+
+  assign first_word = take_word & (word_index == 2'd0);
+  assign continues = held & ((desc_data[31:30] == held_tag) | (desc_data[31:30] == held_tag + 2'd1));
+  assign frame_lost = early_last | missing_last;
+  assign frame_tag = (word_index == 2'd0) ? desc_data[31:30] : word0[31:30];
+  assign confirm = first_word & ~desc_last & continues;
+  assign due_known = turn_known | confirm;
+  assign due_tag = confirm ? desc_data[31:30] : turn_tag;
+  assign lost_in_turn = frame_lost & due_known & (frame_tag == due_tag);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lost_tag <= 2'd0;
-    end else if (early_last | missing_last) begin
-      lost_tag <= (word_index == 2'd0) ? desc_data[31:30] : word0[31:30];
+      turn_known <= 1'b0;
+      turn_tag <= 2'd0;
+      held <= 1'b0;
+      held_mask <= 4'd0;
+      held_tag <= 2'd0;
+      lost <= 4'd0;
+    end else begin
+      lost <= (confirm ? held_mask : 4'd0) | (lost_in_turn ? 4'd1 << frame_tag : 4'd0);
+
+      if (lost_in_turn) begin
+        turn_known <= 1'b1;
+        turn_tag <= frame_tag + 2'd1;
+      end else if (push) begin
+        turn_known <= 1'b1;
+        turn_tag <= word0[31:30] + 2'd1;
+      end else if (confirm) begin
+        turn_known <= 1'b1;
+        turn_tag <= desc_data[31:30];
+      end
+
+      if (frame_lost & ~due_known) begin
+        held <= 1'b1;
+        held_mask <= (first_word & continues ? held_mask : 4'd0) | 4'd1 << frame_tag;
+        held_tag <= frame_tag;
+      end else if (first_word) begin
+        held <= 1'b0;
+      end
     end
   end
 

@@ -44,8 +44,7 @@ module eigg_eq #(
   logic         block_buffer;
   logic [1:0]   block_tag;
   logic         block_follows;
-  logic         block_lost;
-  logic [1:0]   block_lost_tag;
+  logic [3:0]   block_lost;
   logic         head_ready;
   logic [63:0]  head_chip;
   logic [1:0]   shift_index;
@@ -90,7 +89,7 @@ module eigg_eq #(
   logic         stored_valid;
   logic [127:0] stored_words;
   logic         stored_pop;
-  logic [1:0]   descriptor_lost_tag;
+  logic [3:0]   descriptor_lost;
 
   // registers and status
   logic [15:0]  cfg_noise;
@@ -236,8 +235,7 @@ module eigg_eq #(
     .cb3_address      (cb3_address),
     .cb3_write_data   (cb3_write_data),
     .status_smp_frame (status_smp_frame),
-    .block_lost       (block_lost),
-    .block_lost_tag   (block_lost_tag)
+    .block_lost       (block_lost)
   );
 
   desc_store u_desc_store (
@@ -252,7 +250,7 @@ module eigg_eq #(
     .stored_words      (stored_words),
     .stored_pop        (stored_pop),
     .status_desc_frame (status_desc_frame),
-    .lost_tag          (descriptor_lost_tag)
+    .lost              (descriptor_lost)
   );
 
   reg_port u_reg_port (
@@ -345,15 +343,13 @@ module eigg_eq #(
     .head_ready     (head_ready),
     .head_absent    (head_absent),
     .block_lost     (block_lost),
-    .block_lost_tag (block_lost_tag),
     .block_release  (block_release),
     .chip_read      (chip_read),
     .chip_pair      (chip_pair),
     .stored_valid   (stored_valid),
     .stored_words   (stored_words),
     .stored_pop     (stored_pop),
-    .descriptor_lost     (status_desc_frame),
-    .descriptor_lost_tag (descriptor_lost_tag),
+    .descriptor_lost     (descriptor_lost),
     .cfg_noise      (cfg_noise),
     .cfg_sweeps     (cfg_sweeps),
     .status_pair    (status_pair),

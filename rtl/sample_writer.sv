@@ -40,8 +40,7 @@ module sample_writer (
   output logic [63:0] cb3_write_data,
 
   output logic        status_smp_frame,
-  output logic        block_lost,
-  output logic [1:0]  block_lost_tag
+  output logic [3:0]  block_lost
 );
 
   logic        running;
@@ -58,7 +57,6 @@ module sample_writer (
   logic        keep_word;
   logic        early_last;
   logic        missing_last;
-  logic [1:0]  frame_tag;
 
   logic        write_valid;
   logic        write_buffer;
@@ -130,21 +128,70 @@ module sample_writer (
     end
   end
 
-  // framing drops for the pairing
-  // the event comes a cycle after the status bit, as a block's hand-over comes after its last write,
+  // framing losses for the pairing, one bit per tag
+  // a lost frame counts as a lost block only when its tag is the one due, the tag after that of the last
+  // block taken whole or counted as lost. A frame that a stray word starts or leaves behind seldom carries
+  // it, and the tag rule then settles its descriptor.
+  // Until a tag is due after a core reset, a lost frame is held, and so is each later frame lost at its
+  // first word with the tag of the last held frame or the next. The held frames are counted together at
+  // the first word of the next frame that goes on, if it carries one of those two tags, and given up
+  // otherwise.
+  // The event comes a cycle after the status bit, as a block's hand-over comes after its last write,
   // so a drop that it causes is decided at the edge at which a block ending with that word would start
+  logic        turn_known;
+  logic [1:0]  turn_tag;
+  logic        held;
+  logic [3:0]  held_mask;
+  logic [1:0]  held_tag;
+  logic        first_word;
+  logic        continues;
+  logic        frame_lost;
+  logic [1:0]  frame_tag;
+  logic        confirm;
+  logic        due_known;
+  logic [1:0]  due_tag;
+  logic        lost_in_turn;
+  logic [3:0]  lost_mask;
+
+  assign first_word = accept & ~discarding & (chip == 9'd0);
+  assign continues = held & ((smp_tag == held_tag) | (smp_tag == held_tag + 2'd1));
+  assign frame_lost = early_last | missing_last;
+  assign frame_tag = (chip == 9'd0) ? smp_tag : (fill_buffer ? tag_b : tag_a);
+  assign confirm = first_word & ~smp_last & continues;
+  assign due_known = turn_known | confirm;
+  assign due_tag = confirm ? smp_tag : turn_tag;
+  assign lost_in_turn = frame_lost & due_known & (frame_tag == due_tag);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_tag <= 2'd0;
-      block_lost <= 1'b0;
-      block_lost_tag <= 2'd0;
+      turn_known <= 1'b0;
+      turn_tag <= 2'd0;
+      held <= 1'b0;
+      held_mask <= 4'd0;
+      held_tag <= 2'd0;
+      lost_mask <= 4'd0;
+      block_lost <= 4'd0;
     end else begin
-      if (early_last | missing_last) begin
-        frame_tag <= (chip == 9'd0) ? smp_tag : (fill_buffer ? tag_b : tag_a);
+      lost_mask <= (confirm ? held_mask : 4'd0) | (lost_in_turn ? 4'd1 << frame_tag : 4'd0);
+      block_lost <= lost_mask;
+
+      if (lost_in_turn) begin
+        turn_known <= 1'b1;
+        turn_tag <= frame_tag + 2'd1;
+      end else if (keep_word & chip_last) begin
+        turn_known <= 1'b1;
+        turn_tag <= (fill_buffer ? tag_b : tag_a) + 2'd1;
+      end else if (confirm) begin
+        turn_known <= 1'b1;
+        turn_tag <= smp_tag;
       end
-      block_lost <= status_smp_frame;
-      if (status_smp_frame) begin
-        block_lost_tag <= frame_tag;
+
+      if (frame_lost & ~due_known) begin
+        held <= 1'b1;
+        held_mask <= (first_word & continues ? held_mask : 4'd0) | 4'd1 << frame_tag;
+        held_tag <= frame_tag;
+      end else if (first_word) begin
+        held <= 1'b0;
       end
     end
   end

@@ -11,8 +11,7 @@ module sequencer #(
   input  logic                block_follows,
   input  logic                head_ready,
   input  logic                head_absent,
-  input  logic                block_lost,
-  input  logic [1:0]          block_lost_tag,
+  input  logic [3:0]          block_lost,
   output logic                block_release,
   output logic                chip_read,
   output logic [7:0]          chip_pair,
@@ -20,8 +19,7 @@ module sequencer #(
   input  logic                stored_valid,
   input  logic [127:0]        stored_words,
   output logic                stored_pop,
-  input  logic                descriptor_lost,
-  input  logic [1:0]          descriptor_lost_tag,
+  input  logic [3:0]          descriptor_lost,
 
   input  logic [15:0]         cfg_noise,
   input  logic [2:0]          cfg_sweeps,
@@ -331,8 +329,9 @@ module sequencer #(
   assign neighbours = next_block || use_tail;
 
   // pending drops by tag
-  // a frame lost to framing leaves its partner on the other link to be dropped, unless that partner
-  // was lost first, and two losses with one tag in the same cycle cancel
+  // a block or descriptor lost to framing (one bit per tag from each link) leaves its partner on the
+  // other link to be dropped, unless that partner was lost first, and two losses with one tag in the
+  // same cycle cancel
   logic [3:0]   drop_block;
   logic [3:0]   drop_descriptor;
   logic [3:0]   block_lost_only;
@@ -346,10 +345,8 @@ module sequencer #(
   logic         consume_block;
   logic         consume_descriptor;
 
-  assign block_lost_only = (block_lost ? 4'd1 << block_lost_tag : 4'd0)
-                         & ~(descriptor_lost ? 4'd1 << descriptor_lost_tag : 4'd0);
-  assign descriptor_lost_only = (descriptor_lost ? 4'd1 << descriptor_lost_tag : 4'd0)
-                              & ~(block_lost ? 4'd1 << block_lost_tag : 4'd0);
+  assign block_lost_only = block_lost & ~descriptor_lost;
+  assign descriptor_lost_only = descriptor_lost & ~block_lost;
   assign pending_block = (drop_block & ~block_lost_only) | (descriptor_lost_only & ~drop_descriptor);
   assign pending_descriptor = (drop_descriptor & ~descriptor_lost_only) | (block_lost_only & ~drop_block);
 

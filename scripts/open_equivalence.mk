@@ -1,9 +1,9 @@
-# proofs from reset of the working RTL against release 1.3 with Yosys and ABC, for the units that the
+# proofs from reset of the working RTL against release 1.5 with Yosys and ABC, for the units that the
 # equivalence tool leaves undecided: the LLR formatter, the sequencer, and the slicer with its symbol link driven by
 # the respreader's rule, which the rule unit proves of the respreader on both sides
 # the units are those of the modules that differ from the golden, unless OPEN_UNITS names them
 OPEN_EQUIVALENCE_DIR ?= $(BUILD)/open_equivalence
-OPEN_GOLDEN_COMMIT ?= 1a6f3b5
+OPEN_GOLDEN_COMMIT ?= c94b89b
 OPEN_CANDIDATE ?= rtl
 OPEN_WALL_S ?= 1200
 OPEN_JOBS ?= 3

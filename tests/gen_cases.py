@@ -1187,6 +1187,119 @@ def lost_blocks(case):
     status_reads(case)
 
 
+def stray_scenario(case, seed, where, stray_tag, end_tag=0):
+    # blocks 0 to 4 sent back to back, descriptor k offered once the last word of block k - 2 has been
+    # accepted (Eigg-EQ Integration Notes, section Neighbours), and one stray word. On the sample link:
+    # "between blocks" a word without smp_last before block 1, whose chip 511 then carries end_tag; "block
+    # end" chip 511 of block 1 without smp_last and a 513th word with it; "marked between blocks" a word
+    # with smp_last before block 1, which breaks no block; "first block" a word without smp_last right after
+    # the discard, before block 0, whose chip 511 carries end_tag. On the descriptor link the same around
+    # descriptor 1 ("between descriptors", "descriptor end", "marked between descriptors") and descriptor 0
+    # ("first descriptor"), with end_tag in bits [31:30] of word 3 of the broken descriptor. The stray word
+    # carries stray_tag, in bits [31:30] on the descriptor link. Every block that the word does not break
+    # must go with its own descriptor, and at most one more may be lost (Eigg-EQ Interface, section
+    # Framing errors)
+    blocks = channel.simulate(flat_channel(), 5, seed=seed, snr_db=SNR_DB,
+                              transmitter=channel.Transmitter(first_block=seed % 64))
+    words = [[model.pack_sample_word(chip) for chip in block.samples] for block in blocks]
+    descriptors = [block.descriptor_words for block in blocks]
+    first = len(case.model.outputs)
+    broken = {"between blocks": 1, "block end": 1, "marked between blocks": None, "first block": 0,
+              "between descriptors": 1, "descriptor end": 1, "marked between descriptors": None,
+              "first descriptor": 0}[where]
+    on_samples = where in ("between blocks", "block end", "marked between blocks", "first block")
+    place = 1 if broken is None else broken
+
+    def tagged(word, tag):
+        return (word & 0x3FFFFFFF) | (tag << 30)
+
+    ends = []
+    for k in range(len(blocks)):
+        if k >= 2:
+            case.wait("desc", "smp", ends[k - 2])
+        if not on_samples and k == place:
+            if where == "descriptor end":
+                case.descriptor(descriptors[k], last_at=-1)
+                case.descriptor_word(tagged(descriptors[k][3], stray_tag), True)
+            else:
+                case.descriptor_word(tagged(descriptors[k][1], stray_tag), where.startswith("marked"))
+                if where.startswith("marked"):
+                    case.descriptor(descriptors[k])
+                else:
+                    case.descriptor(descriptors[k][:3] + [tagged(descriptors[k][3], end_tag)])
+        else:
+            case.descriptor(descriptors[k])
+
+        if on_samples and k == place:
+            if where == "block end":
+                case.sample_words(words[k], k % 4, last_at=-1)
+                case.sample_word(words[k][3], True, stray_tag)
+            else:
+                case.sample_word(words[k][3], where.startswith("marked"), stray_tag)
+                if where.startswith("marked"):
+                    case.sample_words(words[k], k % 4)
+                else:
+                    case.sample_words(words[k], k % 4, count=511)
+                    case.sample_word(words[k][511], True, end_tag)
+        else:
+            case.sample_words(words[k], k % 4)
+        ends.append(case.smp_words)
+
+    chips = [block.samples for block in blocks]
+    pairs = [(chips.index(output.block.chips), descriptors.index(output.descriptor_words))
+             for output in case.model.outputs[first:]]
+    wrong = [pair for pair in pairs if pair[0] != pair[1]]
+    kept = {pair[0] for pair in pairs}
+    lost = sorted(set(range(len(blocks))) - kept - {broken})
+    what = f"{case.name}: stray word {where}, tag {stray_tag}, end tag {end_tag}"
+    if wrong:
+        raise ValueError(f"{what}: blocks with another's descriptor {wrong}")
+    if len(lost) > 1:
+        raise ValueError(f"{what}: good blocks {lost} lost")
+    return lost
+
+
+def stray_pairs():
+    case = Case("stray_pairs", "a stray word without smp_last between two blocks with each of the 16 pairs of its tag and "
+                               "the tag on chip 511 of the block that it breaks, each after a core reset and followed by "
+                               "three blocks under the neighbours timing")
+    case.config["llr_duty"] = 50
+    case.config["llr_seed"] = 0x57A1
+    losses = {}
+    for stray_tag in range(4):
+        for end_tag in range(4):
+            if (stray_tag, end_tag) != (0, 0):
+                case.core_reset()
+                case.marker_words()
+            lost = stray_scenario(case, 200 + 4 * stray_tag + end_tag, "between blocks", stray_tag, end_tag)
+            losses[stray_tag, end_tag] = lost
+    if [pair for pair, lost in losses.items() if lost] != [(1, 2)]:
+        raise ValueError(f"stray_pairs: good blocks lost {losses}")
+    return case
+
+
+STRAY_PLACES = (("block end", 2, 0), ("block end", 0, 3), ("marked between blocks", 1, 0),
+                ("marked between blocks", 3, 0), ("first block", 1, 2), ("first block", 3, 0),
+                ("descriptor end", 2, 0), ("descriptor end", 1, 0), ("between descriptors", 1, 2),
+                ("between descriptors", 0, 0), ("marked between descriptors", 1, 0),
+                ("marked between descriptors", 3, 0), ("first descriptor", 1, 2), ("first descriptor", 3, 0))
+
+
+def stray_places():
+    case = Case("stray_places", "a stray word at the other places on both links: after chip 511 and word 3 with the "
+                                "marker moved onto it, with the marker between blocks and between descriptors, without "
+                                "it between descriptors, and right after the discard on either link, each with a tag "
+                                "in turn and one out of turn")
+    case.config["llr_duty"] = 50
+    case.config["llr_seed"] = 0x57A2
+    for number, (where, stray_tag, end_tag) in enumerate(STRAY_PLACES):
+        if number:
+            case.core_reset()
+            case.marker_words()
+        stray_scenario(case, 300 + number, where, stray_tag, end_tag)
+    return case
+
+
 def registers():
     case = Case("registers", "register defaults, back-to-back accesses, ignored sweep counts, writes during a "
                              "block and write-1-to-clear status")
@@ -1425,7 +1538,8 @@ def outer_distance(despread_result, descriptor):
 
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
-                                      registers, full_scale, channels, neighbours, head_miss)}
+                                      registers, full_scale, channels, neighbours, head_miss, stray_pairs,
+                                      stray_places)}
 
 
 def main():
