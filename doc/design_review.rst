@@ -15,7 +15,8 @@ layout of the release 1.2 function that draws less power. D23 to D27 come
 from a review of the plan for release 1.4, the 166.7 MHz grade, first planned
 at 175 MHz; their fixes moved the grade to 6.0 ns. D28 to D30 were found on
 release 1.4 at its ports and in its model, and release 1.5 fixes them. D31
-was found on release 1.5 in its model and has no fix.
+was found on release 1.5 in its model and at its ports, and release 1.6
+fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -421,12 +422,18 @@ was found on release 1.5 in its model and has no fix.
        that offers descriptor k only once block k - 2 is accepted stalls
        both links instead, with the sample buffers full.
      - Medium
-     - None in release 1.5. A stray word cannot in general be told from the
-       first word of the next block. SMP_FRAME and PAIR are set, and a core
-       reset recovers. The Eigg-EQ Interface, section Framing errors, states
-       the cost of a stray word on each link.
-     - The model's self-test, stray words at the end of and between blocks
-       and descriptors with every pair of tags
+     - Release 1.6. A lost frame is handed to the pairing only when it
+       carries the tag due on its link, the tag after that of the last block
+       or descriptor taken whole or handed, and a frame out of turn is left
+       to the tag rule. Before a tag is due after a core reset, lost frames
+       are held and handed at the first word of the next frame that goes on,
+       when it carries the last held tag or the next. One stray word then
+       costs at most one good block besides the item that it breaks, and no
+       block goes with another's descriptor (Eigg-EQ Interface, section
+       Framing errors).
+     - ``stray_pairs`` and ``stray_places`` (``make bench-runs``), which
+       fail on release 1.5; the model's self-test, a stray word at seven
+       places with all 16 tag pairs each; broken copies 36 to 38
 
 Convergence after a core reset
 ==============================

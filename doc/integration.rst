@@ -987,12 +987,10 @@ run 020. For the baseband top it changes the following.
   LLR scale, gives its unit, so software that set NOISE high to steady the
   solve must set it again for the LLRs alone. A missing or misplaced marker
   on either link now loses only its own block or descriptor, and the pairing
-  drops the matching item of the other link. A stray word is taken as the
-  first word of a block or descriptor of its own and can cost up to two more
-  blocks, and a stray word between two blocks can put the pairing four
-  blocks out until a core reset (Eigg-EQ Interface, section Framing
-  errors). A sender that repeats a lost block must repeat its descriptor
-  too.
+  drops the matching item of the other link. A sender that repeats a lost
+  block must repeat its descriptor too. A stray word between two blocks can
+  put the pairing of release 1.5 four blocks out until a core reset, which
+  release 1.6 mends (see `Release 1.6`_).
 * Power: 72.13 mW on the workload run at 6.0 ns and the typical corner, of
   which 13.37 mW is in the clock trees and 7.15 mW in the SRAM macros.
 * Outline, macros, pins and supplies are those of release 1.3. The abstract
@@ -1010,6 +1008,22 @@ run 020. For the baseband top it changes the following.
 * Scan: eight chains of 1,051 or 1,052 registers, stitched anew, so every
   test pattern must be generated again from the new netlist.
 * Fill: the block carries no metal fill, as before.
+
+Release 1.6
+===========
+
+Release 1.6 keeps the 6.0 ns grade and mends the pairing after a stray word
+(Eigg-EQ Specification, section Release 1.6). For the baseband top it
+changes the following.
+
+* Function: one stray word anywhere on either link costs the block or
+  descriptor that it breaks and at most one good block besides, and every
+  other block goes with its own descriptor, as long as the descriptor source
+  keeps the timing of section `Neighbours`_ (Eigg-EQ Interface, section
+  Framing errors). Missing and misplaced markers cost what they cost in
+  release 1.5, and the outputs of every bench run of release 1.5 are the
+  same in every cycle. A loss before any tag is due after a core reset is
+  matched on the other link at the first word of the next frame.
 
 Block time
 ==========

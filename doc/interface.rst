@@ -287,24 +287,34 @@ The input writer counts the chips and checks ``smp_last`` against the count.
   with that word, and the next word is chip 0 of a new block.
 
 A block lost in this way keeps its number, so the next block carries the next
-tag. The writer hands the tag that it took with chip 0 of the lost block to the
-pairing, which drops the descriptor with that tag (see `Pairing`_). A sender
+tag. The writer hands the tag that it took with chip 0 of the lost frame to
+the pairing, which drops the descriptor with that tag (see `Pairing`_), when
+that tag is the one due: the tag after that of the last block that the writer
+took whole or handed as lost since the core reset. A lost frame with any other
+tag is not handed, and the tag rule then settles its descriptor. A sender
 that repeats a lost block must therefore send its descriptor again as well.
 
-A stray word is therefore taken as chip 0 of a block of its own, which is lost
-with the tag that the word carries, and the pairing drops the descriptor with
-that tag. A stray word after chip 511 of a block, with ``smp_last`` moved
-from chip 511 onto it, or a stray word with ``smp_last`` between two blocks,
-costs at most one good block besides any block that it breaks. A stray word
-without ``smp_last`` between two blocks splits the next block into two lost
-frames, with the tag of the stray word and the tag of that block's chip 511,
-and can cost two good blocks besides. Where those two tags are the tags of the next two blocks still to
-come, the pairing drops both their descriptors, the first of the two blocks
-meets the descriptor two blocks on, and the tag rule drops that descriptor as
-older (see `Pairing`_). The pairing then stays four blocks out until a core
-reset: each later block goes with the descriptor of the block four on, or,
-where the sender offers a descriptor only once earlier blocks are accepted,
-both links stop with the sample buffers full.
+Until a block has been taken whole or handed since a core reset, no tag is
+due. The writer then holds a lost frame, and with it each later frame that is
+lost at its chip 0 (a word with ``smp_last`` taken as chip 0) and carries the
+tag of the last held frame or the next. At chip 0 of the next frame that is
+not lost at that word, it hands all held tags together when that chip 0
+carries the tag of the last held frame or the next, and gives them up
+otherwise.
+
+A stray word, one word more than a block holds, is taken as chip 0 of a frame
+of its own. Between two blocks without ``smp_last``, it starts a frame with
+chips 0 to 510 of the next block, which is lost at that block's chip 510, and
+chip 511 of that block is then lost as a frame of one word. With
+``smp_last``, between two blocks or after a chip 511 from which the marker was
+moved onto it, it is lost as a frame of one word. These frames carry the tag
+of the stray word and the tag on chip 511 of the block that it breaks, which
+the sender gives no block in that place. One stray word anywhere on the
+sample link therefore costs the block that it breaks, if any, and at most one
+good block besides, a block whose tag one of its frames carries.
+Every other block goes with its own descriptor, and neither link stops, as
+long as the descriptor source keeps the timing of the Eigg-EQ Integration
+Notes, section Neighbours.
 
 After every core reset, power-up included, the writer discards words up to
 and including the next word with ``smp_last``. A sender that starts at a block
@@ -420,12 +430,19 @@ samples.
   dropped with that word, and the next word is word 0.
 
 The store hands the tag of a lost descriptor, bits [31:30] of its word 0, to
-the pairing, which drops the sample block with that tag. A stray word starts a
-descriptor of its own in the same way. After word 3 it costs at most one good
-block besides the descriptor that it breaks, and between two descriptors up
-to two. In every such case that the model's self-test runs, the tag rule
-then drops the descriptors of the blocks dropped in this way as older, and no
-block goes with the descriptor of another.
+the pairing, which drops the sample block with that tag, by the rule of the
+writer: only the tag due is handed, the tag after that of the last descriptor
+stored or handed since the core reset, and until one is due, lost frames are
+held and handed at word 0 of the next frame in the same way. A stray word
+starts a descriptor of its own. Between two descriptors without
+``desc_last``, it starts a frame with words 0 to 2 of the next descriptor,
+which is lost at its word 2, and word 3 of that descriptor is then lost as a
+frame of one word. With ``desc_last``, between two descriptors or after a
+word 3 from which the marker was moved onto it, it is lost as a frame of one
+word. One stray word anywhere on the descriptor link costs the descriptor
+that it breaks, if any, with its block, and at most one good block besides,
+a block whose tag one of its frames carries. Every other block goes
+with its own descriptor, and neither link stops, under the same timing.
 
 After every core reset, power-up included, the store discards words up to and
 including the next word with ``desc_last``, so the first descriptor after the
@@ -440,7 +457,8 @@ sequencer takes one decision on the oldest complete sample block and the
 oldest stored descriptor. It first settles the blocks and descriptors whose
 partners were lost to framing errors, and then compares the tags.
 
-Each block or descriptor lost to a framing error leaves a pending drop for the
+Each block or descriptor lost to a framing error and handed to the pairing
+(see `Framing errors`_ and `Descriptor link`_) leaves a pending drop for the
 item with its tag on the other link. There is one pending drop for each tag
 and link. A loss with a tag whose item on the other link was lost before
 clears that pending drop instead, because both items are then gone, and a
@@ -490,13 +508,14 @@ A dropped block gives no LLRs. The tags resolve the pairing only while the
 descriptor link stays close to the sample stream. Let N be the block of the
 next sample word to be offered and M the block of the next descriptor word,
 both counted with the blocks and descriptors lost to framing errors. Pairing
-recovers after a core reset when N - 2 <= M <= N + 1 at the reset, and the
-pending drops keep it right across missing and misplaced markers, however many
-come in a row, as long as this holds at all times. A stray word on the sample
-link can put it four blocks out until a core reset (see `Framing errors`_). The neighbours must hold it at all
-times, because a reset can come at any time. With M = N + 2, the first blocks
-after the reset are paired with descriptors four blocks later, and the offset
-stays.
+recovers after a core reset when N - 2 <= M <= N + 1 at the reset. As long as
+this holds at all times, the pending drops and the tag rule keep it right
+across framing errors of every kind: missing and misplaced markers, however
+many come in a row, lose only their own blocks and descriptors, and each stray
+word costs at most one good block besides the item that it breaks (see
+`Framing errors`_). The neighbours must hold it at all times, because a reset
+can come at any time. With M = N + 2, the first blocks after the reset are
+paired with descriptors four blocks later, and the offset stays.
 
 LLR stream
 ==========

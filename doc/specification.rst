@@ -694,7 +694,9 @@ or drop comes no earlier than 4 cycles later. An item with a pending drop
 (Eigg-EQ Interface, section Pairing) is dropped by the same rule without an
 item on the other link. The edge that accepts the lost word of the other
 link then counts in its place, as its last sample word for the first point
-or as word 3 of its descriptor for the second.
+or as word 3 of its descriptor for the second. For losses that the link held
+before a tag was due after a core reset (Eigg-EQ Interface, section Framing
+errors), the edge that accepts the word that hands them counts instead.
 
 A beat is offered at the first rising edge of ``clk`` that samples
 ``llr_valid`` high for it, and taken at the first edge from then on that
@@ -1188,10 +1190,9 @@ the macros and the pins. The tap solve works on a matrix that is positive
 definite for every input (sections `Lane tasks`_ and `Covariance matrix and
 normalization`_), and NF scales the LLRs alone. A missing or misplaced
 marker on either link loses only its own block or descriptor, and the pairing
-matches each loss by its tag. A stray word is taken as the first word of a
-block or descriptor of its own and can cost up to two more blocks, and one
-between two blocks can put the pairing four blocks out until a core reset
-(Eigg-EQ Interface, sections Framing errors and Pairing).
+matches each loss by its tag. A stray word between two blocks could still
+put the pairing of release 1.5 four blocks out until a core reset, which
+release 1.6 mends (section `Release 1.6`_).
 The timing views carry the paths from the reset pins through the
 asynchronous clears to the outputs (review finding D30).
 
@@ -1203,6 +1204,29 @@ after it, so the block time stays 16,212 cycles, the window-to-accumulator
 latency 7 cycles and the Gauss-Seidel row 10 cycles. Every bench run differs
 from release 1.3 in its LLRs, and the release comparisons declare each
 changed module and each run with its reason.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the stray word of review finding D31, and keeps the 6.0 ns
+grade, the outline, the macros and the pins. A frame lost to a framing error
+is handed to the pairing only when it carries the tag due on its link, the
+tag after that of the last item taken whole or handed. Before a tag is due
+after a core reset, lost frames are held and handed together at the first
+word of the next frame that goes on, when it carries the last held tag or the
+next (Eigg-EQ Interface, sections Framing errors, Descriptor link and
+Pairing). One stray word anywhere on either link then costs at most one good
+block besides the block or descriptor that it breaks, no block goes with
+another block's descriptor, and neither link stops under the neighbours'
+timing. Missing and misplaced markers keep the outcome and the timing of
+release 1.5, except that a loss before any tag is due after a core reset is
+handed at the first word of the next frame and no longer at its own lost
+word (section `Block timing at the ports`_).
+
+Four modules change: ``sample_writer``, ``desc_store``, ``sequencer`` and
+the top, which wires one bit per lost tag from each link to the sequencer.
+No port of the top changes, and no other module. The block time stays 16,212
+cycles and the window-to-accumulator latency 7 cycles.
 
 Cells by unit
 -------------
@@ -2078,10 +2102,6 @@ Open items
 * The routed insertion at slow exceeds the bound of section `Clock tree`_ on
   both clocks in release 1.5, 2.172 ns for ``clk`` and 2.182 ns for
   ``ctrl_clk`` against 2.1 ns (run 020), while the sign-off timing passes.
-* A stray word between two sample blocks can put the pairing four blocks out
-  until a core reset (Eigg-EQ Interface, section Framing errors; review
-  finding D31). The rules of release 1.5 have no mend for it.
-
 * Chips outside the block still read as zero where the neighbouring block is
   absent or not contiguous, for the first block after a reset and for a block
   whose sender leaves NEXT clear (`Block edges`_).
