@@ -11,11 +11,11 @@ ports and registers in the Eigg-EQ Interface.
 Every figure below is taken from the layout of run 011 (release 1.0) by the script or make
 target named with it, so the notes follow the layout when those are run
 again, except the power grid's drop and current density, which come from
-run 020 (release 1.5), the release that these notes hand off. Release 1.1 keeps the outline, the macros and every pin of release
+run 021 (release 1.6), the release that these notes hand off. Release 1.1 keeps the outline, the macros and every pin of release
 1.0. What it changes for the top is given in `Contiguous blocks`_, and its
 figures are in the record of its release run (run 012). Release 1.2 changes
 only wires of the release 1.1 layout, and what it changes for the top is
-given in `Release 1.2`_, with figures of run 013. Releases 1.3 to 1.5 are
+given in `Release 1.2`_, with figures of run 013. Releases 1.3 to 1.6 are
 given in sections of their own at the end, with the figures of their
 release runs.
 
@@ -635,7 +635,7 @@ the chip's grid down to the feed points together (Eigg-EQ Specification,
 section Power grid). The drops of the two levels add, so the chip's grid
 must drop less than 36 mV minus the block's drop on the same net.
 
-.. list-table:: Static IR drop, sign-off run 020 (release 1.5), typical corner
+.. list-table:: Static IR drop, sign-off run 021 (release 1.6), typical corner
    :header-rows: 1
    :widths: 16 24 24 36
 
@@ -644,18 +644,18 @@ must drop less than 36 mV minus the block's drop on the same net.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 2.08 mV (0.174%)
-     - 33.92 mV (2.827%)
-     - ``_068891_`` at (2201.07, 475.95) um
+     - 2.05 mV (0.171%)
+     - 33.95 mV (2.829%)
+     - ``_053076_`` at (2675.37, 453.32) um
    * - VSS
-     - 2.03 mV (0.169%)
-     - 33.97 mV (2.831%)
-     - ``_083049_`` at (2554.61, 502.92) um
+     - 1.99 mV (0.166%)
+     - 34.01 mV (2.834%)
+     - ``clkbuf_0__000451_`` at (2664.72, 456.99) um
 
 DC current density stays within the limits of the technology LEF on every
-layer. The worst segment is a VSS Metal1 segment at 35.4% of its limit, and the
-TopMetal1 straps carry at most 1.7% of theirs next to the feed points
-(``scripts/electromigration.py`` on the sign-off currents of run 020).
+layer. The worst segment is a VDD Metal1 segment at 50.6% of its limit, and the
+TopMetal1 straps carry at most 1.6% of theirs next to the feed points
+(``scripts/electromigration.py`` on the sign-off currents of run 021).
 
 Resets
 ======
@@ -1013,8 +1013,8 @@ Release 1.6
 ===========
 
 Release 1.6 keeps the 6.0 ns grade and mends the pairing after a stray word
-(Eigg-EQ Specification, section Release 1.6). For the baseband top it
-changes the following.
+(Eigg-EQ Specification, section Release 1.6). The figures below come from
+run 021. For the baseband top it changes the following.
 
 * Function: one stray word anywhere on either link costs the block or
   descriptor that it breaks and at most one good block besides, and every
@@ -1024,6 +1024,22 @@ changes the following.
   release 1.5, and the outputs of every bench run of release 1.5 are the
   same in every cycle. A loss before any tag is due after a core reset is
   matched on the other link at the first word of the next frame.
+* Power: 73.80 mW on the workload run at 6.0 ns and the typical corner
+  (run 021), of which 14.39 mW is in the clock tree and 7.15 mW in the SRAM
+  macros.
+* Outline, macros, pins and supplies are those of release 1.3. The abstract
+  of run 021 has 202 pins with 0 differences in size, pins, layers or
+  positions against the abstract of release 1.3.
+* Port timing: every group stays within its budget at both corners, the
+  smallest margin +0.097 ns on the hold of the ``llr_*`` outputs at fast.
+  The views carry the same reset arcs as release 1.5.
+* Clocks: the registers of ``clk`` arrive at 1.903 to 2.058 ns and those of
+  ``ctrl_clk`` at 2.090 to 2.094 ns at slow, within the 2.1 ns that the
+  specification allows. The core clock skew at slow is 0.155 ns, over the
+  block's own bound of 0.15 ns, while the sign-off timing passes.
+* Scan: eight chains of 1,055 registers, stitched anew, so every test
+  pattern must be generated again from the new netlist.
+* Fill: the block carries no metal fill, as before.
 
 Block time
 ==========

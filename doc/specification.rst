@@ -1226,7 +1226,9 @@ word (section `Block timing at the ports`_).
 Four modules change: ``sample_writer``, ``desc_store``, ``sequencer`` and
 the top, which wires one bit per lost tag from each link to the sequencer.
 No port of the top changes, and no other module. The block time stays 16,212
-cycles and the window-to-accumulator latency 7 cycles.
+cycles and the window-to-accumulator latency 7 cycles. The twelve bench runs
+of release 1.5 give the same outputs in every cycle of both clocks (trace
+comparison of run 021).
 
 Cells by unit
 -------------
@@ -2099,9 +2101,10 @@ Other measures
 Open items
 ==========
 
-* The routed insertion at slow exceeds the bound of section `Clock tree`_ on
-  both clocks in release 1.5, 2.172 ns for ``clk`` and 2.182 ns for
-  ``ctrl_clk`` against 2.1 ns (run 020), while the sign-off timing passes.
+* The routed core clock skew at slow exceeds the bound of section `Clock
+  tree`_ in release 1.6, 0.155 ns against 0.15 ns (run 021), while the
+  sign-off timing passes. The insertion, over its bound in release 1.5, is
+  within it (1.903 to 2.058 ns for ``clk``).
 * Chips outside the block still read as zero where the neighbouring block is
   absent or not contiguous, for the first block after a reset and for a block
   whose sender leaves NEXT clear (`Block edges`_).

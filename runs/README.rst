@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 020 at eight. Runs 018
-to 020 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
+Runs 001 to 005 ran at four threads and runs 006 to 021 at eight. Runs 018
+to 021 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
 run 013 gives its rebuild of release 1.1, which the ECO changes in wires only;
 the ECO's sign-off figures stand in its record.
 
@@ -43,6 +43,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 018    baseline     -0.199     -10.290   +0.077     1 on 1 gcell edge       not run  1,099,497   ..
 019    release      +0.164     0.000     +0.101     1 on 1 gcell edge       0        1,102,317   67,657
 020    release      +0.163     0.000     +0.100     3 on 3 gcell edges      0        1,116,812   68,585
+021    release      +0.174     0.000     +0.101     1 on 1 gcell edge       0        1,124,578   68,941
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -163,9 +164,16 @@ Records
     bound, the declared differences against release 1.3, the worst paths,
     the clock trees and the memory reads (``020_power_breakdown.rst``).
 
+``021_release_1_6.rst``
+    Release 1.6 from a fresh clone of 8cda413, the pairing mended against
+    a stray word with the tests that fail on release 1.5, the figures
+    against run 020, the routed clock check's failed skew bound, the trace
+    comparison and proofs against release 1.5, the worst paths, the clock
+    trees and the memory reads (``021_power_breakdown.rst``).
+
 ``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
 it took in blue over the placement, drawn by ``make eco-picture``.
-``placed.png`` is the final placement of run 020 with the units in colour,
+``placed.png`` is the final placement of run 021 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
-from the final DEF. ``routed.png`` is the routed design of run 020, drawn by
+from the final DEF. ``routed.png`` is the routed design of run 021, drawn by
 ``make routed-picture`` from the same DEF.
