@@ -2,8 +2,8 @@
 Eigg-EQ Releases
 ================
 
-Eigg-EQ has been released six times as a flat macro on IHP SG13G2, four
-times at 140 MHz and twice, releases 1.4 and 1.5, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
+Eigg-EQ has been released seven times as a flat macro on IHP SG13G2, four
+times at 140 MHz and three times, releases 1.4 to 1.6, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
 that commit with an empty build folder rebuilds it and runs its sign-off. No
 release is signed off. Every release run ends in SIGNOFF OPEN with the
 mutant score as its only open check, and in SIGNOFF FAIL under the release
@@ -22,7 +22,41 @@ Release  Commit      Run  Content
 1.5      c94b89b     020  The tap solve on a positive definite matrix,
                           framing losses matched by tag in the pairing,
                           reset arcs in the timing views
+1.6      8cda413     021  Framing losses handed to the pairing only with
+                          the tag due, so a stray word costs at most one
+                          good block
 =======  ==========  ===  ==================================================
+
+Release 1.6
+===========
+
+Release 1.6 is commit 8cda413. It mends the fault of the pairing that
+release 1.5 shows at its ports after a stray word (review finding D31),
+keeps the 6.0 ns grade, the outline, the macros and the pins, and is laid
+out anew. A frame lost to a framing error is handed to the pairing only
+when it carries the tag due on its link, and before a tag is due after a
+core reset, lost frames are held and handed at the first word of the next
+frame that goes on. One stray word anywhere on either link then costs at
+most one good block besides the item that it breaks, and no block goes with
+another block's descriptor (Eigg-EQ Interface, section Framing errors).
+Four modules change: ``sample_writer``, ``desc_store``, ``sequencer`` and
+the top. Two bench runs with case files of their own, ``stray_pairs`` and
+``stray_places``, run beside the twelve of the sign-off command
+(``make bench-runs``); both fail on release 1.5.
+
+Run 021 built the release from a fresh clone. ``make signoff`` ended in
+SIGNOFF OPEN with 27 checks passed and only the mutant score open, at 25 of
+30, with the lock check not applicable in that clone and passing in the
+working tree. The release check on the same build, from a clone beside the
+locked files, ended in SIGNOFF FAIL with 29 checks passed, the lock and the
+record among them, and mutants its only failed check. Both goals pass: the period of 6.0 ns and
+73.80 mW against at most 75.0 mW. Setup is +0.172 ns at slow and hold
++0.044 ns at fast in both modes. The routed clock check fails one bound:
+the core clock skew at slow is 0.155 ns against at most 0.15 ns, while the
+insertion, over its bound in release 1.5, is within it. The trace comparison
+finds all twelve bench runs equal to release 1.5 in every output and cycle,
+and the proofs find the four declared modules different and every other
+file equal.
 
 Release 1.5
 ===========
@@ -41,8 +75,8 @@ block or descriptor, and the pairing drops the matching item of the other
 link by its tag, so losses in a row no longer pair blocks with the wrong
 descriptors. A stray word is taken as the first word of a block or
 descriptor of its own and can cost up to two more blocks, and one between two
-blocks can put the pairing four blocks out until a core reset (Eigg-EQ
-Interface, section Framing errors).
+blocks can put the pairing four blocks out until a core reset, which
+release 1.6 mends.
 The timing views carry the paths from ``rst_n`` and ``ctrl_rst_n`` through
 the asynchronous clears to the outputs. Six modules change, and every case
 file of the bench is written again from the mended model.

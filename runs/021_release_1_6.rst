@@ -12,13 +12,17 @@ Verdicts::
 
     make signoff:  SIGNOFF OPEN eigg_eq (not signed off): 27 passed; open: mutants;
                    not applicable: lock, frozen, rebuilt, levels, faults, record
+    --release:     SIGNOFF FAIL eigg_eq (not signed off): 29 passed; failed: mutants;
+                   not applicable: frozen, rebuilt, levels, faults
 
 The clone lay outside the folder that holds the locked files, so its run
 left the lock check as not applicable. The lock passed in the working tree
 at 8cda413 (``make function``: lock 3 of 3 items). ``signoff run
 --release`` then ran on the same build from a second clone of 8cda413 that
 sits beside the locked files, with the ``runs/signoff.csv`` that this run
-wrote (see below).
+wrote, in 26 minutes (25 of them in the DRC). Its lock check passed, its
+record check found all 16 figures as recorded, and mutants was its only
+failed check.
 
 The goals pass: ``period_ns`` 6.0 (at most 6.0) and ``power_mw`` 73.80 (at
 most 75.0). The locked bench ran its sixteen items at 6.0 ns in 38 s.
@@ -27,7 +31,8 @@ logic, the same survivors as run 020, two of them numbered one higher.
 Coverage is 98.42% of lines and 97.19% of branches; the branch that hands
 losses held before a tag is due in ``desc_store`` is among those that the
 twelve runs do not reach, since none of them loses a descriptor before a
-tag is due, and the stray-word runs below reach it.
+tag is due. The ``stray_places`` run sends such losses, but the coverage
+check does not measure it.
 
 What changed
 ------------
@@ -317,10 +322,12 @@ abstract has 202 pins with 266 port shapes and 0 differences in size, pins,
 layers or positions against release 1.3, and the antenna figures of 199
 pins differ. The 22 port groups stay within their budgets at both corners
 at 6.0 ns, the least margin +0.097 ns on the hold of the ``llr_*`` outputs
-at fast. The stray-word runs passed on the RTL. ``make bad-inputs`` showed
+at fast. The stray-word runs passed on the RTL (``make bench-runs`` in the same
+clone). ``make bad-inputs`` showed
 each check failing on its broken input, the two stray-word runs on the RTL
 of release 1.5 among them. The stricter antenna deck (``make
-strict-antenna``) found 0 items in the final GDS.
+strict-antenna``) found 0 items in the final GDS, run after ``make
+signoff`` in the same clone.
 
 What was not run
 ----------------

@@ -8,69 +8,74 @@ and the second pass produces the LLRs. The block is a flat macro on IHP SG13G2
 at 166.7 MHz (140 MHz up to release 1.3) with seven single-port SRAMs, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Final placement of release 1.5](runs/placed.png)
+![Final placement of release 1.6](runs/placed.png)
 
-The final placement of release 1.5 (run 020), 3313.44 x 963.90 um, with the
+The final placement of release 1.6 (run 021), 3313.44 x 963.90 um, with the
 SRAM macros along the north and south edges and the units in colour (key in
 [doc/releases.rst](doc/releases.rst)).
 
 ## Targets and results
 
-Release 1.5 (commit c94b89b) is the 166.7 MHz grade with a tap solve that
+Release 1.6 (commit 8cda413) is the 166.7 MHz grade with a tap solve that
 converges on multipath channels and a pairing that recovers from framing
-errors on either link. It keeps the outline, macros and pins of releases
-1.3 and 1.4. Run 020 built commit 0804909, which differs only in the views
-script, and wrote the views again at c94b89b on the same build.
+errors of every kind on either link, a stray word included. It keeps the
+outline, macros and pins of releases 1.3 to 1.5. Run 021 built it from a
+fresh clone.
 
-| target | limit | measured (run 020, release 1.5) |
+| target | limit | measured (run 021, release 1.6) |
 |---|---|---|
-| clock | 6.0 ns (goal), 7.142 ns at most | setup slack +0.182 ns (func, slow) |
-| power, workload run | at most 75.0 mW (goal) | 72.13 mW, 13.37 mW of it in the clock trees |
-| hold, every mode and corner | at least 0 | +0.060 ns (func, fast), +0.062 ns (shift, fast) |
+| clock | 6.0 ns (goal), 7.142 ns at most | setup slack +0.172 ns (func, slow) |
+| power, workload run | at most 75.0 mW (goal) | 73.80 mW, 14.39 mW of it in the clock tree |
+| hold, every mode and corner | at least 0 | +0.044 ns (func and shift, fast) |
 | block time at S = 4 | under 16,500 cycles | 16,212 cycles, on the RTL and on the routed netlist |
 | window to accumulator | 7 cycles | 7 cycles on the routed netlist |
 | tap solve on multipath channels | settled and staying settled | every block from the sixth on at most 1 pass 1 symbol error on two four-path channels (model), 8 multipath blocks in the `channels` run |
-| framing losses | a missing or misplaced marker loses only its own block or descriptor, and a stray word up to two more blocks | descriptors and blocks lost in a row in the `framing` run, every later block with its own descriptor; the model's self-test shows that a stray word between two blocks can put the pairing four blocks out until a core reset (open) |
-| coverage | 90% of lines and branches | 99.02% of lines, 97.79% of branches |
+| framing losses | a missing or misplaced marker loses only its own block or descriptor, and one stray word at most one good block besides the item that it breaks, every other block with its own descriptor | descriptors and blocks lost in a row in the `framing` run, every later block with its own descriptor; a stray word between two blocks with all 16 tag pairs (`stray_pairs`) and at the other places on both links (`stray_places`), at most one good block lost, both failing on release 1.5 |
+| coverage | 90% of lines and branches | 98.42% of lines, 97.19% of branches |
 | mutants caught | 26 of 30 | 25 of 30 (open), 18 of 20 in control logic |
 | DRC | no violation | 0 markers |
 | antenna | no violation | 0 nets over the rule |
 | LVS | clean | 0 opens, 0 shorts |
-| static IR drop | 3% per rail | 0.174% VDD, 0.169% VSS |
-| DC current density | technology LEF limits | 35.4% of the Metal1 limit at worst |
-| core clock skew (own bound) | 0.15 ns | 0.135 ns at slow, 0.082 ns at fast |
-| clock insertion (own bound) | at most 2.1 ns | **2.037 to 2.172 ns (`clk`) and 2.176 to 2.182 ns (`ctrl_clk`) at slow, over the bound** |
-| SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.424 to 0.708 ns at slow (bound 0.317 to 0.845 ns) |
-| port timing against the budgets | at least 0 at 6.0 ns | smallest margin +0.112 ns (hold of `llr_data[3]`, fast) |
+| static IR drop | 3% per rail | 0.171% VDD, 0.166% VSS |
+| DC current density | technology LEF limits | 50.6% of the Metal1 limit at worst |
+| core clock skew (own bound) | 0.15 ns | **0.155 ns at slow, over the bound**, 0.090 ns at fast |
+| clock insertion (own bound) | at most 2.1 ns | 1.903 to 2.058 ns (`clk`) and 2.090 to 2.094 ns (`ctrl_clk`) at slow |
+| SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.481 to 0.642 ns at slow (bound 0.296 to 0.789 ns) |
+| port timing against the budgets | at least 0 at 6.0 ns | smallest margin +0.097 ns (hold of the `llr_*` outputs, fast) |
 | reset paths in the timing views | arcs from `rst_n` and `ctrl_rst_n` to the outputs they clear | 92 arcs from `rst_n` in each corner's view, and the arcs from `ctrl_rst_n` |
-| scan | 8 balanced chains, all registers | 8 chains of 1,051 or 1,052, flush passes, all registers |
+| scan | 8 balanced chains, all registers | 8 chains of 1,055, flush passes, all registers |
 | outline | fixed at RTL freeze | die 3313.44 x 963.90 um, core 3294.24 x 941.22 um |
 | pins | those of release 1.3 | 202 pins, 0 differences in size, layers or positions |
-| utilization (own bound) | at most 56% routed | 54.9% routed |
-| cells | about 32,000 (estimate), at most 64,000 | 59,010 synthesized, 68,585 placed |
-| stricter antenna deck (`make strict-antenna`) | no item | 0 items (run 020) |
-| density, kit's rules (`make density`) | global minimum per layer | not run on release 1.5; not met without fill on release 1.3 (run 016), left to the chip's fill |
+| utilization (own bound) | at most 56% routed | 55.1% routed |
+| cells | about 32,000 (estimate), at most 64,000 | 59,215 synthesized, 68,941 placed |
+| stricter antenna deck (`make strict-antenna`) | no item | 0 items (run 021) |
+| density, kit's rules (`make density`) | global minimum per layer | not run on release 1.6; not met without fill on release 1.3 (run 016), left to the chip's fill |
 
-The record of run 020 gives the changes of the release, the comparison with
-release 1.3, the worst paths, the clock trees and the memory reads. The
-Eigg-EQ Specification describes the release (section Release 1.5), and the
-Eigg-EQ Interface gives the unit of NF (section LLR scale).
+The record of run 021 gives the changes of the release, the comparison with
+release 1.5, the worst paths, the clock trees and the memory reads. The
+Eigg-EQ Specification describes the release (section Release 1.6), and the
+Eigg-EQ Interface gives the cost of each framing error (section Framing
+errors).
 
 ## What is closed and what is open
 
-**The design is not signed off.** Run 020 ends in SIGNOFF OPEN with 28
-checks passed, both goals among them, and only the mutant score open. The
-release check on the same build ends in SIGNOFF FAIL with 28 checks passed,
-failed on mutants and on the record check, which read run 019's figures from
-that clone's `runs/signoff.csv` (see the record of run 020).
+**The design is not signed off.** Run 021 ends in SIGNOFF OPEN with 27
+checks passed, both goals among them, and only the mutant score open; its
+clone lay outside the folder of the locked files, so the lock check was not
+applicable there, and the lock passed in the working tree at the same
+commit. The release check on the same build,
+run from a clone beside the locked files, ends in SIGNOFF FAIL with 29
+checks passed, the lock and the record among them, and mutants its only
+failed check.
 
 Every other sign-off check passes. Of the project's checks in `make
-signoff`, the routed clock check fails its insertion bound of 2.1 ns at slow
-by up to 0.08 ns on both clocks, while setup, hold and skew pass in
-sign-off. The port timing failed in the run on a false clock-to-output arc
-of the first views and passed on the views of c94b89b. Every other project
-check passes. The trace comparison and the
-proofs against release 1.3 find the declared changes and nothing else.
+signoff`, the routed clock check fails its core clock skew bound of 0.15 ns
+at slow by 5 ps (0.155 ns), while setup, hold, insertion and the memory
+leads pass. Every other project check passes. The trace comparison finds
+all twelve bench runs equal to release 1.5 in every output and cycle, and
+the proofs against release 1.5 find the four declared modules different
+and every other file equal. The two stray-word runs (`make bench-runs`)
+pass, and fail on the RTL of release 1.5.
 
 Open, the only row of `tb/pending`:
 
@@ -81,21 +86,22 @@ Open, the only row of `tb/pending`:
 
 Also open, unchecked or weak:
 
-- The routed clock insertion at slow, over the bound of the Eigg-EQ
-  Specification, section Clock tree, on both clocks (run 020).
-- The bench's runs take about 41 to 46 s together, over the sign-off
-  command's guide of 40 s, since the multipath blocks and the framing
-  sequences joined the `channels` and `framing` runs.
+- The core clock skew at slow, 0.155 ns over the bound of 0.15 ns of the
+  Eigg-EQ Specification, section Clock tree (run 021). No ECO was made.
+- The bench's runs take about 38 to 43 s together, around the sign-off
+  command's guide of 40 s.
 - The block carries no metal fill, so the kit's density rules fail on it
-  (run 016, not run on release 1.5) and the chip's fill must bring every
+  (run 016, not run on release 1.6) and the chip's fill must bring every
   layer to its minimum. The sign-off DRC does not check density.
-- The register comparison rests partly on random runs (263 of 27,088
+- The register comparison rests partly on random runs (259 of 27,163
   points). The project's own equivalence check proves the placed netlist
   equal to the RTL from reset.
 - The corner parasitics are estimates (Eigg-EQ Integration Notes, section
   Parasitics).
 - The locked bench leaves gaps, those of the clock gates among them
-  (Testbench, section What the runs leave out).
+  (Testbench, section What the runs leave out). The stray-word runs send
+  one stray word after each core reset; two stray words between resets,
+  and a stray word inside a block or descriptor, are run nowhere.
 
 ## Building and testing
 
@@ -107,7 +113,9 @@ Verilator, Python 3, ImageMagick and the four programs listed in
 detail. `build/` may be a link to a folder outside the checkout.
 
 The test command is `make ci`. It runs the model's self-test, the sign-off
-command's lock, design, bench, coverage and mutant checks, and the flow
+command's lock, design, bench, coverage and mutant checks, the two
+stray-word runs of the bench that the sign-off command's twelve runs leave
+out (`make bench-runs`, with the simulator of `tools/README.rst`), and the flow
 through placement with the placed netlist's equivalence, the early sign-off,
 the layout target check and the netlist checks.
 
@@ -116,7 +124,7 @@ the layout target check and the netlist checks.
 and `views`, each redone only where its inputs changed). It then runs the
 whole sign-off, the project's routed checks, port timing, the abstract
 against release 1.3, the trace comparison and the proofs against release
-1.3 with the differences and changed modules that the release declares
+1.5 with the differences and changed modules that the release declares
 (`tests/trace/differences.txt`, `scripts/release_changes.txt`), the power
 breakdown, `make bad-inputs` and `make record`.
 
@@ -129,14 +137,15 @@ These targets stay outside CI:
 | `views` | hand-off views (Eigg-EQ Integration Notes, section Hand-off views) |
 | `picture`, `routed-picture`, `units` | `runs/placed.png`, `runs/routed.png`, the specification's cells by unit |
 | `broken-rtl`, `bad-broken-rtl` | the bench on each broken copy in `tests/broken`, and on a copy that changes no logic |
-| `trace-compare`, `bad-trace-compare`, `sram-access` | outputs and SRAM accesses against release 1.3 ([tests/trace/README.rst](tests/trace/README.rst)) |
+| `trace-compare`, `bad-trace-compare`, `sram-access` | outputs and SRAM accesses against release 1.5 ([tests/trace/README.rst](tests/trace/README.rst)) |
 | `abstract-compare ABSTRACT_REFERENCE=FILE` | the abstract's pins against another release's |
-| `mutant-proofs`, `release-equivalence`, `open-equivalence`, `release-proofs` | proofs of the surviving mutants, and against release 1.3 with their summary, each with a `bad-` target |
+| `mutant-proofs`, `release-equivalence`, `open-equivalence`, `release-proofs` | proofs of the surviving mutants, and against release 1.5 with their summary, each with a `bad-` target |
+| `bad-bench-runs` | the stray-word runs on the RTL of release 1.5, which must fail, and a run without its case file (in `bad-inputs`) |
 | `endpoint-classes` | failing or near-critical setup endpoints of a placed or globally routed database, by class and unit |
 
 ## Releases
 
-No release is signed off. Releases 1.4 and 1.5 are the 166.7 MHz grade
+No release is signed off. Releases 1.4 to 1.6 are the 166.7 MHz grade
 (6.0 ns), and releases 1.0 to 1.3 run at 140 MHz.
 
 | release | commit | run | `make signoff` | release check |
@@ -147,6 +156,7 @@ No release is signed off. Releases 1.4 and 1.5 are the 166.7 MHz grade
 | 1.3 | 1a6f3b5 | 017 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
 | 1.4 | 119ddad | 019 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
 | 1.5 | c94b89b | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | SIGNOFF FAIL, 28 passed, mutants and record failed |
+| 1.6 | 8cda413 | 021 | SIGNOFF OPEN, 27 passed (lock not applicable in that clone), mutants 25 of 30, project clock skew failed | SIGNOFF FAIL, 29 passed, mutants failed |
 
 A release is rebuilt by `make signoff` in a fresh clone of its commit. Commit 4c7505a builds release 1.1 first and applies the ECO
 of release 1.2 to it, so it rebuilds both.
