@@ -5,10 +5,10 @@ eigg_eq,core_area_um2,3.1006e+06
 eigg_eq,die_area_um2,3.19382e+06
 eigg_eq,excepted_endpoints,15632
 eigg_eq,exceptions,10
-eigg_eq,hold_slack_ns,0.043659
+eigg_eq,hold_slack_ns,0.043979
 eigg_eq,max_delays_ns,6
 eigg_eq,period_ns,6
-eigg_eq,power_mw,73.7994
+eigg_eq,power_mw,73.7998
 eigg_eq,setup_slack_ns,0.172139
 eigg_eq,synth_cells,59215
 eigg_eq,timed_endpoints,50065
