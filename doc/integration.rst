@@ -635,7 +635,7 @@ the chip's grid down to the feed points together (Eigg-EQ Specification,
 section Power grid). The drops of the two levels add, so the chip's grid
 must drop less than 36 mV minus the block's drop on the same net.
 
-.. list-table:: Static IR drop, sign-off run 021 (release 1.6), typical corner
+.. list-table:: Static IR drop, sign-off run 022 (release 1.6.1), typical corner
    :header-rows: 1
    :widths: 16 24 24 36
 
@@ -644,8 +644,8 @@ must drop less than 36 mV minus the block's drop on the same net.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 2.05 mV (0.171%)
-     - 33.95 mV (2.829%)
+     - 2.03 mV (0.170%)
+     - 33.97 mV (2.830%)
      - ``_053076_`` at (2675.37, 453.32) um
    * - VSS
      - 1.99 mV (0.166%)
@@ -655,7 +655,7 @@ must drop less than 36 mV minus the block's drop on the same net.
 DC current density stays within the limits of the technology LEF on every
 layer. The worst segment is a VDD Metal1 segment at 50.6% of its limit, and the
 TopMetal1 straps carry at most 1.6% of theirs next to the feed points
-(``scripts/electromigration.py`` on the sign-off currents of run 021).
+(``scripts/electromigration.py`` on the sign-off currents of run 022).
 
 Resets
 ======
@@ -1040,6 +1040,30 @@ run 021. For the baseband top it changes the following.
 * Scan: eight chains of 1,055 registers, stitched anew, so every test
   pattern must be generated again from the new netlist.
 * Fill: the block carries no metal fill, as before.
+
+Release 1.6.1
+=============
+
+Release 1.6.1 is release 1.6 with its core clock tree trimmed within the
+block's own skew bound (Eigg-EQ Specification, section Release 1.6.1). The
+figures below come from run 022. For the baseband top it changes the
+following.
+
+* Function, ports, outline, macros, pins and supplies: those of release
+  1.6. The abstract of run 022 has 202 pins with 0 differences in size,
+  pins, layers or positions against the abstract of release 1.3.
+* Clocks: the registers of ``clk`` arrive at 1.903 to 2.047 ns and those of
+  ``ctrl_clk`` at 2.090 to 2.094 ns at slow. The core clock skew at slow is
+  0.144 ns, within the block's own bound of 0.15 ns, and 0.090 ns at fast.
+* Timing views: the clock trim changed four drivers of the core tree, so the
+  views of run 022 replace those of release 1.6. The port timing is within
+  1 ps of release 1.6's, the smallest margin +0.097 ns on the hold of the
+  ``llr_*`` outputs at fast.
+* Power: 73.80 mW on the workload run at 6.0 ns and the typical corner,
+  14.39 mW of it in the clock tree, as in release 1.6.
+* Scan: eight chains of 1,055 registers. The final netlist was not compared
+  with release 1.6's, so test patterns are to be generated from that of
+  release 1.6.1.
 
 Block time
 ==========

@@ -2,8 +2,8 @@
 Eigg-EQ Releases
 ================
 
-Eigg-EQ has been released seven times as a flat macro on IHP SG13G2, four
-times at 140 MHz and three times, releases 1.4 to 1.6, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
+Eigg-EQ has been released eight times as a flat macro on IHP SG13G2, four
+times at 140 MHz and four times, releases 1.4 to 1.6.1, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
 that commit with an empty build folder rebuilds it and runs its sign-off. No
 release is signed off. Every release run ends in SIGNOFF OPEN with the
 mutant score as its only open check, and in SIGNOFF FAIL under the release
@@ -25,7 +25,33 @@ Release  Commit      Run  Content
 1.6      8cda413     021  Framing losses handed to the pairing only with
                           the tag due, so a stray word costs at most one
                           good block
+1.6.1    74d7f23     022  The release 1.6 RTL with the core clock tree
+                          trimmed within its skew bound
 =======  ==========  ===  ==================================================
+
+Release 1.6.1
+=============
+
+Release 1.6.1 is commit 74d7f23. It keeps the RTL, constraints, floorplan,
+pins and function of release 1.6, and mends its layout, whose routed core
+clock skew at slow, 0.155 ns, was over the block's own bound of 0.15 ns. The
+trim of the core tree on the routed database takes up to three passes: a
+pass that leaves the routed spread above its target of 0.14 ns is followed
+by another, planned on the routes that the last one left (Eigg-EQ
+Specification, section Other measures). In run 022 the first pass gave
+release 1.6's 0.155 ns, and the second sized four more drivers and left
+0.144 ns.
+
+Run 022 built the release from a fresh clone beside the locked files.
+``make signoff`` ended in SIGNOFF OPEN with 28 checks passed, the lock among
+them, and only the mutant score open, at 25 of 30, and exited 0 with every
+project check passed. The release check on the same build ended in SIGNOFF
+FAIL with 29 checks passed, the lock and the record among them, and mutants
+its only failed check. Both goals pass: the period of 6.0 ns and 73.80 mW
+against at most 75.0 mW. Setup is +0.172 ns at slow and hold +0.044 ns at
+fast in both modes. The trace comparison finds all twelve bench runs equal
+to release 1.5 in every output and cycle, and the proofs find the four
+declared modules different and every other file equal.
 
 Release 1.6
 ===========
@@ -53,7 +79,8 @@ record among them, and mutants its only failed check. Both goals pass: the perio
 73.80 mW against at most 75.0 mW. Setup is +0.172 ns at slow and hold
 +0.044 ns at fast in both modes. The routed clock check fails one bound:
 the core clock skew at slow is 0.155 ns against at most 0.15 ns, while the
-insertion, over its bound in release 1.5, is within it. The trace comparison
+insertion, over its bound in release 1.5, is within it. Release 1.6.1
+brings the skew within its bound. The trace comparison
 finds all twelve bench runs equal to release 1.5 in every output and cycle,
 and the proofs find the four declared modules different and every other
 file equal.

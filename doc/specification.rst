@@ -962,9 +962,12 @@ Clock tree
 ----------
 
 The core tree is built by the tree builder and balanced twice, on the
-placement and on the global routes, and trimmed once more on the extracted
-routes (section `Other measures`_). Its registers arrive 1.88 to 2.03 ns
-after the clock pin at the slow corner (run 019). The 5% OCV derate costs a path a tenth of
+placement and on the global routes, and trimmed on the extracted routes in
+up to three passes (section `Other measures`_). The routed clock check
+holds the spread of its registers' arrivals, each midway between early and
+late, to 0.15 ns at each corner. In run 022 the registers arrive 1.903 to
+2.047 ns after the clock pin at the slow corner, a skew of 0.144 ns, and
+0.753 to 0.843 ns at the fast corner. The 5% OCV derate costs a path a tenth of
 the part of the tree that its two registers do not share, so the routed
 insertion is held to 2.1 ns. That keeps the cost of an unshared tree within
 0.21 ns, as the former bound of 30% of 7.142 ns did (review finding D25).
@@ -1231,6 +1234,20 @@ of release 1.5 give the same outputs in every cycle of both clocks (trace
 comparison of run 021). Run 021 built release 1.6 at 73.80 mW on the workload run,
 within the goal of 75.0 mW, 1.67 mW above run 020, 1.02 mW of it in the
 clock tree that the trim sized on the new layout.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 is the RTL, constraints and floorplan of release 1.6 with the
+core clock tree trimmed within the skew bound of section `Clock tree`_. The
+trim on the routed database now takes a second pass, planned on the routes
+that the first one left, where the first leaves the routed spread above its
+target (section `Other measures`_). The second pass sized four drivers of
+the core tree, and the routed skew at slow fell from 0.155 to 0.144 ns
+(run 022), with the latest core register 11 ps earlier. Setup, hold, the
+memory leads and the port margins stay within 1 ps of run 021's, and the
+power within 0.01 mW. The ports, outline, macros, function and block time
+are those of release 1.6.
 
 Cells by unit
 -------------
@@ -2079,9 +2096,16 @@ Other measures
   change, so the extracted wires stay valid while the changes are weighed.
   The changed cells are then placed and routed incrementally, the routes are
   extracted again, and the stage keeps its result only where the routed
-  spread got smaller. In run 017 it sized 25 drivers up and 2 down, and the
+  spread got smaller. A pass plans on estimates of the drivers that it
+  sizes, which the new routes move by a few ps, and its rounds stop where no
+  single driver helps alone, so a pass that leaves the routed spread above
+  0.14 ns is followed by another, planned on the routes that it left, up to
+  three passes. In run 017 one pass sized 25 drivers up and 2 down, and the
   routed skew at the slow corner fell from 0.161 to 0.133 ns (0.077 ns at
-  the fast corner), within the bound, for 0.11 mW more.
+  the fast corner), within the bound, for 0.11 mW more. In run 022 the
+  first pass sized 471 drivers and took the routed skew at slow from 0.226
+  to 0.155 ns, and the second sized 4 more and left 0.144 ns, within the
+  bound; a third found no driver to change.
 * Sizing. A power recovery stage on the routed database, which sized cells
   down on paths with setup slack and mended hold, took 1,541 cells down,
   saved 0.10 mW and left setup at -0.088 ns in sign-off, because the
@@ -2103,10 +2127,6 @@ Other measures
 Open items
 ==========
 
-* The routed core clock skew at slow exceeds the bound of section `Clock
-  tree`_ in release 1.6, 0.155 ns against 0.15 ns (run 021), while the
-  sign-off timing passes. The insertion, over its bound in release 1.5, is
-  within it (1.903 to 2.058 ns for ``clk``).
 * Chips outside the block still read as zero where the neighbouring block is
   absent or not contiguous, for the first block after a reset and for a block
   whose sender leaves NEXT clear (`Block edges`_).

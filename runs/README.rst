@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 021 at eight. Runs 018
-to 021 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
+Runs 001 to 005 ran at four threads and runs 006 to 022 at eight. Runs 018
+to 022 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
 run 013 gives its rebuild of release 1.1, which the ECO changes in wires only;
 the ECO's sign-off figures stand in its record.
 
@@ -44,6 +44,7 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 019    release      +0.164     0.000     +0.101     1 on 1 gcell edge       0        1,102,317   67,657
 020    release      +0.163     0.000     +0.100     3 on 3 gcell edges      0        1,116,812   68,585
 021    release      +0.174     0.000     +0.101     1 on 1 gcell edge       0        1,124,578   68,941
+022    release      +0.174     0.000     +0.101     1 on 1 gcell edge       0        1,124,576   68,941
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -171,9 +172,16 @@ Records
     comparison and proofs against release 1.5, the worst paths, the clock
     trees and the memory reads (``021_power_breakdown.rst``).
 
+``022_release_1_6_1.rst``
+    Release 1.6.1 from a fresh clone of 74d7f23, the release 1.6 RTL with
+    the clock trim in up to three passes, both verdicts, the trim's passes
+    and the routed clock check within its skew bound, the figures against
+    run 021, the worst paths and the memory leads
+    (``022_power_breakdown.rst``).
+
 ``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
 it took in blue over the placement, drawn by ``make eco-picture``.
-``placed.png`` is the final placement of run 021 with the units in colour,
+``placed.png`` is the final placement of run 022 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
-from the final DEF. ``routed.png`` is the routed design of run 021, drawn by
+from the final DEF. ``routed.png`` is the routed design of run 022, drawn by
 ``make routed-picture`` from the same DEF.

@@ -8,21 +8,22 @@ and the second pass produces the LLRs. The block is a flat macro on IHP SG13G2
 at 166.7 MHz (140 MHz up to release 1.3) with seven single-port SRAMs, written in SystemVerilog and laid out
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Final placement of release 1.6](runs/placed.png)
+![Final placement of release 1.6.1](runs/placed.png)
 
-The final placement of release 1.6 (run 021), 3313.44 x 963.90 um, with the
+The final placement of release 1.6.1 (run 022), 3313.44 x 963.90 um, with the
 SRAM macros along the north and south edges and the units in colour (key in
 [doc/releases.rst](doc/releases.rst)).
 
 ## Targets and results
 
-Release 1.6 (commit 8cda413) is the 166.7 MHz grade with a tap solve that
+Release 1.6.1 (commit 74d7f23) is the 166.7 MHz grade with a tap solve that
 converges on multipath channels and a pairing that recovers from framing
-errors of every kind on either link, a stray word included. It keeps the
-outline, macros and pins of releases 1.3 to 1.5. Run 021 built it from a
-fresh clone.
+errors of every kind on either link, a stray word included. It is the RTL
+of release 1.6 with its core clock tree trimmed within the skew bound, and
+keeps the outline, macros and pins of releases 1.3 to 1.6. Run 022 built it
+from a fresh clone.
 
-| target | limit | measured (run 021, release 1.6) |
+| target | limit | measured (run 022, release 1.6.1) |
 |---|---|---|
 | clock | 6.0 ns (goal), 7.142 ns at most | setup slack +0.172 ns (func, slow) |
 | power, workload run | at most 75.0 mW (goal) | 73.80 mW, 14.39 mW of it in the clock tree |
@@ -36,11 +37,11 @@ fresh clone.
 | DRC | no violation | 0 markers |
 | antenna | no violation | 0 nets over the rule |
 | LVS | clean | 0 opens, 0 shorts |
-| static IR drop | 3% per rail | 0.171% VDD, 0.166% VSS |
+| static IR drop | 3% per rail | 0.170% VDD, 0.166% VSS |
 | DC current density | technology LEF limits | 50.6% of the Metal1 limit at worst |
-| core clock skew (own bound) | 0.15 ns | **0.155 ns at slow, over the bound**, 0.090 ns at fast |
-| clock insertion (own bound) | at most 2.1 ns | 1.903 to 2.058 ns (`clk`) and 2.090 to 2.094 ns (`ctrl_clk`) at slow |
-| SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.481 to 0.642 ns at slow (bound 0.296 to 0.789 ns) |
+| core clock skew (own bound) | 0.15 ns | 0.144 ns at slow, 0.090 ns at fast |
+| clock insertion (own bound) | at most 2.1 ns | 1.903 to 2.047 ns (`clk`) and 2.090 to 2.094 ns (`ctrl_clk`) at slow |
+| SRAM clock lead (own bound) | 15% to 40% of the registers' mean insertion | 0.481 to 0.643 ns at slow (bound 0.296 to 0.789 ns) |
 | port timing against the budgets | at least 0 at 6.0 ns | smallest margin +0.097 ns (hold of the `llr_*` outputs, fast) |
 | reset paths in the timing views | arcs from `rst_n` and `ctrl_rst_n` to the outputs they clear | 92 arcs from `rst_n` in each corner's view, and the arcs from `ctrl_rst_n` |
 | scan | 8 balanced chains, all registers | 8 chains of 1,055, flush passes, all registers |
@@ -48,30 +49,27 @@ fresh clone.
 | pins | those of release 1.3 | 202 pins, 0 differences in size, layers or positions |
 | utilization (own bound) | at most 56% routed | 55.1% routed |
 | cells | about 32,000 (estimate), at most 64,000 | 59,215 synthesized, 68,941 placed |
-| stricter antenna deck (`make strict-antenna`) | no item | 0 items (run 021) |
-| density, kit's rules (`make density`) | global minimum per layer | not run on release 1.6; not met without fill on release 1.3 (run 016), left to the chip's fill |
+| stricter antenna deck (`make strict-antenna`) | no item | 0 items (the GDS of run 022's layout) |
+| density, kit's rules (`make density`) | global minimum per layer | not run on releases 1.6 and 1.6.1; not met without fill on release 1.3 (run 016), left to the chip's fill |
 
-The record of run 021 gives the changes of the release, the comparison with
-release 1.5, the worst paths, the clock trees and the memory reads. The
-Eigg-EQ Specification describes the release (section Release 1.6), and the
-Eigg-EQ Interface gives the cost of each framing error (section Framing
-errors).
+The record of run 022 gives the trim of the clock tree, the worst paths, the
+clock trees and the memory reads of release 1.6.1, and that of run 021 the
+changes of release 1.6 and its comparison with release 1.5. The Eigg-EQ
+Specification describes the releases (sections Release 1.6 and Release
+1.6.1), and the Eigg-EQ Interface gives the cost of each framing error
+(section Framing errors).
 
 ## What is closed and what is open
 
-**The design is not signed off.** Run 021 ends in SIGNOFF OPEN with 27
-checks passed, both goals among them, and only the mutant score open; its
-clone lay outside the folder of the locked files, so the lock check was not
-applicable there, and the lock passed in the working tree at the same
-commit. The release check on the same build,
-run from a clone beside the locked files, ends in SIGNOFF FAIL with 29
-checks passed, the lock and the record among them, and mutants its only
+**The design is not signed off.** Run 022 ends in SIGNOFF OPEN with 28
+checks passed, the lock and both goals among them, and only the mutant
+score open. The release check on the same build ends in SIGNOFF FAIL with
+29 checks passed, the lock and the record among them, and mutants its only
 failed check.
 
-Every other sign-off check passes. Of the project's checks in `make
-signoff`, the routed clock check fails its core clock skew bound of 0.15 ns
-at slow by 5 ps (0.155 ns), while setup, hold, insertion and the memory
-leads pass. Every other project check passes. The trace comparison finds
+Every other sign-off check passes, and so does every project check in
+`make signoff`, which exits 0: the routed clock check holds the core clock
+skew at slow to 0.144 ns against its bound of 0.15 ns. The trace comparison finds
 all twelve bench runs equal to release 1.5 in every output and cycle, and
 the proofs against release 1.5 find the four declared modules different
 and every other file equal. The two stray-word runs (`make bench-runs`)
@@ -86,12 +84,10 @@ Open, the only row of `tb/pending`:
 
 Also open, unchecked or weak:
 
-- The core clock skew at slow, 0.155 ns over the bound of 0.15 ns of the
-  Eigg-EQ Specification, section Clock tree (run 021). No ECO was made.
 - The bench's runs take about 38 to 43 s together, around the sign-off
   command's guide of 40 s.
 - The block carries no metal fill, so the kit's density rules fail on it
-  (run 016, not run on release 1.6) and the chip's fill must bring every
+  (run 016, not run on releases 1.6 and 1.6.1) and the chip's fill must bring every
   layer to its minimum. The sign-off DRC does not check density.
 - The register comparison rests partly on random runs (259 of 27,163
   points). The project's own equivalence check proves the placed netlist
@@ -145,7 +141,7 @@ These targets stay outside CI:
 
 ## Releases
 
-No release is signed off. Releases 1.4 to 1.6 are the 166.7 MHz grade
+No release is signed off. Releases 1.4 to 1.6.1 are the 166.7 MHz grade
 (6.0 ns), and releases 1.0 to 1.3 run at 140 MHz.
 
 | release | commit | run | `make signoff` | release check |
@@ -157,6 +153,7 @@ No release is signed off. Releases 1.4 to 1.6 are the 166.7 MHz grade
 | 1.4 | 119ddad | 019 | SIGNOFF OPEN, 28 passed, mutants 23 of 30 | SIGNOFF FAIL, 29 passed |
 | 1.5 | c94b89b | 020 | SIGNOFF OPEN, 28 passed, mutants 25 of 30, project clock insertion failed | SIGNOFF FAIL, 28 passed, mutants and record failed |
 | 1.6 | 8cda413 | 021 | SIGNOFF OPEN, 27 passed (lock not applicable in that clone), mutants 25 of 30, project clock skew failed | SIGNOFF FAIL, 29 passed, mutants failed |
+| 1.6.1 | 74d7f23 | 022 | SIGNOFF OPEN, 28 passed, mutants 25 of 30 | SIGNOFF FAIL, 29 passed, mutants failed |
 
 A release is rebuilt by `make signoff` in a fresh clone of its commit. Commit 4c7505a builds release 1.1 first and applies the ECO
 of release 1.2 to it, so it rebuilds both.
