@@ -246,22 +246,31 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # the runs of the testbench that the sign-off command does not make, since its bench holds twelve runs at most: the
-# stray words on both links (Eigg-EQ Interface, section Framing errors), on the RTL
-BENCH_RUNS := stray_pairs stray_places
+# stray words on both links, alone, two together and next to a lost item (Eigg-EQ Interface, section Framing
+# errors), on the RTL
+BENCH_RUNS := stray_pairs stray_places stray_twice stray_losses
+BENCH_RUNS_1_5 := stray_pairs stray_places
+BENCH_RUNS_1_6_1 := stray_twice stray_losses
 BENCH_RUNS_DIR := $(BUILD)/bench_runs
 .PHONY: bench-runs bad-bench-runs
 bench-runs:
 	scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/rtl $(BENCH_RUNS)
 
-# the same runs on the RTL of release 1.5 (commit c94b89b), which must fail both, and a run whose case file does not
+# the runs of the single stray words on the RTL of release 1.5 (commit c94b89b) and the runs of two framing errors
+# together on the RTL of release 1.6.1 (commit 58dc0dc), each of which must fail, and a run whose case file does not
 # exist, which must fail
 bad-inputs: bad-bench-runs
 bad-bench-runs:
-	rm -rf $(BENCH_RUNS_DIR)/release_1_5 && mkdir -p $(BENCH_RUNS_DIR)/release_1_5
+	rm -rf $(BENCH_RUNS_DIR)/release_1_5 $(BENCH_RUNS_DIR)/release_1_6_1
+	mkdir -p $(BENCH_RUNS_DIR)/release_1_5 $(BENCH_RUNS_DIR)/release_1_6_1
 	git archive c94b89b rtl | tar -x -C $(BENCH_RUNS_DIR)/release_1_5
+	git archive 58dc0dc rtl | tar -x -C $(BENCH_RUNS_DIR)/release_1_6_1
 	if scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/release_1_5/runs \
-	  --rtl $(BENCH_RUNS_DIR)/release_1_5/rtl $(BENCH_RUNS); then echo "the release 1.5 RTL passes the stray-word runs"; exit 1; fi
-	test $$(grep -c '^FAIL' $(BENCH_RUNS_DIR)/release_1_5/runs/verdicts.txt) -eq $(words $(BENCH_RUNS))
+	  --rtl $(BENCH_RUNS_DIR)/release_1_5/rtl $(BENCH_RUNS_1_5); then echo "the release 1.5 RTL passes a stray-word run"; exit 1; fi
+	test $$(grep -c '^FAIL' $(BENCH_RUNS_DIR)/release_1_5/runs/verdicts.txt) -eq $(words $(BENCH_RUNS_1_5))
+	if scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/release_1_6_1/runs \
+	  --rtl $(BENCH_RUNS_DIR)/release_1_6_1/rtl $(BENCH_RUNS_1_6_1); then echo "the release 1.6.1 RTL passes a run of two errors"; exit 1; fi
+	test $$(grep -c '^FAIL' $(BENCH_RUNS_DIR)/release_1_6_1/runs/verdicts.txt) -eq $(words $(BENCH_RUNS_1_6_1))
 	if scripts/bench_runs.sh --simulator '$(BENCH_SIMULATION)' --out $(BENCH_RUNS_DIR)/missing no_such_case; then \
 	  echo "a run without its case file passes"; exit 1; fi
 

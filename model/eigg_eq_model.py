@@ -946,6 +946,14 @@ class _TagTurn:
         self.due = (tag + 1) % 4
 
 
+class StoredDescriptor(list):
+    # the four words of a stored descriptor, with the number of sample blocks taken whole before it was
+    # stored
+    def __init__(self, words, blocks_before):
+        super().__init__(words)
+        self.blocks_before = blocks_before
+
+
 class StreamModel:
     def __init__(self):
         self.equalizer = BlockEqualizer()
@@ -1033,7 +1041,7 @@ class StreamModel:
             self._start_blocks()
         if words is not None:
             self.descriptor_turn.whole((words[0] >> 30) & 3)
-            self.descriptor_queue.append(words)
+            self.descriptor_queue.append(StoredDescriptor(words, self.completed))
             self._start_blocks()
 
     def _lost(self, link, tag):
@@ -1051,8 +1059,38 @@ class StreamModel:
             pass
         self._process_waiting()
 
+    def _expire_drops(self):
+        # a pending drop is given up once the oldest item on the other link carries the tag after its
+        # own: its partner was then lost as well, or has gone already
+        if self.block_queue:
+            for tag in sorted(self.drop_block):
+                if (self.block_queue[0].tag - tag) % 4 == 1:
+                    self.drop_block.discard(tag)
+        if self.descriptor_queue:
+            for tag in sorted(self.drop_descriptor):
+                if (((self.descriptor_queue[0][0] >> 30) & 3) - tag) % 4 == 1:
+                    self.drop_descriptor.discard(tag)
+
+    def _order(self):
+        # (block tag - descriptor tag) modulo 4, with 2 read as 3 when the descriptor was stored after
+        # the block was taken whole: under the neighbours timing, the descriptor two blocks before a
+        # block is complete before that block is, and the one two blocks after starts after it
+        block = self.block_queue[0]
+        words = self.descriptor_queue[0]
+        difference = (block.tag - ((words[0] >> 30) & 3)) % 4
+        if difference == 2 and words.blocks_before >= block.number:
+            return 3
+        return difference
+
     def _pair_once(self):
-        # one decision of the pairing: pending drops first, each without a partner, then the tags
+        # one decision of the pairing: a descriptor older than the oldest block goes first, and with it a
+        # pending drop of its tag, then the pending drops, each without a partner, then the tags
+        self._expire_drops()
+        if self.block_queue and self.descriptor_queue and self._order() in (1, 2):
+            self.drop_descriptor.discard((self.descriptor_queue[0][0] >> 30) & 3)
+            self.descriptor_queue.pop(0)
+            self.core_status |= STATUS_PAIR
+            return True
         if self.block_queue and self.block_queue[0].tag in self.drop_block:
             self.drop_block.discard(self.block_queue[0].tag)
             self.block_queue.pop(0)
@@ -1066,12 +1104,7 @@ class StreamModel:
         if self.block_queue and self.descriptor_queue:
             block = self.block_queue[0]
             words = self.descriptor_queue[0]
-            difference = (block.tag - ((words[0] >> 30) & 3)) % 4
-            if difference in (1, 2):
-                self.descriptor_queue.pop(0)
-                self.core_status |= STATUS_PAIR
-                return True
-            if difference == 3:
+            if self._order() == 3:
                 self.block_queue.pop(0)
                 self.core_status |= STATUS_PAIR
                 return True

@@ -790,10 +790,12 @@ def test_stream_mixed_losses():
 
 
 def test_stream_pending_drop_without_partner():
-    # block 1 is lost and its descriptor is never sent: the pending drop waits for the next descriptor
-    # with tag 1, descriptor 5, and the tag rule then drops block 5 as older than descriptor 6
+    # block 1 is lost and its descriptor is never sent: the pending drop for tag 1 waits while no
+    # descriptor is stored, and is given up once the oldest descriptor carries tag 2, so descriptor 5
+    # goes with block 5
     blocks = channel.simulate(flat_channel(), 7, seed=16, snr_db=30)
     stream = started_stream()
+    waiting = []
     for k in range(7):
         if k != 1:
             send_descriptor(stream, blocks[k].descriptor_words)
@@ -801,10 +803,9 @@ def test_stream_pending_drop_without_partner():
             lost_sample_block(stream, blocks[k], 1, "early")
         else:
             send_samples(stream, blocks[k], k % 4)
-        if k == 4:
-            waiting = set(stream.drop_descriptor) if hasattr(stream, "drop_descriptor") else None
-    expect_equal(paired(stream, blocks), [(0, 0), (2, 2), (3, 3), (4, 4), (6, 6)], "partner lost outright")
-    expect_equal(waiting, {1}, "the drop stays pending over blocks 2 to 4")
+        waiting.append(set(stream.drop_descriptor))
+    expect_equal(paired(stream, blocks), [(0, 0), (2, 2), (3, 3), (4, 4), (5, 5), (6, 6)], "partner lost outright")
+    expect_equal(waiting[:3], [set(), {1}, set()], "the drop pending after block 1, given up at descriptor 2")
 
 
 def test_stream_pending_drops_cleared_by_core_reset():
@@ -906,13 +907,125 @@ def test_stream_stray_words():
                     "block end": [2] if stray_tag == 2 else [],
                     "between blocks": [3] if (stray_tag, end_tag) == (2, 3) else [],
                     "marked between blocks": [2] if stray_tag == 2 else [],
-                    "first block": [3] if (stray_tag, end_tag) == (3, 0) else [1] if end_tag == 1 else [],
+                    "first block": [1] if end_tag == 1 else [],
                     "descriptor end": [4] if stray_tag == 0 else [],
                     "between descriptors": [4] if (stray_tag, end_tag) == (3, 0) else [],
-                    "first descriptor": [3] if (stray_tag, end_tag) == (3, 0) else [1] if end_tag == 1 else [],
+                    "first descriptor": [1] if end_tag == 1 else [],
                 }[where]
                 expect_equal(wrong, [], f"{what}: every block with its own descriptor")
                 expect_equal(lost, expected, f"{what}: good blocks lost besides the broken one")
+
+
+def mixed_run(blocks, errors):
+    # blocks 0 to 11 with descriptor k offered once the samples of block k - 2 are in, and the framing
+    # errors of errors, which maps ("smp", k) or ("desc", k) to ("stray", tag, end_tag) a word without the
+    # marker before the item, whose last word then carries end_tag; ("marked", tag) a word with the marker
+    # before the item; ("missing",) the item without its marker; ("short",) the item cut short by the
+    # marker on word 99 or word 1. Returns the blocks lost and the pairs of a block with another's
+    # descriptor
+    descriptors = [block.descriptor_words for block in blocks]
+
+    def tagged(word, tag):
+        return (word & 0x3FFFFFFF) | (tag << 30)
+
+    def descriptor(k):
+        error = errors.get(("desc", k), ("none",))
+        words = descriptors[k]
+        if error[0] == "stray":
+            stream.descriptor_word(tagged(words[1], error[1]), False)
+            words = words[:3] + [tagged(words[3], error[2])]
+        elif error[0] == "marked":
+            stream.descriptor_word(tagged(words[1], error[1]), True)
+        for w in range(2 if error[0] == "short" else 4):
+            stream.descriptor_word(words[w], w == (1 if error[0] == "short" else 3) and error[0] != "missing")
+
+    def samples(k):
+        error = errors.get(("smp", k), ("none",))
+        words = [model.pack_sample_word(chip) for chip in blocks[k].samples]
+        if error[0] in ("stray", "marked"):
+            stream.sample_word(words[3], error[0] == "marked", error[1])
+        for n in range(100 if error[0] == "short" else 512):
+            last = n == (99 if error[0] == "short" else 511) and error[0] != "missing"
+            tag = k % 4 if n == 0 else (error[2] if error[0] == "stray" and n == 511 else 0)
+            stream.sample_word(words[n], last, tag)
+
+    stream = started_stream()
+    descriptor(0)
+    descriptor(1)
+    for k in range(len(blocks)):
+        samples(k)
+        if k + 2 < len(blocks):
+            descriptor(k + 2)
+    pairs = paired(stream, blocks)
+    kept = {block for block, descriptor in pairs if block == descriptor}
+    return sorted(set(range(len(blocks))) - kept), [pair for pair in pairs if pair[0] != pair[1]]
+
+
+def test_stream_stray_word_mixes():
+    # a stray word next to a second framing error, on the same link or the other: two words with
+    # smp_last in a row that carry the tag due and the next (A), a stray word on the descriptor link and
+    # then a descriptor without desc_last (B), a word with smp_last that carries the tag due and then a
+    # descriptor without desc_last (C) or a block cut short (C2), and stray words before two consecutive
+    # descriptors (D). Each stray word costs the item that it breaks and at most one good block besides,
+    # every later block goes with its own descriptor, and the links go on; release 1.6.1 stops the links
+    # in each case
+    blocks = channel.simulate(flat_channel(), 12, seed=20, snr_db=30)
+    runs = {
+        "A": two_marked_run(blocks, "smp", 7, 3, 0),
+        "B": mixed_run(blocks, {("desc", 3): ("stray", 2, 0), ("desc", 4): ("missing",)}),
+        "C": mixed_run(blocks, {("smp", 4): ("marked", 0), ("desc", 5): ("missing",)}),
+        "C2": mixed_run(blocks, {("smp", 4): ("marked", 0), ("smp", 5): ("short",)}),
+        "D": mixed_run(blocks, {("desc", 6): ("stray", 3, 0), ("desc", 7): ("stray", 3, 0)}),
+    }
+    expected = {"A": [7, 8], "B": [3, 4], "C": [4, 5], "C2": [4, 5], "D": [6, 7]}
+    for name, (lost, wrong) in runs.items():
+        expect_equal(wrong, [], f"case {name}: every block with its own descriptor")
+        expect_equal(lost, expected[name], f"case {name}: blocks lost")
+
+
+def two_marked_run(blocks, link, place, first, second):
+    # two words with the marker in a row before block or descriptor place, carrying the tags first and
+    # second, among blocks sent as in mixed_run
+    descriptors = [block.descriptor_words for block in blocks]
+
+    def tagged(word, tag):
+        return (word & 0x3FFFFFFF) | (tag << 30)
+
+    def descriptor(k):
+        if link == "desc" and k == place:
+            stream.descriptor_word(tagged(descriptors[k][1], first), True)
+            stream.descriptor_word(tagged(descriptors[k][2], second), True)
+        send_descriptor(stream, descriptors[k])
+
+    stream = started_stream()
+    descriptor(0)
+    descriptor(1)
+    for k in range(len(blocks)):
+        words = [model.pack_sample_word(chip) for chip in blocks[k].samples]
+        if link == "smp" and k == place:
+            stream.sample_word(words[3], True, first)
+            stream.sample_word(words[4], True, second)
+        send_samples(stream, blocks[k], k % 4)
+        if k + 2 < len(blocks):
+            descriptor(k + 2)
+    pairs = paired(stream, blocks)
+    kept = {block for block, descriptor in pairs if block == descriptor}
+    return sorted(set(range(len(blocks))) - kept), [pair for pair in pairs if pair[0] != pair[1]]
+
+
+def test_stream_two_marked_words():
+    # two words with the marker in a row before block 4, and before descriptor 4, with each of the 16
+    # pairs of tags: no block goes with another's descriptor, and at most blocks 4 and 5 are lost. Only
+    # the pair (tag due, tag due + 1) costs both, as the two words are handed as lost items
+    blocks = channel.simulate(flat_channel(), 9, seed=21, snr_db=30)
+    for link in ("smp", "desc"):
+        for first in range(4):
+            for second in range(4):
+                lost, wrong = two_marked_run(blocks, link, 4, first, second)
+                what = f"two words with the marker before {link} 4, tags {first} {second}"
+                expect_equal(wrong, [], f"{what}: every block with its own descriptor")
+                expect(set(lost) <= {4, 5}, f"{what}: blocks lost {lost}")
+                expect_equal(lost == [4, 5], (first, second) == (0, 1), f"{what}: both blocks lost")
 
 
 def test_stream_lost_frame_out_of_sequence():

@@ -11,6 +11,9 @@ module desc_store (
   output logic         stored_valid,
   output logic [127:0] stored_words,
   input  logic         stored_pop,
+  output logic         stored_slot,
+  output logic         stored_push,
+  output logic         push_slot,
 
   output logic         status_desc_frame,
   output logic [3:0]   lost
@@ -234,6 +237,9 @@ module desc_store (
   // oldest descriptor
   assign head = read_slot ? slot1 : slot0;
   assign stored_valid = count != 2'd0;
+  assign stored_slot = read_slot;
+  assign stored_push = push;
+  assign push_slot = write_slot;
   assign stored_words[31:0] = head[31:0];
   assign stored_words[63:32] = {19'd0, head[41:37], 3'd0, head[36:32]};
   assign stored_words[95:64] = {23'd0, head[50:42]};

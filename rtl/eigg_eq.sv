@@ -42,6 +42,11 @@ module eigg_eq #(
   // sample buffers
   logic         block_ready;
   logic         block_buffer;
+  logic         block_done;
+  logic         block_done_buffer;
+  logic         stored_slot;
+  logic         stored_push;
+  logic         push_slot;
   logic [1:0]   block_tag;
   logic         block_follows;
   logic [3:0]   block_lost;
@@ -214,6 +219,8 @@ module eigg_eq #(
     .chip_read        (chip_read),
     .chip_pair        (chip_pair),
     .block_follows    (block_follows),
+    .block_done       (block_done),
+    .block_done_buffer (block_done_buffer),
     .head_ready       (head_ready),
     .head_absent      (head_absent),
     .head_index       (shift_index),
@@ -249,6 +256,9 @@ module eigg_eq #(
     .stored_valid      (stored_valid),
     .stored_words      (stored_words),
     .stored_pop        (stored_pop),
+    .stored_slot       (stored_slot),
+    .stored_push       (stored_push),
+    .push_slot         (push_slot),
     .status_desc_frame (status_desc_frame),
     .lost              (descriptor_lost)
   );
@@ -340,6 +350,9 @@ module eigg_eq #(
     .block_ready    (block_ready),
     .block_tag      (block_tag),
     .block_follows  (block_follows),
+    .block_buffer   (block_buffer),
+    .block_done     (block_done),
+    .block_done_buffer (block_done_buffer),
     .head_ready     (head_ready),
     .head_absent    (head_absent),
     .block_lost     (block_lost),
@@ -349,6 +362,9 @@ module eigg_eq #(
     .stored_valid   (stored_valid),
     .stored_words   (stored_words),
     .stored_pop     (stored_pop),
+    .stored_slot    (stored_slot),
+    .stored_push    (stored_push),
+    .push_slot      (push_slot),
     .descriptor_lost     (descriptor_lost),
     .cfg_noise      (cfg_noise),
     .cfg_sweeps     (cfg_sweeps),

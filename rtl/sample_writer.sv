@@ -16,6 +16,8 @@ module sample_writer (
   input  logic        chip_read,
   input  logic [7:0]  chip_pair,
   output logic        block_follows,
+  output logic        block_done,
+  output logic        block_done_buffer,
 
   output logic        head_ready,
   output logic        head_absent,
@@ -246,6 +248,10 @@ module sample_writer (
   assign block_buffer = read_buffer;
   assign block_tag = read_buffer ? tag_b : tag_a;
   assign block_follows = read_buffer ? follow_b : follow_a;
+
+  // a block taken whole, in the cycle after its chip 511 was accepted
+  assign block_done = write_done;
+  assign block_done_buffer = write_buffer;
 
   // head: the three words after a chip 511, kept for the block that ends with it
   // the release of that block frees them, and the words after the next chip 511 wait for that

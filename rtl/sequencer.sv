@@ -9,6 +9,9 @@ module sequencer #(
   input  logic                block_ready,
   input  logic [1:0]          block_tag,
   input  logic                block_follows,
+  input  logic                block_buffer,
+  input  logic                block_done,
+  input  logic                block_done_buffer,
   input  logic                head_ready,
   input  logic                head_absent,
   input  logic [3:0]          block_lost,
@@ -19,6 +22,9 @@ module sequencer #(
   input  logic                stored_valid,
   input  logic [127:0]        stored_words,
   output logic                stored_pop,
+  input  logic                stored_slot,
+  input  logic                stored_push,
+  input  logic                push_slot,
   input  logic [3:0]          descriptor_lost,
 
   input  logic [15:0]         cfg_noise,
@@ -331,9 +337,16 @@ module sequencer #(
   // pending drops by tag
   // a block or descriptor lost to framing (one bit per tag from each link) leaves its partner on the
   // other link to be dropped, unless that partner was lost first, and two losses with one tag in the
-  // same cycle cancel
+  // same cycle cancel. A pending drop is given up once the oldest item on the other link carries the tag
+  // after its own: its partner was then lost as well or has gone already. The block in the engine keeps
+  // its buffer to the end, so only a block waiting in ST_IDLE counts, and neither counts an item that is
+  // being released or popped
   logic [3:0]   drop_block;
   logic [3:0]   drop_descriptor;
+  logic [3:0]   live_block;
+  logic [3:0]   live_descriptor;
+  logic [3:0]   expired_block;
+  logic [3:0]   expired_descriptor;
   logic [3:0]   block_lost_only;
   logic [3:0]   descriptor_lost_only;
   logic [3:0]   pending_block;
@@ -342,20 +355,48 @@ module sequencer #(
   logic         drop_waiting_block;
   logic         drop_waiting_descriptor;
   logic         pairing;
+  logic         both_ready;
+  logic         stored_late;
+  logic         descriptor_older;
+  logic         block_older;
   logic         consume_block;
   logic         consume_descriptor;
 
-  assign block_lost_only = block_lost & ~descriptor_lost;
-  assign descriptor_lost_only = descriptor_lost & ~block_lost;
-  assign pending_block = (drop_block & ~block_lost_only) | (descriptor_lost_only & ~drop_descriptor);
-  assign pending_descriptor = (drop_descriptor & ~descriptor_lost_only) | (block_lost_only & ~drop_block);
+  // order of arrival: stored_after[s][i] is set while the descriptor in store slot s was stored after
+  // the block in buffer i was taken whole
+  logic [1:0]   stored_after [2];
 
   assign stored_tag = stored_words[31:30];
-  assign drop_waiting_block = block_ready && pending_block[block_tag];
-  assign drop_waiting_descriptor = stored_valid && pending_descriptor[stored_tag];
+
+  for (genvar t = 0; t < 4; t++) begin : g_expire
+    logic [1:0] block_step;
+    logic [1:0] stored_step;
+    assign block_step = block_tag - 2'(t);
+    assign stored_step = stored_tag - 2'(t);
+    assign expired_block[t] = state == ST_IDLE && !block_release && block_ready && block_step == 2'd1;
+    assign expired_descriptor[t] = !stored_pop && stored_valid && stored_step == 2'd1;
+  end
+
+  assign live_block = drop_block & ~expired_block;
+  assign live_descriptor = drop_descriptor & ~expired_descriptor;
+  assign block_lost_only = block_lost & ~descriptor_lost;
+  assign descriptor_lost_only = descriptor_lost & ~block_lost;
+  assign pending_block = (live_block & ~block_lost_only) | (descriptor_lost_only & ~live_descriptor);
+  assign pending_descriptor = (live_descriptor & ~descriptor_lost_only) | (block_lost_only & ~live_block);
+
+  // a tag difference of 2 is read by the order of arrival: under the neighbours timing the descriptor
+  // two blocks before a block is complete before that block is, and the one two blocks after starts
+  // after it
+  assign both_ready = block_ready && stored_valid;
+  assign stored_late = stored_after[stored_slot][block_buffer];
+  assign descriptor_older = both_ready && (tag_difference == 2'd1 || (tag_difference == 2'd2 && !stored_late));
+  assign block_older = both_ready && (tag_difference == 2'd3 || (tag_difference == 2'd2 && stored_late));
+
+  assign drop_waiting_block = block_ready && live_block[block_tag];
+  assign drop_waiting_descriptor = stored_valid && live_descriptor[stored_tag];
   assign pairing = state == ST_IDLE && wait_count == 4'd0;
-  assign consume_block = pairing && drop_waiting_block;
-  assign consume_descriptor = pairing && !drop_waiting_block && drop_waiting_descriptor;
+  assign consume_block = pairing && !descriptor_older && drop_waiting_block;
+  assign consume_descriptor = pairing && !descriptor_older && !drop_waiting_block && drop_waiting_descriptor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,12 +404,31 @@ module sequencer #(
       drop_descriptor <= 4'd0;
     end else begin
       drop_block <= pending_block & ~(consume_block ? 4'd1 << block_tag : 4'd0);
-      drop_descriptor <= pending_descriptor & ~(consume_descriptor ? 4'd1 << stored_tag : 4'd0);
+      drop_descriptor <= pending_descriptor
+                         & ~(consume_descriptor || (pairing && descriptor_older) ? 4'd1 << stored_tag : 4'd0);
+    end
+  end
+
+  // a push wins over a block taken whole in the same cycle, whose chip 511 came an edge earlier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_after[0] <= 2'b00;
+      stored_after[1] <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 2; i++) begin
+          if (stored_push && push_slot == 1'(s)) begin
+            stored_after[s][i] <= 1'b1;
+          end else if (block_done && block_done_buffer == 1'(i)) begin
+            stored_after[s][i] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
   assign tag_difference = block_tag - stored_tag;
-  assign block_accept = pairing && block_ready && stored_valid && tag_difference == 2'd0
+  assign block_accept = pairing && both_ready && tag_difference == 2'd0
                         && !drop_waiting_block && !drop_waiting_descriptor;
 
   // the block's descriptor and settings, held until the next block starts
@@ -421,9 +481,14 @@ module sequencer #(
       end
 
       case (state)
-        // pending drops go before the tag rule and need no partner
+        // a descriptor older than the oldest block goes first, and with it a pending drop of its tag,
+        // then the pending drops, which need no partner, then the tag rule
         ST_IDLE: begin
-          if (consume_block) begin
+          if (pairing && descriptor_older) begin
+            stored_pop <= 1'b1;
+            status_pair <= 1'b1;
+            wait_count <= 4'd3;
+          end else if (consume_block) begin
             block_release <= 1'b1;
             status_pair <= 1'b1;
             wait_count <= 4'd3;
@@ -432,22 +497,16 @@ module sequencer #(
             stored_pop <= 1'b1;
             status_pair <= 1'b1;
             wait_count <= 4'd3;
-          end else if (wait_count == 4'd0 && block_ready && stored_valid) begin
-            if (tag_difference == 2'd0) begin
-              state <= ST_SEEK;
-              wait_count <= 4'd3;
-              blk_start <= 1'b1;
-              stored_pop <= 1'b1;
-            end else if (tag_difference == 2'd3) begin
-              block_release <= 1'b1;
-              status_pair <= 1'b1;
-              wait_count <= 4'd3;
-              tail_valid <= 1'b0;
-            end else begin
-              stored_pop <= 1'b1;
-              status_pair <= 1'b1;
-              wait_count <= 4'd3;
-            end
+          end else if (block_accept) begin
+            state <= ST_SEEK;
+            wait_count <= 4'd3;
+            blk_start <= 1'b1;
+            stored_pop <= 1'b1;
+          end else if (pairing && block_older) begin
+            block_release <= 1'b1;
+            status_pair <= 1'b1;
+            wait_count <= 4'd3;
+            tail_valid <= 1'b0;
           end
         end
 

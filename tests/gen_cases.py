@@ -165,10 +165,14 @@ class TimedModel(model.StreamModel):
         super()._lost(link, tag)
 
     def _pair_once(self):
-        # one pairing decision at a time, so that each drop is seen with the pair it was made on
+        # one pairing decision at a time, so that each drop is seen with the pair it was made on, in the
+        # order of the model: a descriptor older than the oldest block, the pending drops, the tags
         if self.holding:
             return False
-        if self.block_queue and self.block_queue[0].tag in self.drop_block:
+        self._expire_drops()
+        if self.block_queue and self.descriptor_queue and self._order() in (1, 2):
+            marks = (self.sample_marks[0], self.descriptor_marks[0])
+        elif self.block_queue and self.block_queue[0].tag in self.drop_block:
             marks = (self.sample_marks[0], self.lost_marks["descriptor", self.block_queue[0].tag])
         elif self.descriptor_queue and (self.descriptor_queue[0][0] >> 30) & 3 in self.drop_descriptor:
             marks = (self.lost_marks["block", (self.descriptor_queue[0][0] >> 30) & 3], self.descriptor_marks[0])
@@ -1300,6 +1304,157 @@ def stray_places():
     return case
 
 
+def mixed_scenario(case, seed, errors, count):
+    # blocks 0 to count - 1 sent back to back, descriptor k offered once the last word of block k - 2 has
+    # been accepted (Eigg-EQ Integration Notes, section Neighbours), with framing errors on given blocks and
+    # descriptors. errors maps ("smp", k) or ("desc", k) to one of: ("stray", tag, end_tag) a word without
+    # the marker before the item, whose last word then carries end_tag (in bits [31:30] on the descriptor
+    # link); ("marked", tag) a word with the marker before the item; ("end", tag) the item without its
+    # marker and a word with it after the item; ("two", tag, tag) two words with the marker before the item;
+    # ("missing",) the item without its marker; ("short",) the item cut short by the marker on word 99 or
+    # word 1. Returns the pairs of a block with another block's descriptor, the good blocks lost besides
+    # the broken ones and the stray words sent
+    blocks = channel.simulate(flat_channel(), count, seed=seed, snr_db=SNR_DB,
+                              transmitter=channel.Transmitter(first_block=seed % 64))
+    words = [[model.pack_sample_word(chip) for chip in block.samples] for block in blocks]
+    descriptors = [block.descriptor_words for block in blocks]
+    first = len(case.model.outputs)
+
+    def tagged(word, tag):
+        return (word & 0x3FFFFFFF) | (tag << 30)
+
+    def send_descriptor(k):
+        error = errors.get(("desc", k))
+        kind = error[0] if error else None
+        d = descriptors[k]
+        if kind == "stray":
+            case.descriptor_word(tagged(d[1], error[1]), False)
+            case.descriptor(d[:3] + [tagged(d[3], error[2])])
+        elif kind == "marked":
+            case.descriptor_word(tagged(d[1], error[1]), True)
+            case.descriptor(d)
+        elif kind == "two":
+            case.descriptor_word(tagged(d[1], error[1]), True)
+            case.descriptor_word(tagged(d[2], error[2]), True)
+            case.descriptor(d)
+        elif kind == "end":
+            case.descriptor(d, last_at=-1)
+            case.descriptor_word(tagged(d[3], error[1]), True)
+        elif kind == "missing":
+            case.descriptor(d, last_at=-1)
+        elif kind == "short":
+            case.descriptor(d, last_at=1, count=2)
+        else:
+            case.descriptor(d)
+
+    def send_block(k):
+        error = errors.get(("smp", k))
+        kind = error[0] if error else None
+        w = words[k]
+        if kind == "stray":
+            case.sample_word(w[3], False, error[1])
+            case.sample_words(w, k % 4, count=511)
+            case.sample_word(w[511], True, error[2])
+        elif kind == "marked":
+            case.sample_word(w[3], True, error[1])
+            case.sample_words(w, k % 4)
+        elif kind == "two":
+            case.sample_word(w[3], True, error[1])
+            case.sample_word(w[4], True, error[2])
+            case.sample_words(w, k % 4)
+        elif kind == "end":
+            case.sample_words(w, k % 4, last_at=-1)
+            case.sample_word(w[3], True, error[1])
+        elif kind == "missing":
+            case.sample_words(w, k % 4, last_at=-1)
+        elif kind == "short":
+            case.sample_words(w, k % 4, last_at=99, count=100)
+        else:
+            case.sample_words(w, k % 4)
+
+    ends = []
+    for k in range(count):
+        if k >= 2:
+            case.wait("desc", "smp", ends[k - 2])
+        send_descriptor(k)
+        send_block(k)
+        ends.append(case.smp_words)
+
+    chips = [block.samples for block in blocks]
+    pairs = [(chips.index(output.block.chips), descriptors.index(output.descriptor_words))
+             for output in case.model.outputs[first:]]
+    broken = {k for (link, k), error in errors.items() if error[0] in ("stray", "end", "missing", "short")}
+    strays = sum({"stray": 1, "marked": 1, "end": 1, "two": 2}.get(error[0], 0) for error in errors.values())
+    kept = {pair[0] for pair in pairs if pair[0] == pair[1]}
+    lost = sorted(set(range(count)) - kept - broken)
+    return [pair for pair in pairs if pair[0] != pair[1]], lost, strays
+
+
+def mixed_case(name, title, scenarios, seed, misses):
+    # each scenario after a core reset; the generator fails when a scenario pairs a block with another
+    # block's descriptor, loses more good blocks than it has stray words, or loses a block more than one
+    # after the last item with an error, unless it is a listed miss, and fails when a listed miss no
+    # longer misses
+    case = Case(name, title)
+    case.config["llr_duty"] = 50
+    case.config["llr_seed"] = seed
+    found = {}
+    for number, (what, errors, count) in enumerate(scenarios):
+        if number:
+            case.core_reset()
+            case.marker_words()
+        wrong, lost, strays = mixed_scenario(case, seed + number, errors, count)
+        last = max(k for _, k in errors)
+        if wrong or len(lost) > strays or any(k > last + 1 for k in lost):
+            found[what] = (wrong, lost)
+    case.notes += [f"miss: {what}: pairs {wrong}, good blocks lost {lost}" for what, (wrong, lost) in found.items()]
+    if set(found) != set(misses):
+        raise ValueError(f"{name}: misses {found}, listed {sorted(misses)}")
+    return case
+
+
+def stray_twice():
+    # two stray words in a row between blocks 1 and 2 and between descriptors 1 and 2, with each of the
+    # 16 pairs of tags, and two stray words without the marker before blocks 1 and 2, and before
+    # descriptors 1 and 2, with each pair of tags
+    scenarios = []
+    for link in ("smp", "desc"):
+        for first in range(4):
+            for second in range(4):
+                scenarios.append((f"two marked words before {link} 2, tags {first} {second}",
+                                  {(link, 2): ("two", first, second)}, 6))
+    for link in ("smp", "desc"):
+        for first in range(4):
+            for second in range(4):
+                scenarios.append((f"stray words before {link} 1 and 2, tags {first} {second}",
+                                  {(link, 1): ("stray", first, 0), (link, 2): ("stray", second, 0)}, 6))
+    return mixed_case("stray_twice", "two stray words in a row between two blocks and between two descriptors with "
+                      "each pair of tags, and a stray word before each of two consecutive blocks and two consecutive "
+                      "descriptors, each after a core reset and followed by blocks under the neighbours timing",
+                      scenarios, 0x57B0, STRAY_TWICE_MISSES)
+
+
+def stray_losses():
+    # a stray word of each kind and place, with each tag, followed by a descriptor without desc_last and
+    # by a block cut short by smp_last on its word 99
+    places = (("smp", "stray", 1), ("smp", "end", 1), ("smp", "marked", 1), ("smp", "stray", 0),
+              ("desc", "stray", 1), ("desc", "end", 1), ("desc", "marked", 1), ("desc", "stray", 0))
+    scenarios = []
+    for link, kind, place in places:
+        for tag in range(4):
+            stray = (kind, tag, 0) if kind == "stray" else (kind, tag)
+            for follow, error in (("desc", ("missing",)), ("smp", ("short",))):
+                where = f"{kind} word at {link} {place}, tag {tag}, then {follow} {place + 1} {error[0]}"
+                scenarios.append((where, {(link, place): stray, (follow, place + 1): error}, 6))
+    return mixed_case("stray_losses", "a stray word of each kind and place with each tag, followed by a descriptor "
+                      "without desc_last and by a block cut short, each after a core reset and followed by blocks "
+                      "under the neighbours timing", scenarios, 0x57C0, STRAY_LOSSES_MISSES)
+
+
+STRAY_TWICE_MISSES = ()
+STRAY_LOSSES_MISSES = ()
+
+
 def registers():
     case = Case("registers", "register defaults, back-to-back accesses, ignored sweep counts, writes during a "
                              "block and write-1-to-clear status")
@@ -1539,7 +1694,7 @@ def outer_distance(despread_result, descriptor):
 
 RUNS = {run.__name__: run for run in (workload, sweeps1, llr_stall, input_stall, core_reset, ctrl_reset, framing,
                                       registers, full_scale, channels, neighbours, head_miss, stray_pairs,
-                                      stray_places)}
+                                      stray_places, stray_twice, stray_losses)}
 
 
 def main():
