@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Pairs of framing errors on the two input links, run through the pairing of the port-level model.
 
-Each scenario sends blocks 0 to 11 after a core reset, with two framing errors on block or descriptor 5
-and on item 5, 6 or 7, on the same link or on the other, every kind with every tag (Eigg-EQ Interface,
-sections Framing errors and Descriptor link). Descriptor k is sent after the last word of block k - 2
+Each scenario sends blocks 0 to 11 after a core reset, with one framing error on block or descriptor 4
+to 7, or two framing errors on item 5 and on item 5, 6 or 7, on the same link or on the other, every kind
+with every tag (Eigg-EQ Interface, sections Framing errors and Descriptor link). Descriptor k is sent after the last word of block k - 2
 ("earliest", the bound of the Eigg-EQ Integration Notes, section Neighbours), of block k - 1 ("full
 rate", still complete before chip 511 of block k) or of block k ("late", after the full-rate bound). The
 pairing runs without the equalizer. A scenario is judged:
@@ -11,12 +11,12 @@ pairing runs without the equalizer. A scenario is judged:
   wrong  a block goes with another block's descriptor;
   stop   both sample buffers hold blocks when the next block is due, which the neighbours timing does
          not let the descriptor source resolve;
-  cost   more good blocks are lost than the scenario has stray words, or a block more than one after the
-         last item with an error is lost;
+  cost   more good blocks are lost than the scenario has stray words, or a block is lost more than one
+         after the last item with an error (more than two when both errors are stray words);
   ok     otherwise.
 
-The script prints the count of each verdict by descriptor timing and by the pair of error kinds, with one
-example of each class, and exits 1 when a scenario is wrong at any timing or stops at the earliest or
+The script prints the count of each verdict by number of errors, descriptor timing and error kinds, with
+one example of each class, and exits 1 when a scenario is wrong at any timing or stops at the earliest or
 the full-rate timing. Costs and stops at the late timing are figures, not failures.
 
   python3 model/framing_mixes.py [--model DIR] [--jobs N]
@@ -168,7 +168,7 @@ def run(pairing, errors, lag):
     lost = sorted(set(range(BLOCKS)) - {pair[0] for pair in pairs})
     extra = [k for k in lost if k not in broken]
     last = max(k for _, k in errors)
-    if len(extra) > strays or any(k > last + 1 for k in lost):
+    if len(extra) > strays or any(k > last + max(strays, 1) for k in lost):
         return "cost", lost
     return "ok", lost
 
@@ -179,6 +179,18 @@ def job(arguments):
     lag = TIMINGS[timing]
     counts = collections.Counter()
     examples = {}
+    if links is None:
+        # one error alone, on item 4, 5, 6 or 7 of either link
+        for link in ("smp", "desc"):
+            for place in range(FIRST - 1, FIRST + 3):
+                for error in catalogue():
+                    errors = {(link, place): error}
+                    verdict, detail = run(pairing, errors, lag)
+                    key = (timing, verdict, f"one: {link} {error[0]}")
+                    counts[key] += 1
+                    if verdict != "ok":
+                        examples.setdefault(key, (errors, detail))
+        return counts, examples
     for first in catalogue():
         for second in catalogue():
             if links[0] == links[1] and step == 0:
@@ -203,6 +215,7 @@ def main():
         return 1
     work = [(str(folder), timing, links, step) for timing in TIMINGS
             for links in (("smp", "smp"), ("desc", "desc"), ("smp", "desc"), ("desc", "smp")) for step in (0, 1, 2)]
+    work += [(str(folder), timing, None, None) for timing in TIMINGS]
     counts = collections.Counter()
     examples = {}
     with multiprocessing.Pool(arguments.jobs) as pool:
@@ -211,17 +224,20 @@ def main():
             for key, value in shown.items():
                 examples.setdefault(key, value)
     print(f"model: {folder}")
-    print(f"{sum(counts.values())} scenarios, {BLOCKS} blocks each, errors on item {FIRST} and item {FIRST} to {FIRST + 2}")
+    print(f"{BLOCKS} blocks in each scenario: one error on item {FIRST - 1} to {FIRST + 2}, or two errors on item {FIRST} "
+          f"and item {FIRST} to {FIRST + 2}")
     print()
-    print("timing      scenarios      ok    cost    stop   wrong")
-    for timing in TIMINGS:
-        by = collections.Counter()
-        for (t, verdict, _), n in counts.items():
-            if t == timing:
-                by[verdict] += n
-        print(f"{timing:10s} {sum(by.values()):10d} {by['ok']:7d} {by['cost']:7d} {by['stop']:7d} {by['wrong']:7d}")
+    print("errors  timing      scenarios      ok    cost    stop   wrong")
+    for group in ("one", "two"):
+        for timing in TIMINGS:
+            by = collections.Counter()
+            for (t, verdict, kinds), n in counts.items():
+                if t == timing and kinds.startswith("one:") == (group == "one"):
+                    by[verdict] += n
+            print(f"{group:7s} {timing:10s} {sum(by.values()):10d} {by['ok']:7d} {by['cost']:7d} {by['stop']:7d} "
+                  f"{by['wrong']:7d}")
     print()
-    print("scenarios that are not ok, by timing, verdict and pair of error kinds, with one example each:")
+    print("scenarios that are not ok, by timing, verdict and error kinds, with one example each:")
     for key in sorted(k for k in counts if k[1] != "ok"):
         errors, detail = examples[key]
         shown = ", ".join(f"{link} {k} {error}" for (link, k), error in errors.items())
