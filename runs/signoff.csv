@@ -1,18 +1,18 @@
 name,figure,value
 eigg_eq,bench_block_cycles,16212
-eigg_eq,cell_area_um2,1.12196e+06
+eigg_eq,cell_area_um2,1.12192e+06
 eigg_eq,core_area_um2,3.1006e+06
 eigg_eq,die_area_um2,3.19382e+06
 eigg_eq,excepted_endpoints,15640
 eigg_eq,exceptions,10
-eigg_eq,hold_slack_ns,0.051685
+eigg_eq,hold_slack_ns,0.000104
 eigg_eq,max_delays_ns,6
 eigg_eq,period_ns,6
-eigg_eq,power_mw,72.8144
-eigg_eq,setup_slack_ns,0.086918
+eigg_eq,power_mw,72.7929
+eigg_eq,setup_slack_ns,0.086755
 eigg_eq,synth_cells,59009
 eigg_eq,timed_endpoints,50089
-eigg_eq,wire_length_um,3.98902e+06
+eigg_eq,wire_length_um,3.98873e+06
 eigg_eq-eco,bench_block_cycles,16212
 eigg_eq-eco,cell_area_um2,1.09429e+06
 eigg_eq-eco,core_area_um2,3.1006e+06
