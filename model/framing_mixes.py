@@ -55,12 +55,13 @@ def load(folder):
 
 
 def catalogue():
-    # missing marker; the marker on word 99 of a block or word 1 of a descriptor with the rest sent, the
+    # missing marker; the item cut short by the marker on word 99 of a block or word 1 of a descriptor, with
+    # the rest left out; the marker on word 99 of a block or word 1 of a descriptor with the rest sent, the
     # next sample word carrying the tag given (a descriptor's word 2 carries tag 0, its reserved bits); a
     # stray word without the marker before the item (its tag, the tag on the item's last word); a stray
     # word with the marker before the item; the item without its marker and a stray word with it after the
     # item; a stray word inside the item, after sample word 199 or descriptor word 1
-    errors = [("missing",)]
+    errors = [("missing",), ("short",)]
     errors += [("early", tag) for tag in range(4)]
     errors += [("between", tag, end) for tag in range(4) for end in range(4)]
     errors += [("marked", tag) for tag in range(4)]
@@ -69,7 +70,7 @@ def catalogue():
     return errors
 
 
-BROKEN = {"missing", "early", "between", "end", "inside"}
+BROKEN = {"missing", "short", "early", "between", "end", "inside"}
 STRAYS = {"between": 1, "marked": 1, "end": 1, "inside": 1}
 
 
@@ -88,6 +89,8 @@ def block_words(k, error):
     kind = error[0]
     if kind == "missing":
         words[511] = (words[511][0], False, 0)
+    elif kind == "short":
+        words = words[:99] + [(words[99][0], True, 0)]
     elif kind == "early":
         words[99] = (words[99][0], True, 0)
         words[100] = (words[100][0], False, error[1])
@@ -114,9 +117,11 @@ def descriptor_words(k, error):
     if error is None:
         return out
     kind = error[0]
-    stray = tagged(0x55, error[1]) if kind != "missing" else None
+    stray = tagged(0x55, error[1]) if kind not in ("missing", "short") else None
     if kind == "missing":
         out[3] = (words[3], False)
+    elif kind == "short":
+        out = [out[0], (words[1], True)]
     elif kind == "early":
         out[1] = (words[1], True)
     elif kind == "between":
