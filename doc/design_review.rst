@@ -16,7 +16,8 @@ from a review of the plan for release 1.4, the 166.7 MHz grade, first planned
 at 175 MHz; their fixes moved the grade to 6.0 ns. D28 to D30 were found on
 release 1.4 at its ports and in its model, and release 1.5 fixes them. D31
 was found on release 1.5 in its model and at its ports, and release 1.6
-fixes it.
+fixes its first case. Its second case, a stray word next to a second framing
+error, was found at the ports of release 1.6.1, and release 1.7 fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +422,18 @@ fixes it.
        with the descriptor four blocks on, until a core reset. A sender
        that offers descriptor k only once block k - 2 is accepted stalls
        both links instead, with the sample buffers full.
+
+       Second case, on release 1.6.1: two words with ``smp_last`` in a row
+       after block 6 with tags 3 and 0, a stray word before descriptor 3 and
+       then descriptor 4 without ``desc_last``, a word with ``smp_last`` and
+       the tag due followed by a descriptor without ``desc_last``, or stray
+       words before descriptors 6 and 7. The frames of a stray word carry
+       arbitrary tags, so the tag due stays behind and the next loss is not
+       handed, or a frame carries the tag due by chance and drops a good
+       partner. Two consecutive blocks are left without descriptors and
+       without pending drops. The first meets the descriptors two and three
+       blocks on, the tag rule reads diff 2 as a descriptor two blocks older
+       and drops both, and both links stop until a core reset.
      - Medium
      - Release 1.6. A lost frame is handed to the pairing only when it
        carries the tag due on its link, the tag after that of the last block
@@ -431,9 +444,27 @@ fixes it.
        costs at most one good block besides the item that it breaks, and no
        block goes with another's descriptor (Eigg-EQ Interface, section
        Framing errors).
+
+       Release 1.7. A descriptor older than the oldest block is dropped
+       before the pending drops are weighed and takes a pending drop of its
+       tag with it; diff 2 is read by the order of arrival, so a descriptor
+       complete after the block was taken whole is the newer one; and a
+       pending drop is given up once the oldest item on the other link
+       carries the tag after its own. Two stray words, or a stray word next
+       to a missing marker or a cut item, then cost the items that they
+       break and at most one good block for each stray word, and neither
+       link stops under the full-rate timing of the Eigg-EQ Integration
+       Notes, section Neighbours. A marker moved early with the rest of the
+       item sent still costs a good block where the rest starts with the
+       next tag (Eigg-EQ Interface, section Pairing).
      - ``stray_pairs`` and ``stray_places`` (``make bench-runs``), which
        fail on release 1.5; the model's self-test, a stray word at seven
-       places with all 16 tag pairs each; broken copies 36 to 38
+       places with all 16 tag pairs each; broken copies 36 to 38. Second
+       case: ``stray_twice`` and ``stray_losses`` (``make bench-runs``),
+       which stop on release 1.6.1; the model's self-test, the four cases
+       above and two marked words in a row with all 16 pairs on either link;
+       ``model/framing_mixes.py`` over every pair of framing errors; broken
+       copies 39 to 42
 
 Convergence after a core reset
 ==============================

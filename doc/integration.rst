@@ -11,11 +11,11 @@ ports and registers in the Eigg-EQ Interface.
 Every figure below is taken from the layout of run 011 (release 1.0) by the script or make
 target named with it, so the notes follow the layout when those are run
 again, except the power grid's drop and current density, which come from
-run 021 (release 1.6), the release that these notes hand off. Release 1.1 keeps the outline, the macros and every pin of release
+run 024 (release 1.7), the release that these notes hand off. Release 1.1 keeps the outline, the macros and every pin of release
 1.0. What it changes for the top is given in `Contiguous blocks`_, and its
 figures are in the record of its release run (run 012). Release 1.2 changes
 only wires of the release 1.1 layout, and what it changes for the top is
-given in `Release 1.2`_, with figures of run 013. Releases 1.3 to 1.6 are
+given in `Release 1.2`_, with figures of run 013. Releases 1.3 to 1.7 are
 given in sections of their own at the end, with the figures of their
 release runs.
 
@@ -635,7 +635,7 @@ the chip's grid down to the feed points together (Eigg-EQ Specification,
 section Power grid). The drops of the two levels add, so the chip's grid
 must drop less than 36 mV minus the block's drop on the same net.
 
-.. list-table:: Static IR drop, sign-off run 022 (release 1.6.1), typical corner
+.. list-table:: Static IR drop, sign-off run 024 (release 1.7), typical corner
    :header-rows: 1
    :widths: 16 24 24 36
 
@@ -644,18 +644,18 @@ must drop less than 36 mV minus the block's drop on the same net.
      - Left to the chip's grid
      - Worst point
    * - VDD
-     - 2.03 mV (0.170%)
-     - 33.97 mV (2.830%)
-     - ``_053076_`` at (2675.37, 453.32) um
+     - 2.58 mV (0.215%)
+     - 33.42 mV (2.785%)
+     - ``clkbuf_0_clk`` at (15.60, 204.63) um
    * - VSS
-     - 1.99 mV (0.166%)
-     - 34.01 mV (2.834%)
-     - ``clkbuf_0__000451_`` at (2664.72, 456.99) um
+     - 1.87 mV (0.156%)
+     - 34.13 mV (2.844%)
+     - ``clkbuf_3_4_0_clk`` at (2284.08, 434.31) um
 
 DC current density stays within the limits of the technology LEF on every
-layer. The worst segment is a VDD Metal1 segment at 50.6% of its limit, and the
-TopMetal1 straps carry at most 1.6% of theirs next to the feed points
-(``scripts/electromigration.py`` on the sign-off currents of run 022).
+layer. The worst segment is a VDD Metal1 segment at 45.8% of its limit, and the
+TopMetal1 straps carry at most 1.7% of theirs next to the feed points
+(``scripts/electromigration.py`` on the sign-off currents of run 024).
 
 Resets
 ======
@@ -1064,6 +1064,51 @@ following.
 * Scan: eight chains of 1,055 registers. The final netlist was not compared
   with release 1.6's, so test patterns are to be generated from that of
   release 1.6.1.
+
+Release 1.7
+===========
+
+Release 1.7 keeps the 6.0 ns grade and mends the pairing after a stray word
+next to a second framing error (Eigg-EQ Specification, section Release 1.7).
+The figures below come from run 024. For the baseband top it changes the
+following.
+
+* Function: two stray words, and a stray word next to a missing marker or a
+  cut block or descriptor, on either link, cost the items that they break
+  and at most one good block for each stray word, no block goes with
+  another block's descriptor, and neither link stops (Eigg-EQ Interface,
+  section Pairing). A pending drop whose partner was lost as well is now
+  given up once the other link has gone past its tag, so it no longer costs
+  the item with the same tag four blocks later. The outputs of every bench
+  run of release 1.5 are the same in every cycle.
+* Descriptor timing: the recovery from two framing errors together relies
+  on each descriptor being complete before chip 511 of its block, the
+  full-rate timing of section `Neighbours`_. A source that sends descriptor
+  k only after block k has been accepted keeps the pairing right but can
+  stop both links after two framing errors, until a core reset.
+* A marker moved to an earlier word with the rest of the item still sent
+  costs the next good block where the first remaining word carries the next
+  tag, as in release 1.6.1; on the descriptor link that is the marker on
+  word 1 of a descriptor whose next one has tag 0.
+* Clocks: the clock trim stage takes the inner buffer out of the chain at
+  the head of the core tree and one delay cell out of the control tree's
+  root, so the registers of ``clk`` arrive at 1.879 to 2.013 ns and those of
+  ``ctrl_clk`` at 1.936 to 1.941 ns at slow. The core clock skew at slow is
+  0.134 ns, and 0.090 ns at fast. The views of run 024 replace
+  those of release 1.6.1.
+* Timing: setup +0.087 ns at slow; hold +0.052 ns in the functional mode
+  at fast, and +0.0001 ns in shift mode at fast, on the crossing from the
+  control port's ``transfer_req`` to the core's request synchronizer.
+* Power: 72.79 mW on the workload run at 6.0 ns and the typical corner,
+  13.78 mW of it in the clock tree.
+* Outline, macros, pins and supplies are those of release 1.3. The abstract
+  of run 024 has 202 pins with 0 differences in size, pins, layers or
+  positions against the abstract of release 1.3.
+* Port timing: every group stays within its budget at both corners, the
+  smallest margin +0.104 ns on the hold of the ``llr_*`` outputs at fast.
+* Scan: eight chains of 1,055 and 1,056 registers, 8,444 in all, stitched
+  anew, so every test pattern must be generated again from the new netlist.
+* Fill: the block carries no metal fill, as before.
 
 Block time
 ==========

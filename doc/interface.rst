@@ -309,12 +309,8 @@ chip 511 of that block is then lost as a frame of one word. With
 ``smp_last``, between two blocks or after a chip 511 from which the marker was
 moved onto it, it is lost as a frame of one word. These frames carry the tag
 of the stray word and the tag on chip 511 of the block that it breaks, which
-the sender gives no block in that place. One stray word anywhere on the
-sample link therefore costs the block that it breaks, if any, and at most one
-good block besides, a block whose tag one of its frames carries.
-Every other block goes with its own descriptor, and neither link stops, as
-long as the descriptor source keeps the timing of the Eigg-EQ Integration
-Notes, section Neighbours.
+the sender gives no block in that place. What a stray word costs, alone or
+next to another framing error on either link, is given in `Pairing`_.
 
 After every core reset, power-up included, the writer discards words up to
 and including the next word with ``smp_last``. A sender that starts at a block
@@ -439,10 +435,8 @@ starts a descriptor of its own. Between two descriptors without
 which is lost at its word 2, and word 3 of that descriptor is then lost as a
 frame of one word. With ``desc_last``, between two descriptors or after a
 word 3 from which the marker was moved onto it, it is lost as a frame of one
-word. One stray word anywhere on the descriptor link costs the descriptor
-that it breaks, if any, with its block, and at most one good block besides,
-a block whose tag one of its frames carries. Every other block goes
-with its own descriptor, and neither link stops, under the same timing.
+word. What a stray word costs, alone or next to another framing error on
+either link, is given in `Pairing`_.
 
 After every core reset, power-up included, the store discards words up to and
 including the next word with ``desc_last``, so the first descriptor after the
@@ -454,8 +448,18 @@ Pairing
 
 When a block can start (Eigg-EQ Specification, section Block schedule), the
 sequencer takes one decision on the oldest complete sample block and the
-oldest stored descriptor. It first settles the blocks and descriptors whose
-partners were lost to framing errors, and then compares the tags.
+oldest stored descriptor. It first drops a descriptor that is older than the
+block, then settles the blocks and descriptors whose partners were lost to
+framing errors, and then compares the tags.
+
+With diff = (block tag - descriptor tag) modulo 4, the descriptor is older
+at diff 1 and the block at diff 3. At diff 2 the order of arrival decides: the
+descriptor is older when the edge that accepted its word 3 came no later than
+the edge that accepted the block's chip 511, and the block is older when it
+came later. Under the timing of the Eigg-EQ Integration Notes, section
+Neighbours, the descriptor two blocks before a block is complete before that
+block is, and the descriptor two blocks after it starts after it, so the
+order of arrival tells the two apart.
 
 Each block or descriptor lost to a framing error and handed to the pairing
 (see `Framing errors`_ and `Descriptor link`_) leaves a pending drop for the
@@ -463,7 +467,11 @@ item with its tag on the other link. There is one pending drop for each tag
 and link. A loss with a tag whose item on the other link was lost before
 clears that pending drop instead, because both items are then gone, and a
 block and a descriptor lost with the same tag in the same cycle leave nothing
-pending. A core reset clears every pending drop.
+pending. A pending drop is given up once the oldest item on the other link
+carries the tag after its own, because its partner was then lost as well or
+has gone already. Only a sample block that waits for a decision counts, not
+the block in processing, and neither counts an item that a decision is
+removing. A core reset clears every pending drop.
 
 .. list-table::
    :header-rows: 1
@@ -473,24 +481,25 @@ pending. A core reset clears every pending drop.
      - Condition
      - Outcome
    * - 1
+     - A sample block and a descriptor, the descriptor older (diff 1, or
+       diff 2 with the descriptor complete first)
+     - The descriptor is dropped, PAIR is set and a pending drop for its
+       tag is cleared.
+   * - 2
      - A pending drop for the tag of the oldest sample block
      - The block is dropped, its buffer is freed, PAIR is set and the
        pending drop is cleared. No descriptor is needed.
-   * - 2
+   * - 3
      - A pending drop for the tag of the oldest descriptor
      - The descriptor is dropped, PAIR is set and the pending drop is
        cleared. No sample block is needed.
-   * - 3
-     - A sample block and a descriptor, with diff = (block tag - descriptor
-       tag) modulo 4 equal to 0
+   * - 4
+     - A sample block and a descriptor with diff 0
      - The block and the descriptor are paired and the block starts.
-   * - 3
-     - diff 1 or 2
-     - The descriptor is older. It is dropped and PAIR is set.
-   * - 3
-     - diff 3
-     - The sample block is older. It is dropped, its buffer is freed and
-       PAIR is set.
+   * - 4
+     - A sample block and a descriptor, the block older (diff 3, or diff 2
+       with the block complete first)
+     - The sample block is dropped, its buffer is freed and PAIR is set.
 
 After a drop the decision is taken again. Each decision is made at the edge
 that the start rule of the Eigg-EQ Specification, section Block timing at the
@@ -498,24 +507,50 @@ ports, gives, and the next one comes no earlier than 4 cycles later. For a
 pending drop, the word that lost the partner counts as the partner's last
 sample word or its word 3.
 
-A pending drop that finds no partner stays until an item with its tag comes.
-A sender that loses a block to a framing error and never sends its
-descriptor, or the reverse, therefore also loses the item with the same tag
-four blocks later, and the tag rule then drops the partner of that item as
-older.
+A pending drop that finds no partner stays until the oldest item on the
+other link carries its tag, which it drops, or the next tag, which gives it
+up. A sender that loses a block to a framing error and never sends its
+descriptor, or the reverse, loses nothing more.
 
 A dropped block gives no LLRs. The tags resolve the pairing only while the
 descriptor link stays close to the sample stream. Let N be the block of the
 next sample word to be offered and M the block of the next descriptor word,
 both counted with the blocks and descriptors lost to framing errors. Pairing
-recovers after a core reset when N - 2 <= M <= N + 1 at the reset. As long as
-this holds at all times, the pending drops and the tag rule keep it right
-across framing errors of every kind: missing and misplaced markers, however
-many come in a row, lose only their own blocks and descriptors, and each stray
-word costs at most one good block besides the item that it breaks (see
-`Framing errors`_). The neighbours must hold it at all times, because a reset
-can come at any time. With M = N + 2, the first blocks after the reset are
-paired with descriptors four blocks later, and the offset stays.
+recovers after a core reset when N - 2 <= M <= N + 1 at the reset. The
+neighbours must hold it at all times, because a reset can come at any time.
+With M = N + 2, the first blocks after the reset are paired with descriptors
+four blocks later, and the offset stays.
+
+As long as this holds and each descriptor is complete before chip 511 of its
+block (Eigg-EQ Integration Notes, section Neighbours), the pending drops, the
+order of arrival and the tag rule keep the pairing right across framing
+errors:
+
+* Missing markers, and blocks or descriptors cut short by an early marker
+  with the rest left out, however many come in a row, lose only their own
+  blocks and descriptors.
+* A stray word (see `Framing errors`_ and `Descriptor link`_) costs the
+  block or descriptor that it breaks, if any, and at most one good block
+  besides: the block whose tag is due when one of its frames is lost with
+  that tag. Two stray words, in a row or on consecutive blocks or
+  descriptors, and a stray word next to a missing marker or a block or
+  descriptor cut short, on the same link or the other and in either order,
+  cost the items that they break and at most one good block for each stray
+  word.
+* No block goes with another block's descriptor, and neither link stops.
+
+A marker moved to an earlier word of a block or descriptor whose remaining
+words are still sent falls outside these costs when the first remaining word
+carries the tag of the next item: its frame is then handed as that item's
+loss, and the next good block is lost as well. On the descriptor link this
+is the case when the marker sits on word 1 and the next descriptor has tag 0,
+since word 2 carries 0 in bits [31:30]. The same frame next to a second
+framing error can cost one more good block. A descriptor source that sends
+descriptor k only after block k has been accepted keeps the bound on M but
+not the full-rate timing, and two framing errors can then stop both links
+until a core reset, with both sample buffers holding blocks whose
+descriptors are gone. The Eigg-EQ Specification, section Open items, gives
+the counts.
 
 LLR stream
 ==========

@@ -2,8 +2,8 @@
 Eigg-EQ Releases
 ================
 
-Eigg-EQ has been released eight times as a flat macro on IHP SG13G2, four
-times at 140 MHz and four times, releases 1.4 to 1.6.1, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
+Eigg-EQ has been released nine times as a flat macro on IHP SG13G2, four
+times at 140 MHz and five times, releases 1.4 to 1.7, as a 166.7 MHz grade. Each release is a commit, and ``make signoff`` in a fresh clone of
 that commit with an empty build folder rebuilds it and runs its sign-off. No
 release is signed off. Every release run ends in SIGNOFF OPEN with the
 mutant score as its only open check, and in SIGNOFF FAIL under the release
@@ -27,7 +27,39 @@ Release  Commit      Run  Content
                           good block
 1.6.1    74d7f23     022  The release 1.6 RTL with the core clock tree
                           trimmed within its skew bound
+1.7      a3f493f     024  A pairing that recovers from a stray word next to
+                          a second framing error; the clock trees held
+                          under the insertion bound on the routed database
 =======  ==========  ===  ==================================================
+
+Release 1.7
+===========
+
+Release 1.7 is commit a3f493f. It mends the second case of review finding
+D31: a stray word next to a second framing error, on the same link or the
+other, stopped both links of release 1.6.1 until a core reset. A descriptor
+older than the oldest block is dropped before the pending drops are weighed,
+a tag difference of 2 is read by the order of arrival, and a pending drop
+is given up once the other link has gone past its tag (Eigg-EQ Interface,
+section Pairing). The 6.0 ns grade, the outline, the macros and the pins
+stay. The RTL is commit f73700f; its first layout, run 023, passed every
+sign-off check but the mutant score and failed the project's routed clock
+check on insertion at slow, because the tree builder gave it one level more
+than release 1.6.1's. Commit a3f493f takes the inner buffer of the chain at
+the head of the core tree and one delay cell of the control tree out in the
+clock trim stage.
+
+Run 024 built the release from a fresh clone beside the locked files.
+``make signoff`` ended in SIGNOFF OPEN with 28 checks passed, the lock among
+them, and only the mutant score open, at 24 of 30, and exited 0 with every
+project check passed, the routed clock check among them. The release check
+on the same build ended in SIGNOFF FAIL with 29 checks passed, the lock and
+the record among them, and mutants its only failed check. Both goals pass:
+the period of 6.0 ns and 72.79 mW against at most 75.0 mW. Setup is +0.087
+ns at slow; hold is +0.052 ns at fast in the functional mode and +0.0001 ns
+at fast in shift mode. The trace comparison finds all twelve bench runs
+equal to release 1.5 in every output and cycle, and the proofs find the four
+declared modules different and every other file equal.
 
 Release 1.6.1
 =============

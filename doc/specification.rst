@@ -962,15 +962,16 @@ Clock tree
 ----------
 
 The core tree is built by the tree builder and balanced twice, on the
-placement and on the global routes, and trimmed on the extracted routes in
-up to three passes (section `Other measures`_). The routed clock check
-holds the spread of its registers' arrivals, each midway between early and
-late, to 0.15 ns at each corner. In run 022 the registers arrive 1.903 to
-2.047 ns after the clock pin at the slow corner, a skew of 0.144 ns, and
-0.753 to 0.843 ns at the fast corner. The 5% OCV derate costs a path a tenth of
-the part of the tree that its two registers do not share, so the routed
-insertion is held to 2.1 ns. That keeps the cost of an unshared tree within
-0.21 ns, as the former bound of 30% of 7.142 ns did (review finding D25).
+placement and on the global routes, held under the insertion bound and
+trimmed on the extracted routes in up to three passes (section `Other
+measures`_). The routed clock check holds the spread of its registers'
+arrivals, each midway between early and late, to 0.15 ns at each corner. In
+run 024 the registers arrive 1.879 to 2.013 ns after the clock pin at the slow
+corner, a skew of 0.134 ns, and 0.760 to 0.850 ns at the fast corner. The
+5% OCV derate costs a path a tenth of the part of the tree that its two
+registers do not share, so the routed insertion is held to 2.1 ns. That
+keeps the cost of an unshared tree within 0.21 ns, as the former bound of
+30% of 7.142 ns did (review finding D25).
 
 Each SRAM macro gives its read data 5.15 to 5.57 ns after ``A_CLK`` at the
 slow corner, and its wrapper registers the data at the next edge with a setup
@@ -1001,7 +1002,12 @@ In shift mode both clocks come from the tester together, and the hold of
 the paths between the domains depends on the two trees' insertions. The
 short control tree is delayed at its root by delay cells, the largest first,
 to within 0.12 ns ahead of the core tree's mean insertion on the placement,
-and never behind it.
+and never behind it. Where the clock trim stage takes buffers out of the
+core tree to hold its insertion, it takes the smallest of those delay cells
+out again while the control tree stays within that bound (section `Other
+measures`_). In run 024 the shift mode's hold at fast is +0.0001 ns, on the
+crossing from ``transfer_req`` of the control port to the core's request
+synchronizer, against +0.056 ns in run 023 before the delay cell came out.
 
 Resets
 ------
@@ -1248,6 +1254,50 @@ the core tree, and the routed skew at slow fell from 0.155 to 0.144 ns
 memory leads and the port margins stay within 1 ps of run 021's, and the
 power within 0.01 mW. The ports, outline, macros, function and block time
 are those of release 1.6.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the second case of review finding D31: a stray word next
+to a second framing error, on the same link or the other, which stopped both
+links in release 1.6.1 until a core reset. It keeps the 6.0 ns grade, the
+outline, the macros and the pins. The pairing (Eigg-EQ Interface, section
+Pairing) changes in three ways:
+
+* A descriptor older than the oldest sample block is dropped first, before
+  the pending drops are weighed, and takes a pending drop of its own tag
+  with it. A stale descriptor can no longer outlast blocks that the pending
+  drops remove and then meet a block three tags on.
+* A tag difference of 2 is read by the order of arrival. The descriptor is
+  older when its word 3 was accepted no later than the block's chip 511,
+  and the block is older when it came later. One flag per store slot and
+  sample buffer, set when a descriptor is stored and cleared for a buffer
+  when a block is taken whole into it, keeps that order. Under the
+  neighbours' timing the descriptor two blocks before a block is complete
+  before that block is, and the one two blocks after starts after it.
+* A pending drop is given up once the oldest item on the other link carries
+  the tag after its own, since its partner was lost as well or has gone
+  already. It no longer waits four blocks for the next item with its tag.
+  Only a block waiting in the idle state counts, not the block in the engine,
+  whose buffer stays full to its end, and no item is counted while a
+  decision removes it.
+
+Each decision is taken at the edge that section `Block timing at the ports`_
+gives, and no edge of that rule moves. Four modules change: the sequencer,
+``sample_writer``, which shows the sequencer the cycle in which a block is
+taken whole and its buffer, ``desc_store``, which shows the push and the
+slots, and the top, which wires them. No port of the top changes. The block
+time stays 16,212 cycles and the window-to-accumulator latency 7 cycles, and
+the twelve bench runs of release 1.5 give the same outputs in every cycle of
+both clocks (trace comparison of run 024).
+
+The first layout of the new RTL (run 023) passed every sign-off check but
+the mutant score, and failed the routed clock check on insertion at the slow
+corner: the tree builder gave the core tree one level more than release
+1.6.1's. Release 1.7 therefore also holds both clock trees under the
+insertion bound in the clock trim stage (section `Other measures`_). Run
+024 built release 1.7 at 72.79 mW on the workload run, within the goal of
+75.0 mW, with setup at +0.087 ns and hold at +0.0001 ns.
 
 Cells by unit
 -------------
@@ -2082,6 +2132,24 @@ Other measures
   of 0.15 ns, because a delay buffer takes about 0.14 ns at the slow corner,
   more than the window, and detailed routing moves single arrivals by up to
   0.06 ns against the global routes' estimate.
+* The insertion on the routed trees. Where the latest core register is over
+  the routed check's bound of 2.10 ns at the slow corner, the last stage on
+  the routed database (``flow/clock_trim.tcl``) first takes out the inner
+  buffers of the single chain at the head of the core tree, each of which
+  drives only the next buffer of the chain and adds its own delay to every
+  register, so that the port's 16x buffer drives the chain's last. It then
+  takes delay cells out of the control tree's root, the smallest first,
+  while that tree's mean stays no more than 0.12 ns ahead of the core
+  tree's, the rule that places them after the tree. Both edits are placed
+  and routed incrementally. In run 023 the tree builder gave the core tree
+  one level more than in run 022, and the routed registers lay at 2.001 to
+  2.134 ns at slow and the control registers at 2.127 to 2.132 ns, over the
+  bound; the chain's middle buffer, ``clkbuf_1_0_0_clk``, added 0.20 ns of
+  cell delay. In run 024 the stage took it and one 0.21 ns delay cell of the
+  control tree out, and the registers lay at 1.879 to 2.013 ns and 1.936 to 1.941
+  ns at slow. A trim that only sized drivers against a ceiling at the bound
+  moved the latest register by 7 ps on its estimate and not at all once
+  routed (trial on run 023's routed database), so it is not taken.
 * The trim of the routed tree. A last stage on the routed database
   (``flow/clock_trim.tcl``, ``make clock-trim``) extracts the routes as the
   slow corner's views do and sizes the core tree's drivers once more, toward
@@ -2105,7 +2173,7 @@ Other measures
   the fast corner), within the bound, for 0.11 mW more. In run 022 the
   first pass sized 471 drivers and took the routed skew at slow from 0.226
   to 0.155 ns, and the second sized 4 more and left 0.144 ns, within the
-  bound; a third found no driver to change.
+  bound; a third found no driver to change. In run 024 the stage first took the chain's middle buffer and one control delay cell out, which brought every core register 0.12 ns earlier, and its two passes then sized 60 and 2 drivers, as in run 023, and took the routed skew at slow from 0.166 to 0.134 ns.
 * Sizing. A power recovery stage on the routed database, which sized cells
   down on paths with setup slack and mended hold, took 1,541 cells down,
   saved 0.10 mW and left setup at -0.088 ns in sign-off, because the
@@ -2133,3 +2201,15 @@ Open items
 * No DPCCH-only rebuild is made when neither DPCCH bit is known, so a
   misaligned channel after a reset converges slowly on such blocks
   (`DPCCH-only rebuild`_).
+* A marker moved to an earlier word of a block or descriptor, with the rest
+  of the item still sent, costs the next good block as well where the first
+  remaining word carries the next item's tag (Eigg-EQ Interface, section
+  Pairing). Over the model's pairing of release 1.7 (``model/framing_mixes.py``),
+  8 of 368 single framing errors and 179 of 21,160 pairs of framing errors
+  cost more than the interface states at the earliest and at the full-rate
+  descriptor timing, each of them with such a marker. None pairs a block
+  with another block's descriptor or stops the links.
+* A descriptor source that sends descriptor k only after block k has been
+  accepted, later than the full-rate timing, can stop both links after two
+  framing errors until a core reset: 756 of the 21,160 pairs at that timing,
+  with no block paired with another's descriptor.

@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow on the full RTL from a clean build folder.
 Runs 001 and 002 used the RTL of commit 6ec16cd, and run 003 a working state
 of it that was not committed; the records name the RTL of the later runs.
-Runs 001 to 005 ran at four threads and runs 006 to 022 at eight. Runs 018
-to 022 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
+Runs 001 to 005 ran at four threads and runs 006 to 024 at eight. Runs 018
+to 024 clock the core at 6.0 ns, the earlier runs at 7.142 ns. The row of
 run 013 gives its rebuild of release 1.1, which the ECO changes in wires only;
 the ECO's sign-off figures stand in its record.
 
@@ -45,6 +45,8 @@ Run    Stage        WNS (ns)   TNS (ns)  Hold (ns)  Overflow (tracks)       DRC 
 020    release      +0.163     0.000     +0.100     3 on 3 gcell edges      0        1,116,812   68,585
 021    release      +0.174     0.000     +0.101     1 on 1 gcell edge       0        1,124,578   68,941
 022    release      +0.174     0.000     +0.101     1 on 1 gcell edge       0        1,124,576   68,941
+023    sign-off     +0.122     0.000     +0.100     3 on 3 gcell edges      0        1,121,958   68,924
+024    release      +0.122     0.000     +0.100     3 on 3 gcell edges      0        1,121,920   68,922
 =====  ===========  =========  ========  =========  ======================  =======  ==========  ======
 
 Records
@@ -179,9 +181,22 @@ Records
     run 021, the worst paths and the memory leads
     (``022_power_breakdown.rst``).
 
+``023_release_1_7_first_layout.rst``
+    The first layout of the release 1.7 RTL from a fresh clone of f73700f:
+    SIGNOFF OPEN with only mutants open, the routed clock check failed on
+    insertion at slow after the tree builder gave the core tree one more
+    level, the broken copy of the open proofs that no longer applied, the
+    figures against run 022, and the trial of a trim against the bound.
+
+``024_release_1_7.rst``
+    Release 1.7 from a fresh clone of a3f493f, with the clock trees held
+    under the insertion bound in the clock trim stage: both verdicts, the
+    cells taken out, the routed clock check, the figures against run 023,
+    the worst paths and the memory leads (``024_power_breakdown.rst``).
+
 ``eco.png`` shows the nets of run 013's ECO in red and the spare cells that
 it took in blue over the placement, drawn by ``make eco-picture``.
-``placed.png`` is the final placement of run 022 with the units in colour,
+``placed.png`` is the final placement of run 024 with the units in colour,
 the macros, the pins and the TopMetal1 straps, drawn by ``make picture``
-from the final DEF. ``routed.png`` is the routed design of run 022, drawn by
+from the final DEF. ``routed.png`` is the routed design of run 024, drawn by
 ``make routed-picture`` from the same DEF.
